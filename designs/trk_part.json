@@ -1,0 +1,45 @@
+{
+  "top": "trk_part",
+  "files": [
+    "rtl/trk_sync.sv",
+    "rtl/trk_clock_gate.sv",
+    "rtl/trk_sram_512x64.sv",
+    "rtl/trk_lane.sv",
+    "rtl/trk_loop.sv",
+    "rtl/trk_part_ctrl.sv",
+    "rtl/trk_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.6368, "target_ns": 7.6368}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "trk_tb",
+    "instance": "dut.u_part3",
+    "files": [
+      "rtl/trk_clock_mux.sv",
+      "rtl/trk_sram_256x32.sv",
+      "rtl/trk_clk_rst.sv",
+      "rtl/trk_apb.sv",
+      "rtl/trk_spine.sv",
+      "rtl/trk_pred_buf.sv",
+      "rtl/trk_proj.sv",
+      "rtl/trk_meas_out.sv",
+      "rtl/trk_top.sv",
+      "model/trk_model_pkg.sv",
+      "tb/trk_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/trk_model_pkg.sv",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/trk_part/config.mk", "sdc": ["constraints/trk_part_func.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
