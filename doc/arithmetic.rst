@@ -10,18 +10,18 @@ signed ``n``-bit range, and all state wraps modulo its width.
 Channel state
 -------------
 
-===================  =====  ==========  ============================================
-State                Bits   Kind        Unit
-===================  =====  ==========  ============================================
-``theta``            32     unsigned    carrier phase, 2^-32 cycle
-``F``                48     signed      carrier rate, 2^-56 cycle/sample
-``A``                24     signed      carrier rate-of-rate, 2^-56 cycle/sample^2
-``phi``              32     unsigned    code phase fraction, 2^-32 chip
-``R``                32     unsigned    code rate, 2^-32 chip/sample
-``n``                14     unsigned    chip index, 0 to 10229
-code registers       14+14              see Primary codes
-``EI EQ PI PQ LI LQ`` 22    signed      early, prompt and late sums
-===================  =====  ==========  ============================================
+=====================  =====  ==========  ============================================
+State                  Bits   Kind        Unit
+=====================  =====  ==========  ============================================
+``theta``              32     unsigned    carrier phase, 2^-32 cycle
+``F``                  48     signed      carrier rate, 2^-56 cycle/sample
+``A``                  24     signed      carrier rate-of-rate, 2^-56 cycle/sample^2
+``phi``                32     unsigned    code phase fraction, 2^-32 chip
+``R``                  32     unsigned    code rate, 2^-32 chip/sample
+``n``                  14     unsigned    chip index, 0 to 10229
+code registers         14+14  unsigned    see Primary codes
+``EI EQ PI PQ LI LQ``  22     signed      early, prompt and late sums
+=====================  =====  ==========  ============================================
 
 Per sample
 ----------

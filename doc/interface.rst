@@ -10,34 +10,34 @@ ignored on write.
 Top-level ports
 ---------------
 
-================================  =====  =========  ==========================================
-Port                              Dir    Clock      Function
-================================  =====  =========  ==========================================
-``clk``                           in                tracking clock, 130.944 MHz
-``pclk``                          in                APB clock, 50 MHz, asynchronous to ``clk``
-``scan_clk``                      in                shift clock, 25 MHz
-``rst_n``                         in     async      ``clk`` domain reset, active low
-``prst_n``                        in     async      ``pclk`` domain reset, active low
-``test_mode``                     in     static     selects ``scan_clk`` at both clock roots
-``scan_en``                       in     static     scan shift enable
-``scan_in[19:0]``                 in     scan_clk   chain inputs
-``scan_out[19:0]``                out    scan_clk   chain outputs
-``smp_data[7:0]``                 in     clk        sample, I in [7:4], Q in [3:0]
-``smp_valid``                     in     clk        sample strobe
-``pred_data[63:0]``               in     clk        prediction beat
-``pred_last``                     in     clk        last beat of a prediction record
-``pred_valid`` / ``pred_ready``   in/out clk        prediction handshake
-``meas_data[63:0]``               out    clk        measurement beat
-``meas_last``                     out    clk        last beat of a measurement record
-``meas_valid`` / ``meas_ready``   out/in clk        measurement handshake
-``apb_psel``, ``apb_penable``     in     pclk       APB control
-``apb_pwrite``                    in     pclk       APB direction
-``apb_paddr[15:0]``               in     pclk       byte address
-``apb_pwdata[31:0]``              in     pclk       write data
-``apb_prdata[31:0]``              out    pclk       read data
-``apb_pready``                    out    pclk       transfer done
-``apb_pslverr``                   out    pclk       transfer error
-================================  =====  =========  ==========================================
+================================  ======  =========  ==========================================
+Port                              Dir     Clock      Function
+================================  ======  =========  ==========================================
+``clk``                           in                 tracking clock, 130.944 MHz
+``pclk``                          in                 APB clock, 50 MHz, asynchronous to ``clk``
+``scan_clk``                      in                 shift clock, 25 MHz
+``rst_n``                         in      async      ``clk`` domain reset, active low
+``prst_n``                        in      async      ``pclk`` domain reset, active low
+``test_mode``                     in      static     selects ``scan_clk`` at both clock roots
+``scan_en``                       in      static     scan shift enable
+``scan_in[19:0]``                 in      scan_clk   chain inputs
+``scan_out[19:0]``                out     scan_clk   chain outputs
+``smp_data[7:0]``                 in      clk        sample, I in [7:4], Q in [3:0]
+``smp_valid``                     in      clk        sample strobe
+``pred_data[63:0]``               in      clk        prediction beat
+``pred_last``                     in      clk        last beat of a prediction record
+``pred_valid`` / ``pred_ready``   in/out  clk        prediction handshake
+``meas_data[63:0]``               out     clk        measurement beat
+``meas_last``                     out     clk        last beat of a measurement record
+``meas_valid`` / ``meas_ready``   out/in  clk        measurement handshake
+``apb_psel``, ``apb_penable``     in      pclk       APB control
+``apb_pwrite``                    in      pclk       APB direction
+``apb_paddr[15:0]``               in      pclk       byte address
+``apb_pwdata[31:0]``              in      pclk       write data
+``apb_prdata[31:0]``              out     pclk       read data
+``apb_pready``                    out     pclk       transfer done
+``apb_pslverr``                   out     pclk       transfer error
+================================  ======  =========  ==========================================
 
 Scan chains 0 to 3 are the top level's own. Chain ``k`` of partition ``p`` is
 top chain ``4 + 4p + k``. In functional mode ``test_mode`` and ``scan_en`` must
@@ -103,7 +103,8 @@ synchronizer has not released the ``clk`` domain. Otherwise it is 1 in every
 cycle except those in which the prediction buffer's memories are busy with
 the previous beat (at most one beat in two cycles is written to each
 memory, and beats go to the three memories in turn, so a continuous stream
-is accepted at one beat per cycle).
+is accepted at one beat per cycle) and those in which a projection read is
+waiting for the three memories to be free.
 
 A prediction for the epoch at sample time ``e`` must have been accepted whole
 before the epoch report for ``e - 2 x 32736`` samples leaves its partition
@@ -373,14 +374,16 @@ APB write of a line-of-sight word       The order is free. A projection reads th
 against a projection of that channel    entry one at a time, so it may use old and new words together.
                                         Software changes an entry only for a channel it is about to
                                         reconfigure.
-Prediction write against a projection   Writes come first, and a projection waits. A projection
-read                                    reads the three beats of a record in one access, so it never
-                                        sees a record that is half overwritten.
+Prediction write against a projection   Writes come first, and a projection waits, but for at most
+read                                    3 cycles: while a read waits, ``pred_ready`` is held 0 until
+                                        all three memories are free. A projection reads the three
+                                        beats of a record in one access, so it never sees a record
+                                        that is half overwritten.
 Epochs of several channels at once      The loop unit takes them in order of arrival, lower lane
                                         first within one cycle. An epoch that finds none pending
                                         loads within 40 cycles. One that finds ``k`` pending loads
-                                        within ``40 + 32 * k`` cycles, so at most 520 cycles with
-                                        every slot of a 4-lane partition in the same cycle.
+                                        within ``40 + 32 * k`` cycles, so at most 520 cycles when
+                                        every slot of a 4-lane partition dumps within four cycles.
 Correction against its epoch            At a channel's epoch with count ``c``, queued entries with a
                                         different config tag or an epoch before ``c`` are discarded,
                                         an entry for ``c`` is applied and removed, and an entry for

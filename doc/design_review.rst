@@ -1,0 +1,189 @@
+Design review
+=============
+
+The design was reviewed before implementation by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock tree and power grid, and the design's own
+hazards. Each finding below is a case that failed, with the fix now in the
+design and the test or run that covers it. R1 to R11 are the findings of that
+review, and S1 to S4 came from a second reading.
+
+A finding is high when it gives a wrong result without any sign, a deadlock,
+or a missed target, and medium when it breaks a corner case or a stated
+bound. A finding stays open until the run that covers it is recorded in
+``runs/``. Where the fix is already in the specification, the status says so,
+and the test is still pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 20 13
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - ``meas_ready`` held low. Measurements, epoch reports and read data
+       share one result path, so corrections stop, ``apb_pready`` stalls for
+       as long as the hold lasts, and the command and result buses can
+       deadlock.
+     - high
+     - ``trk_meas_out`` always accepts. When full it drops whole records and
+       counts them, and every record has a sequence number. Epoch reports and
+       read data never wait on ``meas_ready``, and the loop never waits on
+       the result bus.
+     - bench run for ``meas_ready`` low, for at least 2 ms of traffic
+     - fixed in the specification; test pending
+   * - R2
+     - Corrections carry no epoch number. The first epoch runs unaided and
+       every later one applies the correction meant for the next, about 42
+       degrees of phase error at 30 m/s. A late prediction or a reassigned
+       channel shifts the pairing with no sign.
+     - high
+     - Each correction carries its target epoch. Stale entries are
+       discarded, an epoch without one runs unaided and says so in its
+       measurement, and configuration flushes the slot's queue. The
+       prediction lead and the timestamp wrap are specified.
+     - bench run for aiding and reconfiguration (late prediction, missing
+       correction, reassigned channel)
+     - fixed in the specification; test pending
+   * - R3
+     - "Pending" is undefined. Channel 6's epoch one cycle after channel 1's
+       loads 49 cycles after its own epoch.
+     - medium
+     - Pending means dumped and not yet loaded. The 40-cycle bound applies to
+       an epoch that finds none pending, and queued epochs have their own
+       bound, ``40 + 32 * k``.
+     - ``+test=workload`` (``nco_load_cycles``, unqueued epochs only), and
+       the bench run for queued epochs
+     - fixed in the specification; test pending
+   * - R4
+     - ``rst_n`` after beat 0 of a prediction record restarts the beat count,
+       and every later record is shifted by one beat with no error.
+     - medium
+     - Port ``pred_last``. The prediction buffer discards beats until a record
+       starts cleanly and counts framing errors.
+     - bench run for framing (reset mid-record, short and long records)
+     - fixed in the specification; test pending
+   * - R5
+     - ``prst_n`` alone clears a toggle request in flight, which clk takes as
+       a new request and zeroes channel 0. ``rst_n`` alone leaves a request
+       pending that is replayed after the reset, and ``apb_pready`` stalls
+       meanwhile.
+     - medium
+     - The pclk side holds a synchronized copy of the clk reset and ends
+       accesses to clk state with ``apb_pslverr``. The handshake flops are
+       reset by both resets, and clk takes a request only after seeing the
+       line idle once.
+     - bench run for resets (each reset alone during an APB write, and an
+       access in the first cycle after each reset)
+     - fixed in the specification; test pending
+   * - R6
+     - An APB rate write reaches the lane 12 cycles after an epoch. The loop
+       overwrites it at cycle 27, and the next epoch reloads the old
+       integrators.
+     - medium
+     - The loop is the only writer of NCO rates. A configuration write sets
+       the loop's state and wins over an epoch in progress.
+     - bench run for rate write (inside the same channel's loop update)
+     - fixed in the specification; test pending
+   * - R7
+     - Outline. About 7,300 flops a partition at 63.5 um2 make the average
+       cell about 24 um2 and the outline about 7.9 mm2 at 62%, and the first
+       estimate of 7.03 mm2 left out halos and channels.
+     - high
+     - Area derived bottom-up, with halos of 10 um or less. The first
+       synthesis projects the outline, and the recovery order is state
+       widths, then ``trk_state_rf``, then ``LANES``. The estimate in the
+       Budgets chapter confirms the case.
+     - trial synthesis outline, with area by unit, in a run record, and the
+       floorplan script's outline against 7 mm2
+     - open until the run is recorded
+   * - R8
+     - ``u_part3`` fed up a channel TopMetal1 strap (1.8 ohm over 1,600 um)
+       drops about 20 mV, twice the top's 10.8 mV share, and the spine has no
+       vertical supply.
+     - high
+     - A tap under each partition and one on the upright. A TopMetal2 bus
+       along the bottom edge joins the partitions' full-height TopMetal1
+       straps at their south ends, where the partition's own sign-off is
+       fed. Risers in the channels feed the spine. A hand model of both
+       levels comes first.
+     - IR runs at both levels, with the worst drop before and after every
+       strap, via or clock-buffer change
+     - open until the run is recorded
+   * - R9
+     - Hold into SRAM inputs (1.05 ns on ``A_DIN``, 0.85 ns on ``A_ADDR`` at
+       the slow corner). Launched from rising-edge pin registers, each input
+       needs about two delay cells, more than the top's whole hold-buffer
+       budget.
+     - high
+     - The wrappers launch SRAM inputs from falling-edge registers at the
+       pins, first in their chains, and tie unused mask bits high.
+     - hold-buffer area script at each level, and routed hold on the wrappers
+       at the slow and fast corners
+     - fixed in the specification; test pending
+   * - R10
+     - Stacked SRAMs. Two of the three face each other and escape only through
+       the side gaps, about 148 tracks with a 40 um halo (398 with 10 um) for
+       280 to 410 nets.
+     - medium
+     - The escape is designed: macros at R90 side by side, or the
+       prompt-history pair as one 1024-word memory with shared inputs. Halos
+       are 10 um or less.
+     - partition floorplan taken to global route, with its congestion map in
+       the run record
+     - open until the run is recorded
+   * - R11
+     - Port registers must lie within 300 ps of their mean. A top port wired
+       straight to a partition pin sees the partition's clock about 2 ns (its
+       insertion) after the top's port registers, and in shift the pclk-tree
+       port registers sit 1 to 2 ns from the clk-tree ones.
+     - high
+     - Every top port lands on a top-level register, with spine registers on
+       each partition chain. Top port registers stay within 0.25 ns of their
+       mean, and in shift the pclk tree is matched to the clk tree within
+       0.6 ns.
+     - sign-off timing after the clock tree at both levels, with the
+       ``clocks`` items clean in both modes
+     - fixed in the specification; test pending
+   * - S1
+     - A correction computed for a slot's old configuration is still in
+       flight when the slot is reconfigured for another satellite. It arrives
+       after the flush, matches the restarted epoch count, and aids the wrong
+       satellite.
+     - high
+     - A 4-bit configuration tag per slot, stepped by each ``CONFIG`` write
+       and carried in epoch reports and corrections. A correction whose tag
+       does not match is discarded.
+     - bench run for aiding and reconfiguration
+     - fixed in the specification; test pending
+   * - S2
+     - Epochs, predictions and measurements have no common sample time
+       across partitions, so a prediction cannot be matched to an epoch and
+       measurements from two partitions cannot be compared.
+     - high
+     - One 32-bit sample counter at the capture register. ``smp_mark`` goes
+       to the partitions with the sample whose ``T[15:0]`` is 0, and each
+       partition keeps its time from it.
+     - bench run for tracking
+     - fixed in the specification; test pending
+   * - S3
+     - After ``prst_n`` alone, the data of a read issued before the reset
+       can return after it and answer a new read.
+     - medium
+     - The clk side keeps the record of an outstanding read through
+       ``prst_n`` and takes no new request until that data has returned and
+       been discarded.
+     - bench run for resets
+     - fixed in the specification; test pending
+   * - S4
+     - ``rst_n`` reaches the APB side asynchronously, so the responses of a
+       live transfer can change between pclk edges.
+     - medium
+     - The clk-domain reset indication is synchronized into pclk for
+       assertion as well as release.
+     - bench runs for resets and for registers
+     - fixed in the specification; test pending

@@ -1,0 +1,450 @@
+Design specification
+====================
+
+Forsythia-TRK is the inertially aided carrier-tracking block of a vehicle GNSS
+receiver. It tracks the pilot components of GPS L5 (L5Q) and Galileo E5a
+(E5a-Q) from a stream of complex 4-bit samples at 32.736 MS/s, and runs in IHP
+SG13G2 on a 130.944 MHz clock, which is four times the sample rate. Inertial
+predictions from the navigation processor are projected onto each channel's
+line of sight and fed forward into the carrier loops, so that the loops can
+stay narrow through vehicle dynamics.
+
+The block is built at two levels. The tracking partition ``trk_part`` is
+hardened once and placed four times. The top level ``trk_top`` holds the
+projection unit, the prediction buffer, the line-of-sight table, the APB
+register file, sample distribution, and the spine that joins them to the
+partitions. It has 16 SRAM macros and, at the first estimate, about 132,000
+cells as placed. The bottom-up count in the Budgets chapter is higher, and
+trial synthesis settles it. The ports and registers are specified in the Interface chapter, the channel
+arithmetic in the Tracking arithmetic chapter, and the sizes and margins that
+follow from this chapter are derived in the Budgets chapter.
+
+Units and data flow
+-------------------
+
+Each partition has ``LANES`` correlator lanes. ``LANES`` is the sizing
+parameter, from 1 to 4, and is 3 unless trial synthesis sets it otherwise.
+Every lane serves four channel slots in turn, visiting slot ``cycle mod 4`` in
+each cycle, so that it processes one channel-sample per cycle and sees every
+one of its channels once per sample. A partition therefore has ``LANES * 4``
+channel slots (12 at ``LANES = 3``, 48 channels in the block).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - Unit
+     - Level
+     - Function
+   * - ``trk_lane``
+     - partition
+     - Channel state of four slots: carrier NCO with rate and rate-of-rate,
+       code NCO, the L5Q and E5a-Q primary-code registers, and the early,
+       prompt and late I and Q sums, dumped at each code epoch (1 ms).
+   * - ``trk_loop``
+     - partition
+     - Shared by the lanes. At each epoch it takes the channel's queued
+       aiding correction, counter-rotates the prompt sum by the aiding phase,
+       removes the secondary code, sums coherently over 1 to 100 epochs,
+       writes the prompt history, runs the third-order PLL and the
+       carrier-aided DLL, and loads the new NCO rates into the lane.
+   * - ``trk_part_ctrl``
+     - partition
+     - Decodes the command bus (configuration writes, register reads,
+       corrections into the correction queue) and arbitrates the result bus
+       (epoch reports, measurements, read data).
+   * - ``trk_proj``
+     - top
+     - For each epoch report, interpolates the predictions to the channel's
+       epoch two ahead, projects velocity and acceleration onto the line of
+       sight, and sends the phase and Doppler-rate correction for that epoch
+       to the owning partition.
+   * - ``trk_pred_buf``
+     - top
+     - Writes 3-beat prediction records into the prediction ring, discards
+       beats until a record starts cleanly, counts framing errors, and serves
+       ``trk_proj``.
+   * - ``trk_apb``
+     - top
+     - APB register file in the pclk domain, with the request and acknowledge
+       crossing into clk for configuration, line-of-sight writes and register
+       reads.
+   * - ``trk_meas_out``
+     - top
+     - Sends measurement records on ``meas_*``. It always accepts records from
+       the result bus, and drops and counts whole records when its buffer is
+       full.
+   * - ``trk_spine``
+     - top
+     - Registered sample, command and result pipelines along the partition
+       row, and the distribution of scan chains and reset.
+   * - ``trk_clk_rst``
+     - top
+     - Test-mode clock muxes at the clk and pclk roots, and the reset
+       synchronizers with their test bypass.
+
+Samples enter at the capture register by the ``smp_*`` pins, where each
+sample is given its 32-bit sample time ``T``. The spine carries the samples to
+the four partitions together with ``smp_mark``, which flags the sample whose
+``T[15:0]`` is 0, so that every partition keeps the same time base. At a
+channel's code epoch the lane dumps its sums and state to ``trk_loop``, which
+sends an epoch report on the result bus at once. The report reaches
+``trk_proj`` through the spine, and the correction that it computes returns as
+a ``CORRECT`` command to the partition's correction queue, two epochs ahead of
+the epoch that will use it. At each completed coherent sum the partition sends
+a measurement record, which ``trk_meas_out`` passes to ``meas_*``. APB
+accesses to ``clk`` domain state travel as commands on the same command bus,
+and read data returns as a result record.
+
+Every record crosses the spine at most once in each direction and carries its
+channel index (``part_id * 16 + lane * 4 + slot``). ``part_id[1:0]`` is tied
+at the top for each partition copy. Nothing on the result path waits on
+``meas_ready``: epoch reports and read data reach ``trk_proj`` and ``trk_apb``
+whatever the navigation processor does, and ``trk_loop`` never waits on the
+result bus. ``trk_loop`` is the only writer of a channel's NCO rates. A
+configuration write of a rate sets the loop's state and is loaded at the
+channel's next pass of the lane ring.
+
+Hierarchy
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 22 40
+
+   * - Instance
+     - Module
+     - Contents
+   * - ``trk_top/u_clk_rst``
+     - ``trk_clk_rst``
+     - clock muxes and reset synchronizers
+   * - ``trk_top/u_spine``
+     - ``trk_spine``
+     - sample, command and result pipelines
+   * - ``trk_top/u_apb``
+     - ``trk_apb``
+     - APB register file and crossing
+   * - ``trk_top/u_pred_buf``
+     - ``trk_pred_buf``
+     - prediction ring in ``u_sram0`` to ``u_sram2`` (``trk_sram_512x64``)
+   * - ``trk_top/u_proj``
+     - ``trk_proj``
+     - projection, line-of-sight table in ``u_los`` (``trk_sram_256x32``)
+   * - ``trk_top/u_meas_out``
+     - ``trk_meas_out``
+     - measurement buffer and port
+   * - ``trk_top/u_part0`` to ``u_part3``
+     - ``trk_part``
+     - tracking partitions, ``u_part0`` at the left
+   * - ``trk_part/u_ctrl``
+     - ``trk_part_ctrl``
+     - command decode and result arbitration
+   * - ``trk_part/g_lane[i].u_lane``
+     - ``trk_lane``
+     - lane ``i``, for ``i`` from 0 to ``LANES - 1``
+   * - ``trk_part/u_loop``
+     - ``trk_loop``
+     - loop unit, prompt history in ``u_hist0`` and ``u_hist1``, correction
+       queue in ``u_corrq`` (all ``trk_sram_512x64``)
+
+Each SRAM wrapper holds its macro as ``u_macro``. Clock gates
+(``trk_clock_gate``, on sg13g2_slgcp_1 with its test enable from ``scan_en``),
+synchronizers (``trk_sync``, two flops) and the clock muxes
+(``trk_clock_mux``, one sg13g2_mux2_2 kept as a dont-touch cell) are wrappers
+too, so that no library cell is instantiated outside a wrapper.
+
+Pipelines and fixed latencies
+-----------------------------
+
+The channel state of a lane is a ring of four register stages. A channel's
+state leaves a stage and returns to it after exactly 4 cycles, which is the
+ratio of the clock to the sample rate. The NCO update, carrier wipe-off, code
+wipe-off and accumulation are spread over the four stages. Retiming can move
+logic between the stages but must keep the ring at exactly 4 stages, and a
+rate load from ``trk_loop`` enters at one fixed stage when the channel's slot
+passes.
+
+A channel's new NCO rates must be loaded no more than 40 cycles after its
+epoch when no other epoch is pending. An epoch is pending from its dump until
+its rates are loaded. The correction is fetched from the queue before the
+epoch, so the path from dump to load is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Step
+     - Cycles
+   * - dump of the early, prompt and late sums to ``trk_loop``
+     - 2
+   * - counter-rotation (sine and cosine table, pipelined complex multiply)
+     - 4
+   * - secondary-code removal and coherent sum
+     - 1
+   * - PLL phase discriminator (CORDIC, two iterations per cycle)
+     - 8
+   * - DLL discriminator (on the shared multiplier, overlapped with the PLL)
+     - 0
+   * - third-order loop filter on one two-stage multiplier
+     - 6
+   * - code-rate aiding and rate combination
+     - 2
+   * - wait for the channel's slot in the lane ring, and load
+     - up to 4
+   * - total
+     - 27
+
+The 13 cycles between 27 and 40 are margin for retiming. Epochs that arrive
+while ``trk_loop`` is busy wait in a queue that has one entry per channel
+slot. They are served in order of arrival, lower lane first within a cycle,
+and an epoch that finds ``k`` epochs pending loads within ``40 + 32 * k``
+cycles, as stated in the Interface chapter.
+
+Memories
+--------
+
+All 16 SRAMs are IHP single-port macros behind two wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 22 12 24
+
+   * - Memory
+     - Instances
+     - Macro
+     - Wrapper
+     - Contents
+   * - prompt history
+     - ``u_partN/u_loop/u_hist0``, ``u_hist1`` (8 in all)
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - ``trk_sram_512x64``
+     - 16 slots x 128 epochs of 32-bit prompt sums (I and Q, 16 bits each),
+       two sums to a word
+   * - correction queue
+     - ``u_partN/u_loop/u_corrq`` (4)
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - ``trk_sram_512x64``
+     - 16 slots x 32 queued corrections
+   * - prediction buffer
+     - ``u_pred_buf/u_sram0`` to ``u_sram2`` (3)
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - ``trk_sram_512x64``
+     - 512 prediction records, one 64-bit beat of each record in each macro
+   * - line-of-sight table
+     - ``u_proj/u_los`` (1)
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - ``trk_sram_256x32``
+     - 64 slots x (unit vector x, y, z and satellite range rate)
+
+The memory shapes are the same for every ``LANES`` from 1 to 4. The loop's
+per-slot state in registers is sized for ``LANES * 4`` slots.
+
+Both wrappers launch address, data, mask and enables from falling-edge
+registers placed at the macro pins. The macros' input hold at the slow corner
+is up to 1.05 ns on ``A_DIN`` and ``A_BM`` and 0.85 ns on ``A_ADDR``, and the
+falling-edge launch gives these inputs half a cycle of hold margin without
+delay cells. These registers come first in their scan chains.
+
+The 512x64 macro has a clock-to-output of 6.42 ns at the slow corner, so its
+read data cannot reach logic in the cycle of the access. Its wrapper accepts
+at most one access every two cycles, holds the address through the second
+cycle, and captures ``A_DOUT`` on the second rising edge into registers at the
+pins. The path from the macro clock to those registers is a two-cycle
+multicycle exception. The wrapper asserts (``hold_two_cycles``) that no access
+is accepted in the cycle after an accepted one, which is what makes the
+exception safe. The 256x32 macro (5.13 ns) is read in one cycle into
+registers at its pins and accepts an access in every cycle.
+
+``A_DLY`` is tied to 1 on every macro. Mask bits that a memory does not use
+are tied high (all of ``A_BM`` on the 256x32), and the BIST inputs are held
+inactive with ``A_BIST_EN`` at 0. The supply pins are ``VDD!`` and
+``VDDARRAY!``, both on the ``VDD`` net, and ``VSS!`` on ``VSS``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 30 44
+
+   * - Clock
+     - Source
+     - Period
+     - Registers
+   * - clk
+     - port ``clk``
+     - 7.6368 ns (130.944 MHz), setup uncertainty 230 ps, hold 50 ps
+     - everything but the APB register file
+   * - pclk
+     - port ``pclk``
+     - 20 ns (50 MHz), asynchronous to clk, setup uncertainty 600 ps
+     - the pclk side of ``trk_apb``
+   * - scan_clk
+     - port ``scan_clk``
+     - 40 ns (25 MHz)
+     - every register, in shift mode
+
+The clk root is at the ``clk`` pin on the notch edge, above the middle of the
+partition row, and the pclk root is at the ``pclk`` pin on the left edge. A
+test-mode mux (``trk_clock_mux``) sits at each root and selects ``scan_clk``
+when ``test_mode`` is 1. Following *Scan Clocking Architecture*, section
+"Modifications required", the test-mode selection overrides any functional
+clock select, so that the shift clock does not depend on register state. The
+design has no divided clocks and no functional clock selects, so the muxes at
+the two roots are the only clock muxes. The partition has one clock port,
+``clk``, which carries ``scan_clk`` in shift mode. The partition's shift-mode
+constraints name that clock ``scan_clk``.
+
+Resets are ``rst_n`` for clk and ``prst_n`` for pclk. Each is asserted
+asynchronously and released through a ``trk_sync`` synchronizer in its own
+domain, and ``test_mode`` bypasses the synchronizers. The top passes its
+synchronized clk reset along the spine to each partition, which synchronizes
+it again. What each reset does alone is specified in the Interface chapter,
+section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - clk and pclk
+   * - shift
+     - 1
+     - 1
+     - scan_clk at 25 MHz at both roots
+
+Both levels have full scan and clock gating. The scan chains are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Top chain
+     - Contents
+   * - 0 to 3
+     - the top's own registers
+   * - ``4 + 4p + k``
+     - a spine register, chain ``k`` of partition ``p`` (its ``scan_in[k]``
+       to ``scan_out[k]``), and a spine register
+
+Each partition has 4 chains, so the top has ``scan_in[19:0]`` and
+``scan_out[19:0]``. Every top port lands on a top-level register, which is why
+each partition chain passes one spine register on the way in and one on the
+way out.
+
+Chains are clk-domain chains, except at the top, where a chain that holds pclk
+registers starts with them and crosses to the clk registers through a lockup
+latch (sg13g2_dllrq_1). The latch holds the last pclk bit for half a shift
+cycle, which covers the skew between the two trees, as described in the
+forum thread "Clock balancing & DFT" on lockup latches at a chain's crossing
+between clock domains. Within the clk part of each chain the falling-edge
+SRAM input registers come first, so that the chain changes from falling to
+rising edge only once.
+No chain ends on the first stage of a synchronizer. The two stages are
+stitched together, first then second, so that the first stage drives only the
+second.
+
+Floorplan
+---------
+
+The outline is an L. The four partitions sit in a row along the bottom leg,
+``u_part0`` at the left, with a strip of top-level logic above them (the
+spine). The left upright, above ``u_part0``, holds the rest of the top logic
+and its four SRAMs. The ADC/AGC macro of the chip fills the notch at the upper
+right, above the spine. The sizes of every region are derived in the Budgets
+chapter, and the whole outline must stay under 7 mm2.
+
+Top-level signals cannot cross a partition, because the partition routes
+Metal1 to Metal5 and uses TopMetal1 for its grid. Every signal between the top
+and a partition therefore enters the partition on its north edge from the
+spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Region
+     - Arrangement
+   * - partition
+     - Partition control and the lanes in the north, next to the spine, the
+       loop unit below them, and the three 512x64 macros along the south edge.
+   * - channels
+     - Between neighbouring partitions, 40 um wide at most. They hold
+       top-level TopMetal1 supply risers and nothing else.
+   * - spine
+     - About 80 um high along the whole bottom leg, under the notch edge.
+       Sample, command and result pipelines, with the registers for each
+       partition above that partition's pins.
+   * - upright
+     - Above ``u_part0``. The four top-level SRAMs lie along its outer
+       edges with their pins facing the logic.
+
+The SRAM signal escape in the partition is designed rather than left to the
+router. The three 512x64 macros have all their pins on one long edge. They are
+placed at R90 side by side, so that every pin edge faces logic rather than
+another macro. The fallback is to run the prompt-history pair as one
+1024-word memory with shared inputs. Halos around every macro are 10 um or
+less at both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Pins
+     - Edge
+   * - ``smp_*``, ``clk``
+     - the notch's lower inner edge, above the middle of the partition row,
+       where the sample capture registers and the clk root sit
+   * - ``pred_*``, ``meas_*``, ``apb_*``, ``pclk``, ``rst_n``, ``prst_n``,
+       ``test_mode``, ``scan_en``, ``scan_clk``, ``scan_*``
+     - the left edge of the upright
+   * - every ``trk_part`` pin
+     - the partition's north edge, grouped by bus, with ``clk`` at the middle
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Level
+     - Signal layers
+     - Supply layers
+   * - ``trk_part``
+     - Metal1 to Metal5
+     - Metal1 followpins, Metal5 over the SRAMs, TopMetal1 straps
+   * - ``trk_top``
+     - Metal1 to TopMetal1
+     - Metal1 followpins, Metal5 over the SRAMs, TopMetal1 risers and
+       straps, TopMetal2
+
+Metal1, Metal3, Metal5 and TopMetal2 are horizontal, and Metal2, Metal4 and
+TopMetal1 are vertical. In the bottom leg the only vertical supply conductors
+are therefore TopMetal1: the partitions' own straps, and the top's risers in
+the channels.
+
+Power grid
+----------
+
+Supply enters at five taps per rail from the chip's core ring. Four are on the
+bottom edge, one under the middle of each partition, and one is on the left
+edge of the upright. A TopMetal2 bus for each rail runs along the bottom edge
+and joins every partition's TopMetal1 straps at their south ends.
+
+In the partition, the Metal1 followpins are joined to wide TopMetal1 straps
+that run the full height of the partition. The partition routes no signals on
+TopMetal1. Metal5 straps over the SRAMs reach the macros' Metal4 supply pins.
+The partition's supply is fed at the south ends of its TopMetal1 straps, both
+in the layout and in its own sign-off, where those ends are its power
+sources. The climb from the bus to the lanes in the north is therefore counted
+once, in the partition's share of the drop.
+
+The top's grid feeds the spine with TopMetal2 straps along it and TopMetal1
+risers in the channels, which come up from the bottom bus. The upright is fed
+from its tap on the left edge through a TopMetal1 trunk and TopMetal2 straps
+across it. The Budgets chapter gives the widths and pitches, and the hand
+model of both levels that sets them.
