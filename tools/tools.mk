@@ -1,0 +1,70 @@
+# The tools behind each step, and their own options. The project's Makefile names only the
+# variables and functions below.
+GATESYN := gatesyn
+LAYPNR := /usr/local/bin/laypnr
+EQCHECK := eqcheck
+OPENROAD := openroad
+
+KIT_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# synthesis: $(call synthesize,TOP,OUT,SDC,BLACKBOXES,SOURCES)
+SYNTH_LIBS := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+              $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+define synthesize
+	rm -rf $(2) && mkdir -p $(2)
+	SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_SDC='$(3)' SYNTH_BLACKBOXES='$(4)' SYNTH_RTL='$(5)' \
+	SYNTH_THREADS='$(THREADS)' SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	SYNTH_TECH_LEF='$(KIT_DIR)/lef/sg13g2_tech.lef' SYNTH_WIRE_RC='$(KIT_DIR)/setRC.tcl' \
+	$(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }
+	grep -E '^(Note|Warning): \[(FLOW-040|FLOW-046|SDC-00[0-9])\]' $(2)/synth.log || true
+endef
+
+# layout: the stock flow of OpenROAD-flow-scripts, run on laypnr
+# $(call layout_flow,LEVEL) followed by the flow's targets
+LAYOUT_TOOL_OPTIONS := OPENROAD_EXE=$(LAYPNR) PNR_TOOL=laypnr
+define layout_flow
+$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(abspath $(BUILD))/$(1)/orfs \
+	TRK_ROOT=$(CURDIR) TRK_BUILD=$(abspath $(BUILD)) NUM_CORES=$(THREADS) $(LAYOUT_TOOL_OPTIONS)
+endef
+
+# a plain script in the layout tool, on a saved database
+define layout_script
+$(LAYPNR) -exit -no_splash -threads $(THREADS)
+endef
+
+# pictures come from OpenROAD's own viewer, which reads the layout as DEF
+define layout_picture
+QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash
+endef
+
+# equivalence of the last netlist with the RTL: $(call equivalence,TOP,DIR,NETLIST,BLACKBOXES,SOURCES,HINTS)
+# eqcheck refuses links and inputs in its own folder: DIR is a real path, inputs lie in DIR/in
+define equivalence
+	rm -rf $(2) && mkdir -p $(2)/in
+	$(GATESYN) ref --top $(1) $(foreach b,$(4),--blackbox $(b)) $(foreach p,scan_out,--remove-port $(p)) \
+		--lib $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib -o $(2)/in/ref.v $(5) > $(2)/ref.log 2>&1
+	cp $(3) $(2)/in/net.v
+	cp -r $(6) $(2)/in/hints
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/ref.v', 'in/ref.v.boxes']" \
+		"  - ['in/net.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: '$(1)'" \
+		"verilog_design2_top: '$(1)'" \
+		"liberty_files: ['$(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib']" \
+		"mode: replace" \
+		"golden_x: free" \
+		"coarse_cells: true" \
+		"control_rule: off" \
+		"clock: [$(EQ_CLOCKS_$(1))]" \
+		"constants: {scan_en: 0}" \
+		"hints: ['in/hints']" \
+		"budget_wall_s: 1800" > $(2)/job.yaml
+	cd $(2) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -20 $(2)/eqcheck.log; exit $$status
+endef
+EQ_CLOCKS_trk_part := 'clk'
+EQ_CLOCKS_trk_top := 'clk', 'pclk', 'scan_clk'
