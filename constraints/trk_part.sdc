@@ -1,0 +1,84 @@
+# modes: func and shift (set by the mode's own file, or SIGNOFF_MODE); flow when neither is set,
+# which leaves test_mode and scan_en free
+set mode flow
+if {[info exists ::trk_mode]} {
+    set mode $::trk_mode
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+
+# clocks
+if {$mode eq "shift"} {
+    # in shift mode the clk port carries the scan clock
+    create_clock -name scan_clk -period 40.0 [get_ports clk]
+    set_clock_uncertainty -setup 0.23 [get_clocks scan_clk]
+    set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+    set main_clock scan_clk
+} else {
+    create_clock -name clk -period 7.6368 [get_ports clk]
+    set_clock_uncertainty -setup 0.23 [get_clocks clk]
+    set_clock_uncertainty -hold 0.05 [get_clocks clk]
+    set main_clock clk
+}
+set period [get_property [get_clocks $main_clock] period]
+
+# test controls
+if {$mode eq "func"} {
+    # functional mode: scan and test bypasses off
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+    # shift mode: chains shifting, reset synchronizers bypassed
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# drivers and loads
+# views for the top are written without the driver, which the top's own wiring replaces
+if {![info exists ::env(TRK_VIEW)]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.02 [all_outputs]
+
+# boundary buses
+# Every partition signal is registered here and at a spine register in the strip above the
+# north edge, so the path between them is two register stages and the wire across the edge.
+# The spine side takes 40% of the period and the partition side the rest; scan data passes
+# spine registers too. In shift mode every port gets a quarter of the shift period.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival $main_clock]
+set share [expr {$mode eq "shift" ? 0.25 : 0.4}]
+set bus_inputs [get_ports {part_id* smp_data* smp_valid smp_mark cmd_data* cmd_valid res_ready scan_in*}]
+set bus_outputs [get_ports {cmd_ready res_data* res_last res_valid scan_out*}]
+set_input_delay {*}$outside -max [expr {$share * $period}] $bus_inputs
+set_input_delay {*}$outside -min 0.0 $bus_inputs
+set_output_delay {*}$outside -max [expr {$share * $period}] $bus_outputs
+set_output_delay {*}$outside -min 0.0 $bus_outputs
+if {$mode eq "flow"} {
+    # scan_en stays free in the flow so that shift paths get hold repair and a buffer tree
+    set_input_delay {*}$outside -max [expr {0.25 * $period}] [get_ports scan_en]
+    set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+}
+
+# reset
+# rst_n is asserted asynchronously and released through the partition's own synchronizer
+# (bypassed in shift mode), so it gets a bound within one period instead of a clocked budget.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $period
+set_false_path -hold -from [get_ports rst_n]
+
+# memories
+if {$mode ne "shift"} {
+    set history_macros [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"]
+    set history_clocks [get_pins -of_objects $history_macros -filter "direction == input && name == A_CLK"]
+    # The 512x64 wrapper issues at most one access every two cycles and holds address and
+    # enables for both (its assertion checks this), so A_DOUT is captured on the second edge.
+    set_multicycle_path -setup 2 -from $history_clocks
+    # hold stays at the launch edge of the two-cycle read
+    set_multicycle_path -hold 1 -from $history_clocks
+}

@@ -1,0 +1,2 @@
+set ::trk_mode func
+source constraints/trk_top.sdc

@@ -1,0 +1,2 @@
+set ::trk_mode shift
+source constraints/trk_top.sdc
