@@ -1,0 +1,168 @@
+# Forsythia-TRK build: synthesis, layout to placement and beyond, checks and hand-off views.
+# A stage runs again when the content of its inputs changes (sha256 in build/stamps), not
+# their dates, since a checkout lays every file anew while build/ is kept.
+# THREADS: 8 for one run; use 4 for each level when both run side by side (make -j2 THREADS=4).
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build
+THREADS ?= 8
+RTL_DIR ?= rtl
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+include tools/tools.mk
+
+RTL_FILES = $(filter %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+FLOW_COMMON = flow/common.mk flow/tracks.tcl flow/tapcell.tcl flow/fastroute.tcl \
+              flow/scan_swap.tcl flow/scan_stitch.tcl flow/post_cts.tcl flow/report_stage.tcl tools/tools.mk
+
+orfs_results = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
+orfs_reports = $(BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(1)/base
+PART_RESULTS = $(call orfs_results,trk_part)
+TOP_RESULTS = $(call orfs_results,trk_top)
+
+.PHONY: all synth-part place-part route-part abstract-part eqcheck-part early-part \
+        synth-top place-top route-top eqcheck-top early-top check pictures ci-flow \
+        gds lef lib netlist spef sdc clean FORCE
+all: place-top
+
+# input stamps: $(call input_stamp,NAME,FILES,STAGES BEFORE)
+define input_stamp
+$(BUILD)/stamps/$(1).sha: $(3) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# synthesis
+$(eval $(call input_stamp,synth-part,$$(RTL_FILES) constraints/trk_part.sdc tools/synth.tcl tools/tools.mk))
+$(BUILD)/trk_part/synth.done: $(BUILD)/stamps/synth-part.sha
+	$(call synthesize,trk_part,$(BUILD)/trk_part/synth,constraints/trk_part.sdc,,$(RTL_FILES))
+	touch $@
+synth-part: $(BUILD)/trk_part/synth.done
+
+$(eval $(call input_stamp,synth-top,$$(RTL_FILES) constraints/trk_top.sdc tools/synth.tcl tools/tools.mk))
+$(BUILD)/trk_top/synth.done: $(BUILD)/stamps/synth-top.sha
+	$(call synthesize,trk_top,$(BUILD)/trk_top/synth,constraints/trk_top.sdc,trk_part,$(RTL_FILES))
+	touch $@
+synth-top: $(BUILD)/trk_top/synth.done
+
+# floorplan and placement; each stage leaves its database (2_floorplan.odb, 3_place.odb)
+# $(call place_level,LEVEL)
+define place_level
+	rm -rf $(BUILD)/$(1)/orfs
+	mkdir -p $(call orfs_results,$(1))
+	cp $(BUILD)/$(1)/synth/$(1).v $(call orfs_results,$(1))/1_2_yosys.v
+	cp constraints/$(1).sdc $(call orfs_results,$(1))/1_2_yosys.sdc
+	$(call layout_flow,$(1)) do-1_synth do-floorplan do-place > $(BUILD)/$(1)/place.log 2>&1 || { tail -40 $(BUILD)/$(1)/place.log; exit 1; }
+	$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl REPORT_STAGE=3_place > $(BUILD)/$(1)/report_place.log 2>&1
+	mkdir -p $(BUILD)/$(1)/results
+	cp $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/results/1_synth.v
+	cp $(call orfs_results,$(1))/2_floorplan.odb $(call orfs_results,$(1))/3_place.odb $(call orfs_results,$(1))/3_place.def $(BUILD)/$(1)/results/
+	cp $(call orfs_reports,$(1))/3_place.* $(BUILD)/$(1)/results/
+	cat $(call orfs_reports,$(1))/3_place.summary
+endef
+
+$(eval $(call input_stamp,place-part,$$(BUILD)/trk_part/synth/trk_part.v constraints/trk_part.sdc $$(FLOW_COMMON) $$(wildcard flow/trk_part/*),$$(BUILD)/trk_part/synth.done))
+$(BUILD)/trk_part/place.done: $(BUILD)/stamps/place-part.sha
+	$(call place_level,trk_part)
+	touch $@
+place-part: $(BUILD)/trk_part/place.done
+
+# partition views for the top: a LEF and one Liberty per corner, each corner in a session of
+# its own, from the SDC without its port drivers
+PART_VIEWS = $(BUILD)/trk_part/views
+$(BUILD)/trk_part/views.done: $(BUILD)/trk_part/place.done flow/write_views.tcl
+	rm -rf $(PART_VIEWS) && mkdir -p $(PART_VIEWS)
+	for corner in slow fast typ; do \
+		$(call layout_flow,trk_part) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl VIEW_STAGE=3_place \
+			VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(PART_VIEWS)) TRK_VIEW=1 > $(PART_VIEWS)/$$corner.log 2>&1 \
+			|| { tail -20 $(PART_VIEWS)/$$corner.log; exit 1; }; \
+	done
+	touch $@
+abstract-part: $(BUILD)/trk_part/views.done
+
+$(eval $(call input_stamp,place-top,$$(BUILD)/trk_top/synth/trk_top.v $$(PART_VIEWS)/trk_part.lef $$(PART_VIEWS)/trk_part_slow.lib $$(PART_VIEWS)/trk_part_fast.lib constraints/trk_top.sdc $$(FLOW_COMMON) $$(wildcard flow/trk_top/*),$$(BUILD)/trk_top/synth.done $$(BUILD)/trk_part/views.done))
+$(BUILD)/trk_top/place.done: $(BUILD)/stamps/place-top.sha
+	$(call place_level,trk_top)
+	touch $@
+place-top: $(BUILD)/trk_top/place.done
+
+# clock tree and routing
+# $(call route_level,LEVEL)
+define route_level
+	$(call layout_flow,$(1)) do-cts do-route > $(BUILD)/$(1)/route.log 2>&1 || { tail -40 $(BUILD)/$(1)/route.log; exit 1; }
+	$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl REPORT_STAGE=5_route > $(BUILD)/$(1)/report_route.log 2>&1
+	cp $(call orfs_results,$(1))/4_cts.odb $(call orfs_results,$(1))/5_route.odb $(call orfs_results,$(1))/5_route.def $(BUILD)/$(1)/results/
+	cp $(call orfs_reports,$(1))/5_route.* $(BUILD)/$(1)/results/
+	cat $(call orfs_reports,$(1))/5_route.summary
+endef
+$(BUILD)/trk_part/route.done: $(BUILD)/trk_part/place.done
+	$(call route_level,trk_part)
+	touch $@
+$(BUILD)/trk_top/route.done: $(BUILD)/trk_top/place.done
+	$(call route_level,trk_top)
+	touch $@
+route-part: $(BUILD)/trk_part/route.done
+route-top: $(BUILD)/trk_top/route.done
+
+# floorplan and scan targets on the placed databases
+check: $(BUILD)/trk_part/place.done $(BUILD)/trk_top/place.done
+	CHECK_LEVEL=trk_part CHECK_ODB=$(BUILD)/trk_part/results/3_place.odb CHECK_CONFIG=flow/trk_part/config.mk \
+		$(layout_script) scripts/check_floorplan.tcl
+	CHECK_LEVEL=trk_top CHECK_ODB=$(BUILD)/trk_top/results/3_place.odb CHECK_CONFIG=flow/trk_top/config.mk \
+		$(layout_script) scripts/check_floorplan.tcl
+
+# early sign-off: constraints and taps on the placed layout
+early-part: $(BUILD)/trk_part/place.done
+	signoff run signoff/trk_part.toml --early $(BUILD)/trk_part/results/3_place.def
+early-top: $(BUILD)/trk_top/place.done
+	signoff run signoff/trk_top.toml --early $(BUILD)/trk_top/results/3_place.def
+
+# equivalence of the last netlist of each level with the RTL
+eqcheck-part: $(BUILD)/trk_part/place.done
+	$(call layout_flow,trk_part) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl NETLIST_STAGE=$(LAST_STAGE) > $(BUILD)/trk_part/netlist.log 2>&1
+	$(call equivalence,trk_part,$(realpath $(BUILD))/trk_part/eqcheck,$(PART_RESULTS)/$(LAST_STAGE).eq.v,,$(addprefix $(CURDIR)/,$(RTL_FILES)),$(BUILD)/trk_part/synth/hints)
+eqcheck-top: $(BUILD)/trk_top/place.done
+	$(call layout_flow,trk_top) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl NETLIST_STAGE=$(LAST_STAGE) > $(BUILD)/trk_top/netlist.log 2>&1
+	$(call equivalence,trk_top,$(realpath $(BUILD))/trk_top/eqcheck,$(TOP_RESULTS)/$(LAST_STAGE).eq.v,trk_part,$(addprefix $(CURDIR)/,$(RTL_FILES)),$(BUILD)/trk_top/synth/hints)
+LAST_STAGE ?= 3_place
+
+# layout pictures for runs/
+IMAGE_LEFS = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
+             $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+pictures: $(BUILD)/trk_part/place.done $(BUILD)/trk_top/place.done
+	IMAGE_LEFS='$(IMAGE_LEFS)' IMAGE_DEF=$(PART_RESULTS)/3_place.def IMAGE_PNG=runs/trk_part_place.png \
+		$(layout_picture) flow/save_image.tcl > $(BUILD)/trk_part/picture.log 2>&1
+	IMAGE_LEFS='$(IMAGE_LEFS) $(PART_VIEWS)/trk_part.lef' IMAGE_DEF=$(TOP_RESULTS)/3_place.def IMAGE_PNG=runs/trk_top_place.png \
+		$(layout_picture) flow/save_image.tcl > $(BUILD)/trk_top/picture.log 2>&1
+
+# what CI runs of the flow
+ci-flow: check early-part early-top eqcheck-part eqcheck-top route-part route-top
+
+# hand-off views, as far as the flow has gone
+HANDOFF = $(BUILD)/handoff
+gds: $(BUILD)/trk_part/route.done $(BUILD)/trk_top/route.done
+	$(call layout_flow,trk_part) do-finish > $(BUILD)/trk_part/finish.log 2>&1
+	$(call layout_flow,trk_top) do-finish > $(BUILD)/trk_top/finish.log 2>&1
+	mkdir -p $(HANDOFF) && cp $(PART_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds -t $(HANDOFF) 2>/dev/null || true
+lef lib: $(BUILD)/trk_part/views.done
+	mkdir -p $(HANDOFF) && cp $(PART_VIEWS)/trk_part.lef $(PART_VIEWS)/*.lib $(HANDOFF)/
+netlist: $(BUILD)/trk_part/place.done $(BUILD)/trk_top/place.done
+	mkdir -p $(HANDOFF)
+	$(call layout_flow,trk_part) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl NETLIST_STAGE=$(LAST_STAGE) > $(BUILD)/trk_part/netlist.log 2>&1
+	$(call layout_flow,trk_top) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl NETLIST_STAGE=$(LAST_STAGE) > $(BUILD)/trk_top/netlist.log 2>&1
+	cp $(PART_RESULTS)/$(LAST_STAGE).v $(HANDOFF)/trk_part.v
+	cp $(TOP_RESULTS)/$(LAST_STAGE).v $(HANDOFF)/trk_top.v
+spef: $(BUILD)/trk_part/route.done $(BUILD)/trk_top/route.done
+	$(call layout_flow,trk_part) do-finish > $(BUILD)/trk_part/finish.log 2>&1
+	$(call layout_flow,trk_top) do-finish > $(BUILD)/trk_top/finish.log 2>&1
+	mkdir -p $(HANDOFF) && cp $(PART_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.spef -t $(HANDOFF)
+sdc:
+	mkdir -p $(HANDOFF) && cp constraints/trk_part.sdc constraints/trk_top.sdc $(HANDOFF)/
+
+clean:
+	rm -rf $(BUILD)/trk_part $(BUILD)/trk_top $(BUILD)/stamps $(HANDOFF)

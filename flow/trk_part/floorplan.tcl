@@ -1,0 +1,108 @@
+# partition floorplan: outline from the synthesized area, memories along the south edge,
+# pins on the north edge
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_w 0.48
+set row_h 3.78
+
+proc snap_up {value step} {
+    expr {ceil($value / $step - 1e-9) * $step}
+}
+
+# standard-cell area, with every flip-flop at the size of its scan twin, and memories
+set cell_area 0.0
+set memories {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend memories [$inst getName]
+        continue
+    }
+    if {[regexp {^sg13g2_(dfrbpq?_[0-9]+)$} [$master getName] -> kind]} {
+        set master [[ord::get_db] findMaster sg13g2_s$kind]
+    }
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set memories [lsort $memories]
+if {[llength $memories] != 3} {
+    utl::error FLW 901 "expected three memories in the partition, found [llength $memories]"
+}
+set master [[$block findInst [lindex $memories 0]] getMaster]
+# turned by R90: the long edge is upright and the pins face east
+set mem_w [expr {[$master getHeight] / double($dbu)}]
+set mem_h [expr {[$master getWidth] / double($dbu)}]
+
+# Each memory's pins face a channel of standard cells to its east, which holds its wrapper
+# registers and carries its signals north. Channel width follows from the core width.
+set halo [lindex $::env(MACRO_PLACE_HALO) 0]
+set core_w [snap_up $::env(PART_CORE_WIDTH) $site_w]
+set channel [expr {($core_w - 3 * $mem_w - 5 * $halo) / 3.0}]
+if {$channel < 40.0} {
+    utl::error FLW 902 "memory channels of [format %.1f $channel] um leave no room for their wrappers"
+}
+
+# core height: standard cells at the target utilization over the core less memories and halos
+set keepout [expr {3 * ($mem_w + $halo) * ($mem_h + $halo) + 2 * $halo * ($mem_h + $halo)}]
+set free_area [expr {$cell_area / $::env(PART_UTILIZATION)}]
+set core_h [snap_up [expr {($free_area + $keepout) / $core_w}] $row_h]
+set margin_x [expr {10 * $site_w}]
+set margin_y $row_h
+set die_w [expr {$core_w + 2 * $margin_x}]
+set die_h [expr {$core_h + 2 * $margin_y}]
+utl::info FLW 903 [format "partition: cells %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, channels %.1f um" \
+    $cell_area $core_w $core_h $die_w $die_h $channel]
+
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_w $die_h] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_w}] [expr {$margin_y + $core_h}]]
+source $::env(MAKE_TRACKS)
+
+# memories, west to east in name order
+set x $margin_x
+foreach name $memories {
+    set inst [$block findInst $name]
+    place_macro -macro_name $name -location [list $x $margin_y] -orientation R90 -exact
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + $mem_w + 2 * $halo + $channel}]
+}
+
+# pins on the north edge, grouped by bus, clk in the middle
+# west of clk: scan in, command bus, static controls, sample bus; east: result bus, scan out
+set pin_pitch 3.84
+set group_gap 11.52
+set west_groups {scan_in* {cmd_ready cmd_valid} cmd_data* {part_id* rst_n test_mode scan_en} {smp_mark smp_valid} smp_data*}
+set east_groups {{res_ready res_valid res_last} res_data* scan_out*}
+set middle [expr {$die_w / 2.0}]
+set top_y $die_h
+
+proc ports_in_order {pattern} {
+    set names {}
+    foreach pattern_word $pattern {
+        foreach port [get_ports $pattern_word] {
+            lappend names [get_full_name $port]
+        }
+    }
+    lsort -dictionary -unique $names
+}
+
+place_pin -pin_name clk -layer Metal4 -location [list [snap_up $middle $site_w] $top_y] -force_to_die_boundary
+set x [expr {$middle - $group_gap}]
+foreach group [lreverse $west_groups] {
+    foreach name [lreverse [ports_in_order $group]] {
+        place_pin -pin_name $name -layer Metal4 -location [list [snap_up $x $site_w] $top_y] -force_to_die_boundary
+        set x [expr {$x - $pin_pitch}]
+    }
+    set x [expr {$x - $group_gap}]
+}
+set west_end $x
+set x [expr {$middle + $group_gap}]
+foreach group $east_groups {
+    foreach name [ports_in_order $group] {
+        place_pin -pin_name $name -layer Metal4 -location [list [snap_up $x $site_w] $top_y] -force_to_die_boundary
+        set x [expr {$x + $pin_pitch}]
+    }
+    set x [expr {$x + $group_gap}]
+}
+if {$x > $die_w || $west_end < 0} {
+    utl::error FLW 904 "north-edge pins do not fit the partition width"
+}

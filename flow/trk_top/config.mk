@@ -1,0 +1,22 @@
+export DESIGN_NAME = trk_top
+export DESIGN_NICKNAME = trk_top
+MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# partition views from its own flow
+PART_VIEWS = $(TRK_BUILD)/trk_part/views
+EXTRA_LEFS = $(PART_VIEWS)/trk_part.lef
+EXTRA_SLOW_LIBS = $(PART_VIEWS)/trk_part_slow.lib
+EXTRA_FAST_LIBS = $(PART_VIEWS)/trk_part_fast.lib
+EXTRA_TYP_LIBS = $(PART_VIEWS)/trk_part_typ.lib
+include $(TRK_ROOT)/flow/common.mk
+
+# outline: bottom leg from the partitions, upright from the area
+export TOP_CHANNEL = 30
+export TOP_SPINE_HEIGHT = 80
+export TOP_UTILIZATION = 0.62
+export FOOTPRINT_TCL = $(TRK_ROOT)/flow/trk_top/floorplan.tcl
+export PDN_TCL = $(TRK_ROOT)/flow/trk_top/pdn.tcl
+
+# routing: signals up to TopMetal1, TopMetal2 for the grid
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1

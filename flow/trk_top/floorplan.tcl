@@ -1,0 +1,170 @@
+# top floorplan: an L inside a rectangular die. The bottom leg holds the four partitions in a
+# row under the spine strip; the upright at the left holds the top logic with its memories on
+# its outer edges. The notch at the upper right, where the ADC/AGC sits, is closed to cells
+# and wires.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set site_w 0.48
+set row_h 3.78
+
+proc snap_up {value step} {
+    expr {ceil($value / $step - 1e-9) * $step}
+}
+proc um {value} {
+    expr {int(round($value * [[ord::get_db_block] getDbUnitsPerMicron]))}
+}
+
+# cells, with flip-flops at the size of their scan twins; partitions and memories
+set cell_area 0.0
+set partitions {}
+set buffers {}
+set tables {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    switch -glob -- [$master getName] {
+        trk_part {
+            lappend partitions [$inst getName]
+        }
+        RM_IHPSG13_1P_512x64* {
+            lappend buffers [$inst getName]
+        }
+        RM_IHPSG13_1P_256x32* {
+            lappend tables [$inst getName]
+        }
+        default {
+            if {[regexp {^sg13g2_(dfrbpq?_[0-9]+)$} [$master getName] -> kind]} {
+                set master [$db findMaster sg13g2_s$kind]
+            }
+            set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        }
+    }
+}
+set partitions [lsort $partitions]
+set buffers [lsort $buffers]
+if {[llength $partitions] != 4 || [llength $buffers] != 3 || [llength $tables] != 1} {
+    utl::error FLW 931 "expected 4 partitions, 3 512x64 and one 256x32 memory"
+}
+set part_master [[$block findInst [lindex $partitions 0]] getMaster]
+set part_w [expr {[$part_master getWidth] / double($dbu)}]
+set part_h [expr {[$part_master getHeight] / double($dbu)}]
+set buffer_master [[$block findInst [lindex $buffers 0]] getMaster]
+set buffer_long [expr {[$buffer_master getWidth] / double($dbu)}]
+set buffer_short [expr {[$buffer_master getHeight] / double($dbu)}]
+set table_master [[$block findInst [lindex $tables 0]] getMaster]
+set table_long [expr {[$table_master getWidth] / double($dbu)}]
+set table_short [expr {[$table_master getHeight] / double($dbu)}]
+set halo [lindex $::env(MACRO_PLACE_HALO) 0]
+
+# bottom leg: a margin for the TopMetal2 supply bus under the partitions' south ends, the
+# partitions with channels between them, then the spine strip
+set channel [snap_up $::env(TOP_CHANNEL) $site_w]
+set spine_h [snap_up $::env(TOP_SPINE_HEIGHT) $row_h]
+set margin_x [expr {10 * $site_w}]
+set margin_y [expr {2 * $row_h}]
+set leg_w [expr {4 * $part_w + 3 * $channel}]
+set spine_y [snap_up [expr {$margin_y + $part_h + $halo}] $row_h]
+
+# upright: the 512x64 memory and the 256x32 table side by side along the north edge, pins
+# facing south; one 512x64 down each of the west and east edges below them, pins facing in
+set upright_w [snap_up [expr {$buffer_long + $table_long + 3 * $halo}] $site_w]
+set upright_keepout [expr {($buffer_long + $halo) * ($buffer_short + $halo)
+    + ($table_long + 2 * $halo) * ($table_short + $halo)
+    + 2 * ($buffer_short + $halo) * ($buffer_long + $halo)}]
+set spine_area [expr {$leg_w * $spine_h}]
+set free_area [expr {$cell_area / $::env(TOP_UTILIZATION)}]
+set upright_h [expr {($free_area - $spine_area + $upright_keepout) / $upright_w}]
+set least_h [expr {$buffer_short + $buffer_long + 3 * $halo}]
+if {$upright_h < $least_h} {
+    utl::warn FLW 932 [format "upright of %.0f um raised to %.0f um to hold its memories" $upright_h $least_h]
+    set upright_h $least_h
+}
+set upright_h [snap_up $upright_h $row_h]
+set core_w [snap_up $leg_w $site_w]
+set core_top [expr {$spine_y + $spine_h + $upright_h}]
+set die_w [expr {$core_w + 2 * $margin_x}]
+set die_h [expr {$core_top + $margin_y}]
+set notch_x [expr {$margin_x + $upright_w}]
+set notch_y [expr {$spine_y + $spine_h}]
+set outline [expr {($die_w * $die_h - ($die_w - $notch_x) * ($die_h - $notch_y)) / 1e6}]
+utl::info FLW 933 [format "top: cells %.0f um2, leg %.1f x %.1f um, upright %.1f x %.1f um, die %.1f x %.1f um, L outline %.3f mm2" \
+    $cell_area $die_w $notch_y $upright_w [expr {$die_h - $notch_y}] $die_w $die_h $outline]
+
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_w $die_h] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_w}] $core_top]
+source $::env(MAKE_TRACKS)
+
+# the notch: no cells and no wires
+set notch [list [um $notch_x] [um $notch_y] [um $die_w] [um $die_h]]
+odb::dbBlockage_create $block {*}$notch
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+        odb::dbObstruction_create $block $layer {*}$notch
+    }
+}
+
+# the partition row takes no cells: its channels carry supply risers only
+odb::dbBlockage_create $block [um $margin_x] [um $margin_y] [um [expr {$margin_x + $core_w}]] [um $spine_y]
+
+# partitions, u_part0 at the left
+set x $margin_x
+foreach name $partitions {
+    place_macro -macro_name $name -location [list $x $margin_y] -orientation R0 -exact
+    [$block findInst $name] setPlacementStatus FIRM
+    set x [expr {$x + $part_w + $channel}]
+}
+
+# memories of the upright
+lassign $buffers north west east
+set top_edge $core_top
+place_macro -macro_name $north -location [list $margin_x [expr {$top_edge - $buffer_short}]] -orientation R0 -exact
+place_macro -macro_name [lindex $tables 0] \
+    -location [list [expr {$margin_x + $buffer_long + 2 * $halo}] [expr {$top_edge - $table_short}]] -orientation R0 -exact
+set column_top [expr {$top_edge - $buffer_short - $halo}]
+place_macro -macro_name $west -location [list $margin_x [expr {$column_top - $buffer_long}]] -orientation R90 -exact
+place_macro -macro_name $east \
+    -location [list [expr {$margin_x + $upright_w - $buffer_short}] [expr {$column_top - $buffer_long}]] -orientation R270 -exact
+foreach name [concat $buffers $tables] {
+    [$block findInst $name] setPlacementStatus FIRM
+}
+
+# pins
+# sample bus and clk on the notch's lower edge above the middle of the partition row
+set pin_pitch 3.84
+set group_gap 11.52
+proc place_row {groups x y dx dy layer} {
+    foreach group $groups {
+        set names {}
+        foreach pattern $group {
+            foreach port [get_ports $pattern] {
+                lappend names [get_full_name $port]
+            }
+        }
+        foreach name [lsort -dictionary -unique $names] {
+            place_pin -pin_name $name -layer $layer -location [list $x $y]
+            set x [expr {$x + $dx}]
+            set y [expr {$y + $dy}]
+        }
+        set x [expr {$x + 3 * $dx}]
+        set y [expr {$y + 3 * $dy}]
+    }
+}
+set middle [snap_up [expr {$margin_x + $leg_w / 2.0}] $site_w]
+place_pin -pin_name clk -layer Metal4 -location [list $middle $notch_y]
+place_row {{smp_valid} smp_data*} [expr {$middle + $group_gap}] $notch_y $pin_pitch 0 Metal4
+
+# the rest on the upright's west edge, from the top down: prediction, measurement, APB with
+# pclk, then resets, test controls and scan
+set west_groups {pred_data* {pred_last pred_valid pred_ready} meas_data* {meas_last meas_valid meas_ready}
+    {apb_psel apb_penable apb_pwrite} apb_paddr* apb_pwdata* apb_prdata* {apb_pready apb_pslverr} pclk
+    {prst_n rst_n} {test_mode scan_en scan_clk} scan_in* scan_out*}
+set count 0
+foreach group $west_groups {
+    incr count [expr {[llength [get_ports $group]] + 3}]
+}
+set west_pitch [expr {floor(($die_h - $notch_y - 2 * $group_gap) / $count / 0.42) * 0.42}]
+if {$west_pitch < 0.84} {
+    utl::error FLW 934 "west-edge pins do not fit the upright"
+}
+place_row $west_groups 0 [expr {$die_h - $group_gap}] 0 -$west_pitch Metal3

@@ -1,0 +1,60 @@
+# supplies: cells, memories and partitions on VDD and VSS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# the floorplan's bands, from the placed partitions
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set parts {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "trk_part"} {
+        lappend parts [list [[$inst getBBox] xMin] $inst]
+    }
+}
+set parts [lmap item [lsort -integer -index 0 $parts] { lindex $item 1 }]
+set first [[lindex $parts 0] getBBox]
+set second [[lindex $parts 1] getBBox]
+set part_top [expr {([$first yMax] - [$core yMin]) / double($dbu)}]
+set part_pitch [expr {([$second xMin] - [$first xMin]) / double($dbu)}]
+set channel_middle [expr {([$first xMax] + [$second xMin]) / 2.0 / $dbu - [$core xMin] / double($dbu)}]
+set core_h [expr {[$core dy] / double($dbu)}]
+
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+
+# TopMetal1 over the spine and the upright; over the partitions their own TopMetal1 stands
+add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -spacing 4.0 -pitch 40.0 -offset 8.0
+# risers in the channels join the spine's straps to the bus below the partitions
+add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -spacing 4.0 -pitch $part_pitch \
+    -offset [expr {$part_pitch - ($part_pitch - $channel_middle) - 12.0}] -number_of_straps 6
+
+# TopMetal2: the bus along the bottom edge under the partitions' south ends, then straps
+# over the spine and the upright only
+add_pdn_stripe -grid core -layer TopMetal2 -width 12.0 -spacing 4.0 -pitch [expr {2 * $core_h}] -offset 0.5 -number_of_straps 2
+set above [expr {$part_top + 14.0}]
+add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -spacing 4.0 -pitch 40.0 -offset $above \
+    -number_of_straps [expr {2 * int(($core_h - $above) / 40.0)}]
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# partitions: their TopMetal1 straps meet the bus
+define_pdn_grid -name partitions -macro -cells trk_part -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
+
+# memories upright (R0, MX): Metal4 supply pins run north to south, crossed by Metal5 straps
+define_pdn_grid -name memories_flat -macro -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} \
+    -orient {R0 MX MY R180} -voltage_domains CORE
+add_pdn_stripe -grid memories_flat -layer Metal5 -width 2.0 -spacing 2.0 -pitch 20.0 -offset 4.0
+add_pdn_connect -grid memories_flat -layers {Metal4 Metal5}
+add_pdn_connect -grid memories_flat -layers {Metal5 TopMetal1}
+
+# memories turned (R90, R270): their pins run east to west under the TopMetal1 straps
+define_pdn_grid -name memories_turned -macro -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} \
+    -orient {R90 R270 MXR90 MYR90} -voltage_domains CORE
+add_pdn_connect -grid memories_turned -layers {Metal4 TopMetal1}
