@@ -120,9 +120,14 @@ incremented after step 9).
    epoch before it (``load_offset`` of them, reported in the measurement) are
    updated with the old rates and every later one with the new rates.
 
-The epoch count is incremented at step 9, and the epoch report for ``c``
-(which the projection answers with a correction for ``c + 2``) is sent at
-the dump.
+The epoch count is incremented at step 9. The epoch report for ``c``, which
+the projection answers with a correction for ``c + 2``, is sent at the rate
+load, ahead of the measurement if there is one. ``load_latency`` counts the
+cycles from the lane's dump to the load. Both fall at the slot's position
+in the ring, so it is a multiple of 4. ``load_offset`` counts the samples
+of the slot after the dump up to and including the pass in which the load
+lands. Gains are unsigned. A measurement's lock flag needs two completions
+after a ``CONFIG``.
 
 Projection
 ----------

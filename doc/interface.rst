@@ -52,7 +52,8 @@ every cycle in which ``smp_valid`` is 1. The sample rate is one quarter of the
 ``clk`` rate (32.736 MS/s), and ``smp_valid`` must not be 1 in more than one
 cycle of any four consecutive cycles. A sample that arrives less than four
 cycles after the previous one is an overrun: it is counted in ``OVERRUNS``
-and is integrated by only some channels.
+and replaces the held sample, so the slots that had not yet taken the held
+sample integrate the new one instead, and the others skip it.
 
 Every sample is given a 32-bit sample time ``T`` at the capture register: the
 first sample taken after ``rst_n`` is released has ``T = 0`` and every later
@@ -228,9 +229,13 @@ Type  Name         Beats  Beat 0 fields
 The top replaces the type by the sequence number and extends the sample time
 to 32 bits before a ``MEAS`` record leaves on ``meas_*``. The partition keeps
 a result buffer of 16 beats. The loop unit never waits on it: a record that
-finds no room is dropped and counted in ``RESULT_DROPS``. ``res_ready`` is
-held 1 by the top except for at most 3 cycles in any 8 while it merges the
-four partitions' results.
+finds no room is dropped whole and counted in ``RESULT_DROPS``. ``READ``
+records wait for room and are never dropped. The top
+merges the four partitions' results one beat per cycle, and ``res_ready``
+is 0 while the top's queue for that partition is more than half full.
+Results are a small fraction of that rate, so the buffer only has to absorb
+the burst of epoch reports when every slot of a partition dumps within a
+few cycles.
 
 Registers
 ---------
@@ -285,10 +290,10 @@ Offset ``0x0100 + part * 0x20 + index * 4``, for partition 0 to 3.
 =====  ==================  ======  ======  ========================================
 Index  Name                Access  Reset   Function
 =====  ==================  ======  ======  ========================================
-0      ``K1``              RW      0       [15:0] PLL proportional gain
-1      ``K2``              RW      0       [15:0] PLL rate gain
-2      ``K3``              RW      0       [15:0] PLL acceleration gain
-3      ``KD``              RW      0       [15:0] DLL gain
+0      ``K1``              RW      0       [15:0] PLL proportional gain, unsigned
+1      ``K2``              RW      0       [15:0] PLL rate gain, unsigned
+2      ``K3``              RW      0       [15:0] PLL acceleration gain, unsigned
+3      ``KD``              RW      0       [15:0] DLL gain, unsigned
 4      ``OVERRUNS``        RO      0       [15:0] sample overruns, saturating
 5      ``RESULT_DROPS``    RO      0       [15:0] dropped result records, saturating
 =====  ==================  ======  ======  ========================================
@@ -308,7 +313,7 @@ Index  Name                 Access  Reset   Function
 0x00   ``CONFIG``           RW      0       [0] enable, [1] system (0 L5Q, 1 E5a-Q),
                                             [8:2] coherent length ``N`` in ms (0 reads as 1,
                                             values above 100 as 100), [15:9] secondary code
-                                            start index (0 to 99)
+                                            start index (0 to 99, larger values taken as 0)
 0x01   ``CODE_INIT``        RW      0       [13:0] initial state of code register 2
 0x02   ``CARR_RATE_LO``     RW      0       [31:0] carrier rate bits [31:0]
 0x03   ``CARR_RATE_HI``     RW      0       [15:0] carrier rate bits [47:32]; writing loads
@@ -335,13 +340,17 @@ channel at a time, followed by ``CONFIG`` or by the loading write.
 
 Writing ``CONFIG`` configures the channel. The write flushes the slot's
 correction queue, increments its ``config_tag`` (4 bits), clears its epoch
-count, coherent sum, code error, loop integrator ``A_int``, previous phase
-error and lock state, sets the secondary code index to the start index, sets
+count, coherent sum, code error, previous phase error and lock state, sets
+the loop integrator ``A_int`` from ``CARR_ACCEL``, sets the secondary code index to the start index, sets
 the carrier phase to 0, and sets the code state from ``CODE_START`` and
 ``CODE_INIT``, with ``F`` from ``CARR_RATE``, ``A`` from ``CARR_ACCEL`` and
-``R`` from ``CODE_RATE``. The channel integrates from the first sample that
-its lane processes after the write. A channel with enable 0 integrates
-nothing, sends nothing and keeps its state.
+``R`` from ``CODE_RATE``. The code registers are brought to the start chip
+by a seek of up to 69 cycles, and the state is then loaded at the slot's
+next pass of the lane ring, at most 80 cycles after the command was
+accepted. ``cmd_ready`` is 0 meanwhile. The channel integrates from the
+first sample that its lane processes after the load. A channel with enable 0
+integrates nothing and sends nothing. Its lane state is not kept, since
+the next ``CONFIG`` reloads it.
 
 Writing ``CARR_RATE_HI``, ``CARR_ACCEL`` or ``CODE_RATE`` of an enabled
 channel loads that rate into the lane at the channel's next pass of the lane
