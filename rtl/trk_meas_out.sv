@@ -1,0 +1,181 @@
+module trk_meas_out (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        in_valid,
+  input  logic [63:0] in_data,
+  input  logic        in_last,
+  input  logic [31:0] time_now,
+
+  output logic [63:0] meas_data,
+  output logic        meas_last,
+  output logic        meas_valid,
+  input  logic        meas_ready,
+
+  input  logic        bus_req,
+  input  logic        bus_write,
+  input  logic [15:0] bus_addr,
+  input  logic [31:0] bus_wdata,
+  output logic        bus_ack,
+  output logic [31:0] bus_rdata,
+  output logic        bus_err
+);
+
+  localparam int RECORDS = 4;
+  localparam int BEATS   = 6;
+
+  localparam logic [15:0] DROPS_ADDR = 16'h001C;
+
+  logic [7:0]  sequence_number;
+  logic [15:0] drops;
+  logic        in_record;
+  logic        keeping;
+  logic [2:0]  in_beat;
+  logic        first_beat;
+  logic        room;
+  logic        accept_record;
+  logic        write_beat;
+  logic [15:0] stamp;
+  logic        stamp_wrapped;
+  logic [63:0] write_data;
+
+  logic [1:0]  write_slot;
+  logic [1:0]  read_slot;
+  logic [2:0]  read_beat;
+  logic [2:0]  slots_used;
+  logic [2:0]  slots_complete;
+  logic        slot_allocated;
+  logic        slot_written;
+  logic        slot_released;
+  logic        load_output;
+  logic [63:0] store [RECORDS][BEATS];
+  logic [63:0] read_word;
+
+  // record framing at the input
+  assign first_beat    = in_valid && !in_record;
+  assign room          = slots_used != 3'(RECORDS);
+  assign accept_record = first_beat && room;
+  assign write_beat    = in_valid && (accept_record || (in_record && keeping));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_record <= 1'b0;
+      keeping   <= 1'b0;
+      in_beat   <= 3'd0;
+    end else if (in_valid) begin
+      in_record <= !in_last;
+      if (first_beat) begin
+        keeping <= room;
+      end
+      in_beat <= in_last ? 3'd0 : in_beat + 3'd1;
+    end
+  end
+
+  // sequence number and drop count, one per record offered
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sequence_number <= 8'd0;
+      drops           <= 16'd0;
+    end else if (first_beat) begin
+      sequence_number <= sequence_number + 8'd1;
+      if (!room && drops != 16'hFFFF) begin
+        drops <= drops + 16'd1;
+      end
+    end
+  end
+
+  // sample time to 32 bits: the latest time not after time_now with these low bits
+  assign stamp         = in_data[47:32];
+  assign stamp_wrapped = stamp > time_now[15:0];
+
+  always_comb begin
+    write_data = in_data;
+    if (in_beat == 3'd0) begin
+      write_data[63:56] = sequence_number;
+    end
+    if (in_beat == 3'd1) begin
+      write_data[63:32] = {time_now[31:16] - {15'd0, stamp_wrapped}, stamp};
+    end
+  end
+
+  // record store
+  always_ff @(posedge clk) begin
+    if (write_beat) begin
+      store[write_slot][in_beat] <= write_data;
+    end
+  end
+
+  assign slot_allocated = accept_record;
+  assign slot_written   = write_beat && in_last;
+  assign load_output    = slots_complete != 3'd0 && (!meas_valid || meas_ready);
+  assign slot_released  = load_output && read_beat == 3'(BEATS - 1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_slot     <= 2'd0;
+      read_slot      <= 2'd0;
+      read_beat      <= 3'd0;
+      slots_used     <= 3'd0;
+      slots_complete <= 3'd0;
+    end else begin
+      if (slot_written) begin
+        write_slot <= write_slot + 2'd1;
+      end
+      if (load_output) begin
+        if (slot_released) begin
+          read_beat <= 3'd0;
+          read_slot <= read_slot + 2'd1;
+        end else begin
+          read_beat <= read_beat + 3'd1;
+        end
+      end
+      slots_used     <= slots_used + {2'd0, slot_allocated} - {2'd0, slot_released};
+      slots_complete <= slots_complete + {2'd0, slot_written} - {2'd0, slot_released};
+    end
+  end
+
+  // output register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meas_valid <= 1'b0;
+      meas_last  <= 1'b0;
+    end else if (!meas_valid || meas_ready) begin
+      meas_valid <= slots_complete != 3'd0;
+      meas_last  <= slot_released;
+    end
+  end
+
+  always_comb begin
+    case (read_beat)
+      3'd0:    read_word = store[read_slot][0];
+      3'd1:    read_word = store[read_slot][1];
+      3'd2:    read_word = store[read_slot][2];
+      3'd3:    read_word = store[read_slot][3];
+      3'd4:    read_word = store[read_slot][4];
+      default: read_word = store[read_slot][5];
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_output) begin
+      meas_data <= read_word;
+    end
+  end
+
+  // drop count on the register bus, writes ignored
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_ack <= 1'b0;
+    end else begin
+      bus_ack <= bus_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bus_req) begin
+      bus_rdata <= {16'd0, drops};
+      bus_err   <= bus_addr != DROPS_ADDR;
+    end
+  end
+
+endmodule

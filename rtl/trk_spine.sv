@@ -1,0 +1,382 @@
+module trk_spine #(
+  parameter int RESULT_DEPTH = 12
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_mode,
+
+  input  logic [7:0]       smp_data,
+  input  logic             smp_valid,
+  output logic [31:0]      time_now,
+
+  output logic [3:0]       part_rst_n,
+  output logic [3:0][7:0]  part_smp_data,
+  output logic [3:0]       part_smp_valid,
+  output logic [3:0]       part_smp_mark,
+  output logic [3:0][71:0] part_cmd_data,
+  output logic [3:0]       part_cmd_valid,
+  input  logic [3:0]       part_cmd_ready,
+  input  logic [3:0][63:0] part_res_data,
+  input  logic [3:0]       part_res_last,
+  input  logic [3:0]       part_res_valid,
+  output logic [3:0]       part_res_ready,
+
+  input  logic             apb_cmd_valid,
+  input  logic [1:0]       apb_cmd_part,
+  input  logic [71:0]      apb_cmd_data,
+  output logic             apb_cmd_accept,
+
+  input  logic             corr_valid,
+  input  logic [1:0]       corr_part,
+  input  logic [71:0]      corr_cmd,
+  output logic             corr_ready,
+
+  output logic             epoch_valid,
+  output logic [63:0]      epoch_data,
+  output logic             read_valid,
+  output logic [7:0]       read_tag,
+  output logic             read_error,
+  output logic [31:0]      read_data,
+  output logic             meas_in_valid,
+  output logic [63:0]      meas_in_data,
+  output logic             meas_in_last
+);
+
+  localparam logic [7:0] TYPE_EPOCH = 8'd1;
+  localparam logic [7:0] TYPE_MEAS  = 8'd2;
+  localparam logic [7:0] TYPE_READ  = 8'd3;
+
+  localparam int POINTER_BITS = $clog2(RESULT_DEPTH);
+  localparam int COUNT_BITS   = $clog2(RESULT_DEPTH + 1);
+
+  // samples
+  logic        capture_valid;
+  logic [7:0]  capture_data;
+  logic [31:0] sample_time;
+  logic        spread_valid;
+  logic        spread_mark;
+  logic [7:0]  spread_data;
+
+  // partition reset
+  logic        reset_stage;
+  logic [3:0]  part_reset_q;
+
+  // commands
+  logic        corr_held;
+  logic [1:0]  corr_held_part;
+  logic [71:0] corr_held_cmd;
+  logic        apb_turn;
+  logic [3:0]  cmd_busy;
+  logic [3:0]  cmd_sent;
+  logic [3:0]  cmd_ready_q;
+  logic [3:0]  cmd_done;
+  logic [3:0]  cmd_free;
+  logic        corr_want;
+  logic        apb_want;
+  logic        conflict;
+  logic        corr_grant;
+  logic        apb_grant;
+  logic [3:0]  load_corr;
+  logic [3:0]  load_apb;
+
+  // results
+  logic [3:0][63:0]             res_data_q;
+  logic [3:0]                   res_last_q;
+  logic [3:0]                   res_valid_q;
+  logic [3:0]                   ready_d;
+  logic [3:0]                   beat_in;
+  logic [64:0]                  fifo [4][RESULT_DEPTH];
+  logic [3:0][POINTER_BITS-1:0] write_pointer;
+  logic [3:0][POINTER_BITS-1:0] read_pointer;
+  logic [3:0][COUNT_BITS-1:0]   count;
+  logic [3:0]                   nonempty;
+  logic [3:0]                   crowded;
+  logic [3:0]                   candidates;
+  logic [3:0]                   pop;
+  logic [3:0][64:0]             fifo_head;
+  logic                         locked;
+  logic [1:0]                   current;
+  logic [1:0]                   next_start;
+  logic                         meas_record;
+  logic [1:0]                   select;
+  logic                         go;
+  logic [63:0]                  head_data;
+  logic                         head_last;
+  logic [7:0]                   head_type;
+  logic                         head_epoch;
+  logic                         head_meas;
+  logic                         head_read;
+  logic [63:0]                  result_data;
+
+  // sample capture at the pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= smp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capture_data <= smp_data;
+  end
+
+  // sample time
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_time <= 32'd0;
+    end else if (capture_valid) begin
+      sample_time <= sample_time + 32'd1;
+    end
+  end
+
+  assign time_now = sample_time;
+
+  // sample distribution, same latency to every partition
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spread_valid   <= 1'b0;
+      spread_mark    <= 1'b0;
+      part_smp_valid <= 4'd0;
+      part_smp_mark  <= 4'd0;
+    end else begin
+      spread_valid   <= capture_valid;
+      spread_mark    <= capture_valid && sample_time[15:0] == 16'd0;
+      part_smp_valid <= {4{spread_valid}};
+      part_smp_mark  <= {4{spread_mark}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    spread_data   <= capture_data;
+    part_smp_data <= {4{spread_data}};
+  end
+
+  // partition reset, asserted at once and released through the spine registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_stage  <= 1'b0;
+      part_reset_q <= 4'd0;
+    end else begin
+      reset_stage  <= 1'b1;
+      part_reset_q <= {4{reset_stage}};
+    end
+  end
+
+  assign part_rst_n = test_mode ? {4{rst_n}} : part_reset_q;
+
+  // correction intake
+  assign corr_ready = !corr_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      corr_held <= 1'b0;
+    end else if (corr_valid && !corr_held) begin
+      corr_held <= 1'b1;
+    end else if (corr_grant) begin
+      corr_held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (corr_valid && !corr_held) begin
+      corr_held_part <= corr_part;
+      corr_held_cmd  <= corr_cmd;
+    end
+  end
+
+  // arbitration, alternating when both sources want one partition
+  assign cmd_done   = cmd_sent & cmd_ready_q;
+  assign cmd_free   = ~cmd_busy | cmd_done;
+  assign corr_want  = corr_held && cmd_free[corr_held_part];
+  assign apb_want   = apb_cmd_valid && cmd_free[apb_cmd_part];
+  assign conflict   = corr_want && apb_want && corr_held_part == apb_cmd_part;
+  assign corr_grant = corr_want && !(conflict && apb_turn);
+  assign apb_grant  = apb_want && !(conflict && !apb_turn);
+
+  assign apb_cmd_accept = apb_grant;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      apb_turn <= 1'b0;
+    end else if (conflict) begin
+      apb_turn <= !apb_turn;
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      load_corr[p] = corr_grant && corr_held_part == 2'(p);
+      load_apb[p]  = apb_grant && apb_cmd_part == 2'(p);
+    end
+  end
+
+  // command ports: a word is shown for one cycle, then resent unless cmd_ready was seen with it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmd_busy       <= 4'd0;
+      cmd_sent       <= 4'd0;
+      cmd_ready_q    <= 4'd0;
+      part_cmd_valid <= 4'd0;
+    end else begin
+      cmd_busy       <= load_corr | load_apb | (cmd_busy & ~cmd_done);
+      cmd_sent       <= part_cmd_valid;
+      cmd_ready_q    <= part_cmd_ready;
+      part_cmd_valid <= load_corr | load_apb | (cmd_busy & ~cmd_done & ~part_cmd_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (load_corr[p]) begin
+        part_cmd_data[p] <= corr_held_cmd;
+      end else if (load_apb[p]) begin
+        part_cmd_data[p] <= apb_cmd_data;
+      end
+    end
+  end
+
+  // result capture at the partition ports
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_valid_q    <= 4'd0;
+      ready_d        <= 4'd0;
+      part_res_ready <= 4'd0;
+    end else begin
+      res_valid_q <= part_res_valid;
+      ready_d     <= part_res_ready;
+      for (int p = 0; p < 4; p++) begin
+        part_res_ready[p] <= count[p] <= COUNT_BITS'(RESULT_DEPTH - 3);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    res_data_q <= part_res_data;
+    res_last_q <= part_res_last;
+  end
+
+  assign beat_in = res_valid_q & ready_d;
+
+  // result queues
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (beat_in[p]) begin
+        fifo[p][write_pointer[p]] <= {res_last_q[p], res_data_q[p]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (beat_in[p]) begin
+          write_pointer[p] <= write_pointer[p] == POINTER_BITS'(RESULT_DEPTH - 1) ? '0 : write_pointer[p] + 1'b1;
+        end
+        if (pop[p]) begin
+          read_pointer[p] <= read_pointer[p] == POINTER_BITS'(RESULT_DEPTH - 1) ? '0 : read_pointer[p] + 1'b1;
+        end
+        count[p] <= count[p] + COUNT_BITS'(beat_in[p]) - COUNT_BITS'(pop[p]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      nonempty[p]  = count[p] != '0;
+      fifo_head[p] = '0;
+      for (int entry = 0; entry < RESULT_DEPTH; entry++) begin
+        if (read_pointer[p] == POINTER_BITS'(entry)) begin
+          fifo_head[p] = fifo[p][entry];
+        end
+      end
+    end
+  end
+
+  // merge: a partition keeps the path until the last beat of its record
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      crowded[p] = count[p] >= COUNT_BITS'(RESULT_DEPTH / 2);
+    end
+  end
+
+  // queues past half full go first, so that no res_ready stays low for long
+  assign candidates = |crowded ? crowded : nonempty;
+
+  always_comb begin
+    select = current;
+    go     = locked && nonempty[current];
+    if (!locked) begin
+      for (int step = 3; step >= 0; step--) begin
+        if (candidates[2'(next_start + 2'(step))]) begin
+          select = 2'(next_start + 2'(step));
+          go     = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      pop[p] = go && select == 2'(p);
+    end
+  end
+
+  assign head_data  = fifo_head[select][63:0];
+  assign head_last  = fifo_head[select][64];
+  assign head_type  = head_data[63:56];
+  assign head_epoch = !locked && head_type == TYPE_EPOCH;
+  assign head_meas  = !locked && head_type == TYPE_MEAS;
+  assign head_read  = !locked && head_type == TYPE_READ;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      locked      <= 1'b0;
+      current     <= 2'd0;
+      next_start  <= 2'd0;
+      meas_record <= 1'b0;
+    end else if (go) begin
+      locked  <= !head_last;
+      current <= select;
+      if (!locked) begin
+        next_start  <= select + 2'd1;
+        meas_record <= head_meas;
+      end
+    end
+  end
+
+  // routing by record type, with the channel made global
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      epoch_valid   <= 1'b0;
+      read_valid    <= 1'b0;
+      meas_in_valid <= 1'b0;
+      meas_in_last  <= 1'b0;
+    end else begin
+      epoch_valid   <= go && head_epoch;
+      read_valid    <= go && head_read;
+      meas_in_valid <= go && (head_meas || (locked && meas_record));
+      meas_in_last  <= head_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (go) begin
+      result_data <= head_data;
+      if (head_epoch || head_meas) begin
+        result_data[55:54] <= select;
+      end
+    end
+  end
+
+  assign epoch_data   = result_data;
+  assign meas_in_data = result_data;
+  assign read_tag     = result_data[55:48];
+  assign read_error   = result_data[32];
+  assign read_data    = result_data[31:0];
+
+endmodule
