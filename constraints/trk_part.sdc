@@ -1,5 +1,6 @@
 # modes: func and shift (set by the mode's own file, or SIGNOFF_MODE); flow when neither is set,
-# which leaves test_mode and scan_en free
+# which leaves test_mode and scan_en free and untimed, so that scan paths are timed and repaired
+# with the functional ones
 set mode flow
 if {[info exists ::trk_mode]} {
     set mode $::trk_mode
@@ -60,11 +61,6 @@ set_input_delay {*}$outside -max [expr {$share * $period}] $bus_inputs
 set_input_delay {*}$outside -min 0.0 $bus_inputs
 set_output_delay {*}$outside -max [expr {$share * $period}] $bus_outputs
 set_output_delay {*}$outside -min 0.0 $bus_outputs
-if {$mode eq "flow"} {
-    # scan_en stays free in the flow so that shift paths get hold repair and a buffer tree
-    set_input_delay {*}$outside -max [expr {0.25 * $period}] [get_ports scan_en]
-    set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
-}
 
 # reset
 # rst_n is asserted asynchronously and released through the partition's own synchronizer
