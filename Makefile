@@ -135,9 +135,9 @@ LAST_STAGE ?= 3_place
 IMAGE_LEFS = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
              $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 pictures: $(BUILD)/trk_part/place.done $(BUILD)/trk_top/place.done
-	IMAGE_LEFS='$(IMAGE_LEFS)' IMAGE_DEF=$(PART_RESULTS)/3_place.def IMAGE_PNG=runs/trk_part_place.png \
+	IMAGE_LEFS='$(IMAGE_LEFS)' IMAGE_DEF=$(PART_RESULTS)/3_place.def IMAGE_PNG=runs/trk_part_place.png IMAGE_WIDTH=700 \
 		$(layout_picture) flow/save_image.tcl > $(BUILD)/trk_part/picture.log 2>&1
-	IMAGE_LEFS='$(IMAGE_LEFS) $(PART_VIEWS)/trk_part.lef' IMAGE_DEF=$(TOP_RESULTS)/3_place.def IMAGE_PNG=runs/trk_top_place.png \
+	IMAGE_LEFS='$(IMAGE_LEFS) $(PART_VIEWS)/trk_part.lef' IMAGE_DEF=$(TOP_RESULTS)/3_place.def IMAGE_PNG=runs/trk_top_place.png IMAGE_WIDTH=1200 \
 		$(layout_picture) flow/save_image.tcl > $(BUILD)/trk_top/picture.log 2>&1
 
 # what CI runs of the flow

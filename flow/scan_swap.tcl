@@ -38,23 +38,28 @@ foreach inst [$block getInsts] {
 }
 
 # clock gates that synthesis added have their test enable tied low; they must open in shift too
-set gates 0
+set gates {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
-        continue
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [[$inst findITerm SCE] getNet] ne $scan_en} {
+        lappend gates $inst
     }
+}
+set ties {}
+foreach inst $gates {
     set test_pin [$inst findITerm SCE]
     set net [$test_pin getNet]
-    if {$net eq $scan_en} {
-        continue
-    }
     $test_pin disconnect
     $test_pin connect $scan_en
-    incr gates
-    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-        set tie [[lindex [$net getITerms] 0] getInst]
-        odb::dbInst_destroy $tie
+    if {$net ne "NULL"} {
+        dict set ties [$net getName] $net
+    }
+}
+# tie cells left without a load go
+dict for {name net} $ties {
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
         odb::dbNet_destroy $net
     }
 }
+set gates [llength $gates]
 utl::info FLW 912 "scan: $swapped flip-flops swapped, $gates clock gates joined to scan_en"

@@ -10,6 +10,10 @@ foreach lib $libs {
 }
 read_db $::env(RESULTS_DIR)/$stage.odb
 read_sdc $::env(TRK_SDC)
+# The views serve the top's functional timing: with test_mode free the reset pin would carry
+# the shift-mode bypass to every flop as its check. scan_en stays free, so the scan pins keep
+# their arcs for the top's shift mode.
+set_case_analysis 0 [get_ports test_mode]
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 

@@ -33,17 +33,16 @@ set mem_w [expr {[$master getHeight] / double($dbu)}]
 set mem_h [expr {[$master getWidth] / double($dbu)}]
 
 # Each memory's pins face a channel of standard cells to its east, which holds its wrapper
-# registers and carries its signals north. Channel width follows from the core width.
+# registers and carries its signals north. The core keeps the plan's proportion (height over
+# width) unless the memories and channels of at least PART_MIN_CHANNEL need it wider.
 set halo [lindex $::env(MACRO_PLACE_HALO) 0]
-set core_w [snap_up $::env(PART_CORE_WIDTH) $site_w]
+set keepout [expr {(3 * $mem_w + 5 * $halo) * ($mem_h + $halo)}]
+set free_area [expr {$cell_area / $::env(PART_UTILIZATION)}]
+set least_w [expr {3 * $mem_w + 5 * $halo + 3 * $::env(PART_MIN_CHANNEL)}]
+set core_w [snap_up [expr {max($least_w, sqrt(($free_area + $keepout) / $::env(PART_ASPECT)))}] $site_w]
 set channel [expr {($core_w - 3 * $mem_w - 5 * $halo) / 3.0}]
-if {$channel < 40.0} {
-    utl::error FLW 902 "memory channels of [format %.1f $channel] um leave no room for their wrappers"
-}
 
 # core height: standard cells at the target utilization over the core less memories and halos
-set keepout [expr {3 * ($mem_w + $halo) * ($mem_h + $halo) + 2 * $halo * ($mem_h + $halo)}]
-set free_area [expr {$cell_area / $::env(PART_UTILIZATION)}]
 set core_h [snap_up [expr {($free_area + $keepout) / $core_w}] $row_h]
 set margin_x [expr {10 * $site_w}]
 set margin_y $row_h
@@ -57,11 +56,14 @@ initialize_floorplan -site CoreSite \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_w}] [expr {$margin_y + $core_h}]]
 source $::env(MAKE_TRACKS)
 
-# memories, west to east in name order
+# memories, west to east in name order. Turned by R90, each signal pin is a 0.26 um square of
+# Metal2 at the east edge, which the router reaches only along a Metal2 track through it: the
+# east edge is set 0.13 um past a track (the 0.48 um grid), so every pin has one at its middle.
 set x $margin_x
 foreach name $memories {
     set inst [$block findInst $name]
-    place_macro -macro_name $name -location [list $x $margin_y] -orientation R90 -exact
+    set east [expr {(floor(($x + $mem_w) / $site_w) + 1) * $site_w + 0.13}]
+    place_macro -macro_name $name -location [list [expr {$east - $mem_w}] $margin_y] -orientation R90 -exact
     $inst setPlacementStatus FIRM
     set x [expr {$x + $mem_w + 2 * $halo + $channel}]
 }
