@@ -12,7 +12,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -spacing 10.0 -pitch 40.0 -offset 10.0 -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each rail meets a strap through a via stack on every metal between; a stack as wide as the
+# strap would close half the Metal2 and Metal4 tracks, so it keeps to four cuts.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 
 # Memories are turned by R90, so their Metal4 supply pins run east to west, parallel to Metal5.
 # The TopMetal1 straps cross every pin row instead, joined to it by stacked vias through Metal5.
