@@ -50,17 +50,27 @@ set_load 0.02 [all_outputs]
 # boundary buses
 # Every partition signal is registered here and at a spine register in the strip above the
 # north edge, so the path between them is two register stages and the wire across the edge.
-# The spine side takes 40% of the period and the partition side the rest; scan data passes
-# spine registers too. In shift mode every port gets a quarter of the shift period.
+# The spine side takes 40% of the period and the partition side the rest. In shift mode every
+# port gets a quarter of the shift period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $main_clock]
 set share [expr {$mode eq "shift" ? 0.25 : 0.4}]
-set bus_inputs [get_ports {part_id* smp_data* smp_valid smp_mark cmd_data* cmd_valid res_ready scan_in*}]
-set bus_outputs [get_ports {cmd_ready res_data* res_last res_valid scan_out*}]
+set bus_inputs [get_ports {part_id* smp_data* smp_valid smp_mark cmd_data* cmd_valid res_ready}]
+set bus_outputs [get_ports {cmd_ready res_data* res_last res_valid}]
 set_input_delay {*}$outside -max [expr {$share * $period}] $bus_inputs
 set_input_delay {*}$outside -min 0.0 $bus_inputs
 set_output_delay {*}$outside -max [expr {$share * $period}] $bus_outputs
 set_output_delay {*}$outside -min 0.0 $bus_outputs
+
+# scan ports
+# Each chain starts at a memory input register on the south edge, half a cycle from the north
+# pins. In the flow the scan ports therefore take a quarter of the period, as at the top;
+# sign-off's func mode cuts these paths at scan_en.
+set scan_share [expr {$mode eq "flow" ? 0.25 : $share}]
+set_input_delay {*}$outside -max [expr {$scan_share * $period}] [get_ports scan_in*]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$outside -max [expr {$scan_share * $period}] [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # reset
 # rst_n is asserted asynchronously and released through the partition's own synchronizer

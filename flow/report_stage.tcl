@@ -2,7 +2,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(REPORT_STAGE)
 load_design $stage.odb $stage.sdc
-estimate_parasitics -placement
+if {[string match 5_* $stage] || [string match 6_* $stage]} {
+    # routed: extracted wires and the built clock tree
+    set_propagated_clock [all_clocks]
+    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+} else {
+    estimate_parasitics -placement
+}
 
 set out $::env(REPORTS_DIR)/$stage
 set block [ord::get_db_block]
