@@ -99,13 +99,12 @@ Framing. After reset the next beat accepted is taken as beat 0. A beat with
 with ``pred_last``, and the beat after it is beat 0. Only records that were
 accepted whole are visible to projection.
 
-``pred_ready`` is 0 while ``rst_n`` is asserted and while its reset
-synchronizer has not released the ``clk`` domain. Otherwise it is 1 in every
-cycle except those in which the prediction buffer's memories are busy with
-the previous beat (at most one beat in two cycles is written to each
-memory, and beats go to the three memories in turn, so a continuous stream
-is accepted at one beat per cycle) and those in which a projection read is
-waiting for the three memories to be free.
+``pred_ready`` is 0 while ``rst_n`` is asserted, while its reset
+synchronizer has not released the ``clk`` domain, and in the first cycle
+after that. Otherwise it is 1, so a continuous stream is accepted at one
+beat per cycle: beat ``k`` goes to memory ``k``, so each memory is written
+at most once in three cycles, and a projection read can delay a write by a
+cycle without stalling the port.
 
 A prediction for the epoch at sample time ``e`` must have been accepted whole
 before the epoch report for ``e - 2 x 32736`` samples leaves its partition
@@ -262,10 +261,15 @@ Offset   Name                     Access  Reset   Function
 0x001C   ``MEAS_DROPS``           RO      0       [15:0] saturating count
 0x0020   ``PRED_COUNT``           RO      0       [31:0] records accepted
 0x0024   ``CORR_SENT``            RO      0       [31:0] corrections sent
-0x0028   ``CORR_SKIPPED``         RO      0       [31:0] epoch reports with no usable prediction
+0x0028   ``CORR_SKIPPED``         RO      0       [31:0] epoch reports with no correction sent
 =======  =======================  ======  ======  ============================================
 
 Note 1: ``ID`` is constant.
+
+Every epoch report ends as exactly one count in ``CORR_SENT`` or
+``CORR_SKIPPED``. A report is skipped when its ``time_valid`` is 0, when no
+usable prediction is held, or when it finds the projection's queue of 16
+reports full. Writes to read-only registers are ignored without an error.
 
 Line-of-sight table
 ~~~~~~~~~~~~~~~~~~~
@@ -383,11 +387,11 @@ APB write of a line-of-sight word       The order is free. A projection reads th
 against a projection of that channel    entry one at a time, so it may use old and new words together.
                                         Software changes an entry only for a channel it is about to
                                         reconfigure.
-Prediction write against a projection   Writes come first, and a projection waits, but for at most
-read                                    3 cycles: while a read waits, ``pred_ready`` is held 0 until
-                                        all three memories are free. A projection reads the three
-                                        beats of a record in one access, so it never sees a record
-                                        that is half overwritten.
+Prediction write against a projection   A projection reads the three beats of a record in one access
+read                                    and delays a pending write by at most one cycle. A record
+                                        whose beat 0 has been overwritten by a new record leaves the
+                                        set that projection may read until the new record completes,
+                                        so a projection never sees a record that is half overwritten.
 Epochs of several channels at once      The loop unit takes them in order of arrival, lower lane
                                         first within one cycle. An epoch that finds none pending
                                         loads within 40 cycles. One that finds ``k`` pending loads
