@@ -24,8 +24,8 @@ orfs_reports = $(BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(1)/base
 PART_RESULTS = $(call orfs_results,trk_part)
 TOP_RESULTS = $(call orfs_results,trk_top)
 
-.PHONY: all synth-part place-part route-part abstract-part eqcheck-part early-part \
-        synth-top place-top route-top eqcheck-top early-top check pictures ci-flow \
+.PHONY: all synth-part place-part cts-part route-part abstract-part eqcheck-part early-part \
+        synth-top place-top cts-top route-top eqcheck-top early-top check pictures ci-flow \
         gds lef lib netlist spef sdc clean FORCE
 all: place-top
 
@@ -72,15 +72,29 @@ $(BUILD)/trk_part/place.done: $(BUILD)/stamps/place-part.sha
 	touch $@
 place-part: $(BUILD)/trk_part/place.done
 
+# clock tree; its database (4_cts.odb) also gives the partition's views
+$(BUILD)/trk_part/cts.done: $(BUILD)/trk_part/place.done
+	$(call layout_flow,trk_part) do-cts > $(BUILD)/trk_part/cts.log 2>&1 || { tail -40 $(BUILD)/trk_part/cts.log; exit 1; }
+	cp $(PART_RESULTS)/4_cts.odb $(BUILD)/trk_part/results/
+	touch $@
+$(BUILD)/trk_top/cts.done: $(BUILD)/trk_top/place.done
+	$(call layout_flow,trk_top) do-cts > $(BUILD)/trk_top/cts.log 2>&1 || { tail -40 $(BUILD)/trk_top/cts.log; exit 1; }
+	cp $(TOP_RESULTS)/4_cts.odb $(BUILD)/trk_top/results/
+	touch $@
+cts-part: $(BUILD)/trk_part/cts.done
+cts-top: $(BUILD)/trk_top/cts.done
+
 # partition views for the top: a LEF and one Liberty per corner, each corner in a session of
-# its own, from the SDC without its port drivers
+# its own, from the SDC without its port drivers, after the partition's clock tree so that its
+# clock pin carries the tree's root and its arcs the tree's latency
 PART_VIEWS = $(BUILD)/trk_part/views
-$(BUILD)/trk_part/views.done: $(BUILD)/trk_part/place.done flow/write_views.tcl
+$(BUILD)/trk_part/views.done: $(BUILD)/trk_part/cts.done flow/write_views.tcl
 	rm -rf $(PART_VIEWS) && mkdir -p $(PART_VIEWS)
 	for corner in slow fast typ; do \
-		$(call layout_flow,trk_part) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl VIEW_STAGE=3_place \
+		$(call layout_flow,trk_part) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl VIEW_STAGE=4_cts \
 			VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(PART_VIEWS)) TRK_VIEW=1 > $(PART_VIEWS)/$$corner.log 2>&1 \
 			|| { tail -20 $(PART_VIEWS)/$$corner.log; exit 1; }; \
+		test -s $(PART_VIEWS)/trk_part_$$corner.lib || { tail -20 $(PART_VIEWS)/$$corner.log; exit 1; }; \
 	done
 	touch $@
 abstract-part: $(BUILD)/trk_part/views.done
@@ -94,16 +108,16 @@ place-top: $(BUILD)/trk_top/place.done
 # clock tree and routing
 # $(call route_level,LEVEL)
 define route_level
-	$(call layout_flow,$(1)) do-cts do-route > $(BUILD)/$(1)/route.log 2>&1 || { tail -40 $(BUILD)/$(1)/route.log; exit 1; }
+	$(call layout_flow,$(1)) do-route > $(BUILD)/$(1)/route.log 2>&1 || { tail -40 $(BUILD)/$(1)/route.log; exit 1; }
 	$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl REPORT_STAGE=5_route > $(BUILD)/$(1)/report_route.log 2>&1
-	cp $(call orfs_results,$(1))/4_cts.odb $(call orfs_results,$(1))/5_route.odb $(call orfs_results,$(1))/5_route.def $(BUILD)/$(1)/results/
+	cp $(call orfs_results,$(1))/5_route.odb $(call orfs_results,$(1))/5_route.def $(BUILD)/$(1)/results/
 	cp $(call orfs_reports,$(1))/5_route.* $(BUILD)/$(1)/results/
 	cat $(call orfs_reports,$(1))/5_route.summary
 endef
-$(BUILD)/trk_part/route.done: $(BUILD)/trk_part/place.done
+$(BUILD)/trk_part/route.done: $(BUILD)/trk_part/cts.done
 	$(call route_level,trk_part)
 	touch $@
-$(BUILD)/trk_top/route.done: $(BUILD)/trk_top/place.done
+$(BUILD)/trk_top/route.done: $(BUILD)/trk_top/cts.done
 	$(call route_level,trk_top)
 	touch $@
 route-part: $(BUILD)/trk_part/route.done
@@ -135,9 +149,9 @@ LAST_STAGE ?= 3_place
 IMAGE_LEFS = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
              $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 pictures: $(BUILD)/trk_part/place.done $(BUILD)/trk_top/place.done
-	IMAGE_LEFS='$(IMAGE_LEFS)' IMAGE_DEF=$(PART_RESULTS)/3_place.def IMAGE_PNG=runs/trk_part_place.png IMAGE_WIDTH=700 \
+	IMAGE_LEFS='$(IMAGE_LEFS)' IMAGE_DEF=$(PART_RESULTS)/3_place.def IMAGE_PNG=runs/trk_part_place.png IMAGE_WIDTH=480 \
 		$(layout_picture) flow/save_image.tcl > $(BUILD)/trk_part/picture.log 2>&1
-	IMAGE_LEFS='$(IMAGE_LEFS) $(PART_VIEWS)/trk_part.lef' IMAGE_DEF=$(TOP_RESULTS)/3_place.def IMAGE_PNG=runs/trk_top_place.png IMAGE_WIDTH=1200 \
+	IMAGE_LEFS='$(IMAGE_LEFS) $(PART_VIEWS)/trk_part.lef' IMAGE_DEF=$(TOP_RESULTS)/3_place.def IMAGE_PNG=runs/trk_top_place.png IMAGE_WIDTH=1600 \
 		$(layout_picture) flow/save_image.tcl > $(BUILD)/trk_top/picture.log 2>&1
 
 # what CI runs of the flow

@@ -37,6 +37,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TRK_ROOT)/flow/post_cts.tcl
 export TRK_SDC = $(SDC_FILE)
 export CTS_CLUSTER_SIZE = 8
+# the tree otherwise keeps to the smallest buffer, which takes 95 stages across the top's spine
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export HOLD_SLACK_MARGIN = 0.1
 
 # the metrics reports trace from test_mode through the clock muxes and never end

@@ -16,6 +16,7 @@ read_sdc $::env(TRK_SDC)
 set_case_analysis 0 [get_ports test_mode]
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 # the top's tree reaches the clock pin; the block's own latency stays in the arcs
 set_clock_latency -source 0 [all_clocks]

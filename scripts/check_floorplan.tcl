@@ -269,7 +269,7 @@ foreach bterm [$block getBTerms] {
     if {$level eq "trk_part"} {
         set ok [expr {[$box yMax] >= [$die yMax] - 1000}]
     } elseif {[regexp {^(smp_|clk$)} $name]} {
-        set ok [expr {$notch ne 0 && abs([$box yMin] - [$notch yMin]) < 1000 && [$box xMin] >= [$notch xMin]}]
+        set ok [expr {$notch ne 0 && abs([$box yMax] - [$notch yMin]) < 3000 && [$box xMin] >= [$notch xMin]}]
     } else {
         set ok [expr {[$box xMin] <= [$die xMin] + 1000 && [$box yMin] > $row_top}]
     }

@@ -12,7 +12,7 @@ include $(TRK_ROOT)/flow/common.mk
 
 # outline: bottom leg from the partitions, upright from the area
 export TOP_CHANNEL = 30
-export TOP_SPINE_HEIGHT = 80
+export TOP_SPINE_HEIGHT = 160
 export TOP_UTILIZATION = 0.62
 export FOOTPRINT_TCL = $(TRK_ROOT)/flow/trk_top/floorplan.tcl
 export PDN_TCL = $(TRK_ROOT)/flow/trk_top/pdn.tcl

@@ -150,9 +150,11 @@ proc place_row {groups x y dx dy layer} {
         set y [expr {$y + 3 * $dy}]
     }
 }
+# the pins lie just below the edge, clear of the notch's routing obstructions
 set middle [snap_up [expr {$margin_x + $leg_w / 2.0}] $site_w]
-place_pin -pin_name clk -layer Metal4 -location [list $middle $notch_y]
-place_row {{smp_valid} smp_data*} [expr {$middle + $group_gap}] $notch_y $pin_pitch 0 Metal4
+set pin_y [expr {$notch_y - 2.0}]
+place_pin -pin_name clk -layer Metal4 -location [list $middle $pin_y]
+place_row {{smp_valid} smp_data*} [expr {$middle + $group_gap}] $pin_y $pin_pitch 0 Metal4
 
 # the rest on the upright's west edge, from the top down: prediction, measurement, APB with
 # pclk, then resets, test controls and scan
