@@ -1,0 +1,11 @@
+run,level,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (mm2)
+p1,trk_part,placement,-1.007,-34.475,0.136,,,2.853
+p2,trk_part,clock tree (global routing stopped: no pin access),-0.025,-0.025,0.093,,,2.865
+p3,trk_part,global routing,-0.042,-0.042,0.090,1213,,2.865
+p4,trk_part,detailed routing,0.620,0.000,0.092,48,0,2.865
+t1,trk_top,placement,-1.973,-65.314,0.106,,,13.597
+t2,trk_top,placement,-0.473,-2.236,0.112,,,13.643
+t3,trk_top,clock tree (global routing failed),-0.805,-20.058,0.102,,,13.643
+t4,trk_top,detailed routing,-2.176,-16.976,0.052,,10,13.882
+t5,trk_top,detailed routing,0.231,0.000,0.071,,10,13.882
+t6,trk_top,detailed routing,0.088,0.000,0.077,330,0,13.882
