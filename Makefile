@@ -17,7 +17,7 @@ include tools/tools.mk
 
 RTL_FILES = $(filter %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 FLOW_COMMON = flow/common.mk flow/tracks.tcl flow/tapcell.tcl flow/fastroute.tcl \
-              flow/scan_swap.tcl flow/scan_stitch.tcl flow/post_cts.tcl flow/report_stage.tcl tools/tools.mk
+              flow/scan_swap.tcl flow/scan_stitch.tcl flow/post_cts.tcl flow/report_stage.tcl
 
 orfs_results = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 orfs_reports = $(BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(1)/base
@@ -25,26 +25,27 @@ PART_RESULTS = $(call orfs_results,trk_part)
 TOP_RESULTS = $(call orfs_results,trk_top)
 
 .PHONY: all synth-part place-part cts-part route-part abstract-part eqcheck-part early-part \
-        synth-top place-top cts-top route-top eqcheck-top early-top check pictures ci-flow \
+        finish-part finish-top synth-top place-top cts-top route-top eqcheck-top early-top check pictures ci-flow \
         gds lef lib netlist spef sdc clean FORCE
 all: place-top
 
-# input stamps: $(call input_stamp,NAME,FILES,STAGES BEFORE)
+# input stamps: $(call input_stamp,NAME,FILES,STAGES BEFORE,SETTINGS)
+# the settings are the tools' own options for the stage, from tools/tools.mk
 define input_stamp
 $(BUILD)/stamps/$(1).sha: $(3) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
+	@{ sha256sum $(2); echo '$(4)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
 # synthesis
-$(eval $(call input_stamp,synth-part,$$(RTL_FILES) constraints/trk_part.sdc tools/synth.tcl tools/tools.mk))
+$(eval $(call input_stamp,synth-part,$$(RTL_FILES) constraints/trk_part.sdc tools/synth.tcl,,$$(SYNTH_SETTINGS)))
 $(BUILD)/trk_part/synth.done: $(BUILD)/stamps/synth-part.sha
 	$(call synthesize,trk_part,$(BUILD)/trk_part/synth,constraints/trk_part.sdc,,$(RTL_FILES))
 	touch $@
 synth-part: $(BUILD)/trk_part/synth.done
 
-$(eval $(call input_stamp,synth-top,$$(RTL_FILES) constraints/trk_top.sdc tools/synth.tcl tools/tools.mk))
+$(eval $(call input_stamp,synth-top,$$(RTL_FILES) constraints/trk_top.sdc tools/synth.tcl,,$$(SYNTH_SETTINGS)))
 $(BUILD)/trk_top/synth.done: $(BUILD)/stamps/synth-top.sha
 	$(call synthesize,trk_top,$(BUILD)/trk_top/synth,constraints/trk_top.sdc,trk_part,$(RTL_FILES))
 	touch $@
@@ -66,7 +67,7 @@ define place_level
 	cat $(call orfs_reports,$(1))/3_place.summary
 endef
 
-$(eval $(call input_stamp,place-part,$$(BUILD)/trk_part/synth/trk_part.v constraints/trk_part.sdc $$(FLOW_COMMON) $$(wildcard flow/trk_part/*),$$(BUILD)/trk_part/synth.done))
+$(eval $(call input_stamp,place-part,$$(BUILD)/trk_part/synth/trk_part.v constraints/trk_part.sdc $$(FLOW_COMMON) $$(wildcard flow/trk_part/*),$$(BUILD)/trk_part/synth.done,$$(LAYOUT_TOOL_OPTIONS)))
 $(BUILD)/trk_part/place.done: $(BUILD)/stamps/place-part.sha
 	$(call place_level,trk_part)
 	touch $@
@@ -99,7 +100,7 @@ $(BUILD)/trk_part/views.done: $(BUILD)/trk_part/cts.done flow/write_views.tcl
 	touch $@
 abstract-part: $(BUILD)/trk_part/views.done
 
-$(eval $(call input_stamp,place-top,$$(BUILD)/trk_top/synth/trk_top.v $$(PART_VIEWS)/trk_part.lef $$(PART_VIEWS)/trk_part_slow.lib $$(PART_VIEWS)/trk_part_fast.lib constraints/trk_top.sdc $$(FLOW_COMMON) $$(wildcard flow/trk_top/*),$$(BUILD)/trk_top/synth.done $$(BUILD)/trk_part/views.done))
+$(eval $(call input_stamp,place-top,$$(BUILD)/trk_top/synth/trk_top.v $$(PART_VIEWS)/trk_part.lef $$(PART_VIEWS)/trk_part_slow.lib $$(PART_VIEWS)/trk_part_fast.lib constraints/trk_top.sdc $$(FLOW_COMMON) $$(wildcard flow/trk_top/*),$$(BUILD)/trk_top/synth.done $$(BUILD)/trk_part/views.done,$$(LAYOUT_TOOL_OPTIONS)))
 $(BUILD)/trk_top/place.done: $(BUILD)/stamps/place-top.sha
 	$(call place_level,trk_top)
 	touch $@
@@ -157,26 +158,40 @@ pictures: $(BUILD)/trk_part/place.done $(BUILD)/trk_top/place.done
 # what CI runs of the flow
 ci-flow: check early-part early-top eqcheck-part eqcheck-top route-part route-top
 
+# final database, GDS, netlist and parasitics
+# $(call finish_level,LEVEL)
+define finish_level
+	$(call layout_flow,$(1)) do-finish do-gds > $(BUILD)/$(1)/finish.log 2>&1 || { tail -40 $(BUILD)/$(1)/finish.log; exit 1; }
+	cp $(foreach x,odb def gds v sdc,$(call orfs_results,$(1))/6_final.$(x)) $(BUILD)/$(1)/results/
+	if [ -f $(call orfs_results,$(1))/6_final.spef ]; then cp $(call orfs_results,$(1))/6_final.spef $(BUILD)/$(1)/results/; fi
+endef
+$(BUILD)/trk_part/final.done: $(BUILD)/trk_part/route.done
+	$(call finish_level,trk_part)
+	touch $@
+$(BUILD)/trk_top/final.done: $(BUILD)/trk_top/route.done $(BUILD)/trk_part/final.done
+	$(call finish_level,trk_top)
+	touch $@
+finish-part: $(BUILD)/trk_part/final.done
+finish-top: $(BUILD)/trk_top/final.done
+
 # hand-off views, as far as the flow has gone
 HANDOFF = $(BUILD)/handoff
-gds: $(BUILD)/trk_part/route.done $(BUILD)/trk_top/route.done
-	$(call layout_flow,trk_part) do-finish > $(BUILD)/trk_part/finish.log 2>&1
-	$(call layout_flow,trk_top) do-finish > $(BUILD)/trk_top/finish.log 2>&1
-	mkdir -p $(HANDOFF) && cp $(PART_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds -t $(HANDOFF) 2>/dev/null || true
+gds: $(BUILD)/trk_part/final.done $(BUILD)/trk_top/final.done
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/trk_part/results/6_final.gds $(HANDOFF)/trk_part.gds
+	cp $(BUILD)/trk_top/results/6_final.gds $(HANDOFF)/trk_top.gds
 lef lib: $(BUILD)/trk_part/views.done
 	mkdir -p $(HANDOFF) && cp $(PART_VIEWS)/trk_part.lef $(PART_VIEWS)/*.lib $(HANDOFF)/
-netlist: $(BUILD)/trk_part/place.done $(BUILD)/trk_top/place.done
+netlist: $(BUILD)/trk_part/final.done $(BUILD)/trk_top/final.done
 	mkdir -p $(HANDOFF)
-	$(call layout_flow,trk_part) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl NETLIST_STAGE=$(LAST_STAGE) > $(BUILD)/trk_part/netlist.log 2>&1
-	$(call layout_flow,trk_top) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl NETLIST_STAGE=$(LAST_STAGE) > $(BUILD)/trk_top/netlist.log 2>&1
-	cp $(PART_RESULTS)/$(LAST_STAGE).v $(HANDOFF)/trk_part.v
-	cp $(TOP_RESULTS)/$(LAST_STAGE).v $(HANDOFF)/trk_top.v
-spef: $(BUILD)/trk_part/route.done $(BUILD)/trk_top/route.done
-	$(call layout_flow,trk_part) do-finish > $(BUILD)/trk_part/finish.log 2>&1
-	$(call layout_flow,trk_top) do-finish > $(BUILD)/trk_top/finish.log 2>&1
-	mkdir -p $(HANDOFF) && cp $(PART_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.spef -t $(HANDOFF)
+	cp $(BUILD)/trk_part/results/6_final.v $(HANDOFF)/trk_part.v
+	cp $(BUILD)/trk_top/results/6_final.v $(HANDOFF)/trk_top.v
+spef: $(BUILD)/trk_part/final.done $(BUILD)/trk_top/final.done
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/trk_part/results/6_final.spef $(HANDOFF)/trk_part.spef
+	cp $(BUILD)/trk_top/results/6_final.spef $(HANDOFF)/trk_top.spef
 sdc:
-	mkdir -p $(HANDOFF) && cp constraints/trk_part.sdc constraints/trk_top.sdc $(HANDOFF)/
+	mkdir -p $(HANDOFF) && cp constraints/*.sdc $(HANDOFF)/
 
 clean:
 	rm -rf $(BUILD)/trk_part $(BUILD)/trk_top $(BUILD)/stamps $(HANDOFF)

@@ -43,26 +43,42 @@ foreach inst [$block getInsts] {
         dict set flops [$inst getName] $inst
     }
 }
-set domain_of {}
-set clocks {}
-foreach clock [all_clocks] {
-    lappend clocks [get_name $clock]
-}
-foreach {clock edge class} {pclk rise pclk pclk fall pclk clk fall falling clk rise rising} {
-    if {$clock ni $clocks} {
-        continue
-    }
-    foreach cell [all_registers -cells -${edge}_clock [get_clocks $clock] -edge_triggered] {
-        set name [get_full_name $cell]
-        if {[dict exists $flops $name] && ![dict exists $domain_of $name]} {
-            dict set domain_of $name $class
+# a flop's domain: the port its clock pin comes from (through buffers, inverters, clock gates
+# and the clock muxes' functional input), and whether the clock is inverted on the way
+proc ::scan_domain {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    set inverted 0
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "pclk"} {
+                return pclk
+            }
+            return [expr {$inverted ? "falling" : "rising"}]
         }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set cell [$driver getInst]
+        switch -glob -- [[$cell getMaster] getName] {
+            sg13g2_inv* { set inverted [expr {!$inverted}]; set pin A }
+            sg13g2_buf* { set pin A }
+            sg13g2_slgcp* - sg13g2_lgcp* { set pin CLK }
+            sg13g2_mux2* { set pin A0 }
+            default { break }
+        }
+        set net [[$cell findITerm $pin] getNet]
     }
+    return rising
 }
-foreach name [dict keys $flops] {
-    if {![dict exists $domain_of $name]} {
-        dict set domain_of $name rising
-    }
+set domain_of {}
+dict for {name inst} $flops {
+    dict set domain_of $name [::scan_domain $inst]
 }
 
 # follow-on links inside a domain

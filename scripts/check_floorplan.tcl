@@ -298,6 +298,43 @@ foreach bus {cmd_data res_data smp_data pred_data meas_data apb_paddr apb_pwdata
     need {$sorted} "$bus pins in bit order"
 }
 
+# a flop's clock: the port its clock pin comes from (through buffers, inverters, clock gates
+# and the clock muxes' functional input) and whether it is inverted on the way
+proc clock_class {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    set inverted 0
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            set port [$bterm getName]
+            if {$port eq "pclk"} {
+                return pclk
+            }
+            return [expr {$inverted ? "falling" : "rising"}]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return unknown
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        switch -glob -- $master {
+            sg13g2_inv* { set inverted [expr {!$inverted}]; set pin A }
+            sg13g2_buf* { set pin A }
+            sg13g2_slgcp* - sg13g2_lgcp* { set pin CLK }
+            sg13g2_mux2* { set pin A0 }
+            default { return unknown }
+        }
+        set net [[$cell findITerm $pin] getNet]
+    }
+    return unknown
+}
+set rank {pclk 0 falling 1 rising 2 unknown 2}
+
 # scan chains, traced from each scan_in port along SCD and Q
 set chain_count [expr {$level eq "trk_part" ? 4 : 20}]
 set flops 0
@@ -319,6 +356,9 @@ for {set k 0} {$k < $chain_count} {incr k} {
     set length 0
     set last ""
     set seen {}
+    set order_faults {}
+    set previous_class ""
+    set latch_between 0
     while {1} {
         # the next element's scan input, behind buffers, delay cells and inverter pairs that
         # repair added (an even number of inversions)
@@ -359,10 +399,20 @@ for {set k 0} {$k < $chain_count} {incr k} {
             set net [[$inst findITerm scan_out\[$inner\]] getNet]
         } elseif {[string match sg13g2_dllrq* $master]} {
             incr lockups
+            set latch_between 1
             set net [[$inst findITerm Q] getNet]
         } else {
             incr length
             set last $inst
+            set class [clock_class $inst]
+            if {$previous_class ne "" && [dict get $rank $class] < [dict get $rank $previous_class]} {
+                lappend order_faults "[$inst getName] ($class after $previous_class)"
+            }
+            if {$previous_class eq "pclk" && $class ne "pclk" && !$latch_between} {
+                lappend order_faults "[$inst getName] ($class after pclk without a lockup latch)"
+            }
+            set previous_class $class
+            set latch_between 0
             set net [[$inst findITerm Q] getNet]
         }
         if {$net eq "NULL"} {
@@ -394,6 +444,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
         continue
     }
     incr on_chains $length
+    need {[llength $order_faults] == 0} "chain $k in order: pclk flops, lockup latch, falling-edge, rising-edge[expr {[llength $order_faults] ? " ([lrange $order_faults 0 2])" : ""}]"
     # the last flop must not be a synchronizer's first stage, whose output feeds one D pin alone
     set q [$last findITerm Q]
     set loads [lsearch -all -inline -not [[$q getNet] getITerms] $q]

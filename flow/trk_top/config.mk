@@ -8,6 +8,7 @@ EXTRA_LEFS = $(PART_VIEWS)/trk_part.lef
 EXTRA_SLOW_LIBS = $(PART_VIEWS)/trk_part_slow.lib
 EXTRA_FAST_LIBS = $(PART_VIEWS)/trk_part_fast.lib
 EXTRA_TYP_LIBS = $(PART_VIEWS)/trk_part_typ.lib
+EXTRA_GDS = $(TRK_BUILD)/trk_part/results/6_final.gds
 include $(TRK_ROOT)/flow/common.mk
 
 # outline: bottom leg from the partitions, upright from the area
