@@ -13,6 +13,7 @@ SYNTH_LIBS := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
               $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+SYNTH_SETTINGS = $(GATESYN) $(SYNTH_LIBS) $(SYNTH_DONT_USE)
 define synthesize
 	rm -rf $(2) && mkdir -p $(2)
 	SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_SDC='$(3)' SYNTH_BLACKBOXES='$(4)' SYNTH_RTL='$(5)' \
@@ -46,7 +47,7 @@ endef
 define equivalence
 	rm -rf $(2) && mkdir -p $(2)/in
 	$(GATESYN) ref --top $(1) $(foreach b,$(4),--blackbox $(b)) $(foreach p,scan_out,--remove-port $(p)) \
-		--lib $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib -o $(2)/in/ref.v $(5) > $(2)/ref.log 2>&1
+		$(foreach l,$(EQ_LIBS),--lib $(l)) -o $(2)/in/ref.v $(5) > $(2)/ref.log 2>&1 || { tail -5 $(2)/ref.log; exit 1; }
 	cp $(3) $(2)/in/net.v
 	cp -r $(6) $(2)/in/hints
 	printf '%s\n' \
@@ -55,7 +56,7 @@ define equivalence
 		"  - ['in/net.v', 'in/ref.v.boxes']" \
 		"verilog_design1_top: '$(1)'" \
 		"verilog_design2_top: '$(1)'" \
-		"liberty_files: ['$(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib']" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(foreach l,$(EQ_LIBS),'$(l)'))]" \
 		"mode: replace" \
 		"golden_x: free" \
 		"coarse_cells: true" \
@@ -66,5 +67,10 @@ define equivalence
 		"budget_wall_s: 1800" > $(2)/job.yaml
 	cd $(2) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -20 $(2)/eqcheck.log; exit $$status
 endef
+EQ_LIBS := $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+           $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+           $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+comma := ,
+space := $(subst ,, )
 EQ_CLOCKS_trk_part := 'clk'
 EQ_CLOCKS_trk_top := 'clk', 'pclk', 'scan_clk'
