@@ -21,6 +21,8 @@ p3   memory pins on Metal2 tracks                  global routing,      -0.042  
                                                    overflow 1,213
 p4   rail via stacks of four cuts; scan ports at   detailed routing,    +0.620      0.000
      25% in the flow                               no violations
+p5   scan domains traced from each clock pin       detailed routing,    +0.606      0.000
+                                                   no violations
 ===  ============================================  ===================  ==========  =========
 
 Setup at the slow corner (1.08 V, 125 C) with 5% derates, estimated wires before the clock
@@ -80,16 +82,31 @@ mode cuts these paths at ``scan_en``.
 
 Detailed routing finished in 10 s with no violations and 160 antenna faults repaired.
 
-Figures of p4
+p5: chain order
+---------------
+
+The floorplan check, once it traced each chain's clock domains, failed p4::
+
+    FAIL chain 0 in order: ... (u_loop.u_hist0.macro_mask\[10\]$_DFFE_NP_ (falling after rising) ...
+
+The stitch took its domains from the timer's register lists and matched them to the database
+by name; names with brackets did not match, so most falling-edge registers were stitched as
+rising-edge ones. The stitch now traces each flop's clock pin back to its port through
+buffers, inverters and clock gates, as the check does, and every chain starts with the memory
+input registers. Placement then read -0.311 ns on the reset recovery paths below and routing
++0.606 ns.
+
+Figures of p5
 -------------
 
 ==============================  ============================
 outline                         1271.5 x 2252.9 um (2.865 mm2)
 memory channels                 212.6 um
-cells placed / routed           70,045 / 73,719
+cells placed                    69,983
 utilization over free core      64.6% placed (62% at synthesis)
 clock tree                      latency 1.50 to 1.67 ns, skew 0.18 ns
-scan                            4 chains of 4,039 to 4,045 flops
+scan                            4 chains of 4,041 to 4,043 flops, memory input
+                                registers first
 check_floorplan                 all passed
 early sign-off                  PASS on lock, sdc, constrained, exceptions
 ==============================  ============================
@@ -97,8 +114,9 @@ early sign-off                  PASS on lock, sdc, constrained, exceptions
 Open
 ----
 
-* The falling-edge wrapper registers take the partition reset for recovery in half a cycle.
-  A reset retimed to the falling edge inside each wrapper would give them a full cycle.
+* The falling-edge wrapper registers take the partition reset for recovery in half a cycle
+  (-0.31 ns placed, ``u_reset_sync.data_out -> u_loop.u_hist0.macro_enable``). A reset
+  retimed to the falling edge inside each wrapper would give them a full cycle.
 * The memory supply pins run east to west once turned, parallel to Metal5, so the TopMetal1
   straps reach them through stacked vias instead of Metal5 straps. The static drop of this
   arrangement has not been run.

@@ -23,6 +23,8 @@ t5   partition views after its clock tree            detailed routing,        +0
                                                      10 violations
 t6   notch pins 2 um below the notch                 detailed routing,        +0.088      0.000
                                                      no violations
+t7   scan domains traced from each clock pin         detailed routing,        +0.142      0.000
+     (see the partition's record)                    no violations
 ===  ==============================================  =======================  ==========  =========
 
 Placement figures are at the slow corner with estimated wires and ideal clocks; routed figures
@@ -66,28 +68,32 @@ Detailed routing left ten shorts, one on each of ``clk``, ``smp_valid`` and ``sm
 between the pin and the notch's routing obstruction on Metal4. The pins now lie 2 um below the
 notch edge.
 
-Figures of t6
+Figures of t7
 -------------
 
 ==============================  ============================================
 die                             5186.4 x 3451.1 um, L outline 13.88 mm2
 upright                         1231.2 x 1016.8 um, raised from 813 um to hold
                                 its memories
-cells placed / routed           45,153 / 47,266
-utilization over free core      55.2% placed
-clock tree (clk)                latency 0.91 to 2.69 ns, skew 1.78 ns
-clock tree (pclk)               latency 0.74 to 0.77 ns
+cells placed                    45,258
+utilization over free core      55.3% placed
+clock tree (clk)                latency 0.86 to 2.83 ns, skew 1.97 ns
+clock tree (pclk)               latency 0.65 to 0.67 ns
 scan                            4 own chains of 2,117 to 2,119 flops, one
                                 lockup latch, 16 partition chains
 check_floorplan                 all passed
 early sign-off                  PASS on lock, sdc, constrained, exceptions
 ==============================  ============================================
 
-Worst placed paths (slow corner, before the tree)::
+Worst placed paths (slow corner, before the tree), in t6 and t7::
 
-    clk          -0.95 u_spine.count[5] -> u_spine.result_data[54]
-    clk          -0.89 u_spine.count[5] -> u_spine.meas_record
-    asynchronous -0.59 u_clk_rst.u_rst_sync.data_out -> u_proj.u_los.macro_enable (recovery)
+    t6  clk          -0.95 u_spine.count[5] -> u_spine.result_data[54]
+    t6  asynchronous -0.59 u_clk_rst.u_rst_sync.data_out -> u_proj.u_los.macro_enable (recovery)
+    t7  asynchronous -0.51 rst_n -> u_spine.write_pointer[12] (through the test bypass)
+    t7  clk          -0.40 u_spine.fifo[3][117] -> u_spine.fifo[3][117]
+
+The reset bypass path exists only while ``test_mode`` is free, as in the flow; sign-off's func
+mode holds it at 0 and its shift mode runs at 40 ns.
 
 Open
 ----
@@ -98,7 +104,7 @@ Open
   registers.
 * The falling-edge input registers of the memory wrappers take the synchronized reset for
   recovery in half a cycle, here in the line-of-sight table.
-* The clock tree's skew (1.78 ns among the top's own registers) is far over the 0.8 ns
+* The clock tree's skew (1.97 ns among the top's own registers) is far over the 0.8 ns
   target, and the partitions' insertion (1.5 to 1.7 ns inside) is not yet balanced against
   the spine registers. Flat timing across the levels was not run.
 * The outline is nearly twice the 7 mm2 target (see the first synthesis record).

@@ -9,3 +9,5 @@ t3,trk_top,clock tree (global routing failed),-0.805,-20.058,0.102,,,13.643
 t4,trk_top,detailed routing,-2.176,-16.976,0.052,,10,13.882
 t5,trk_top,detailed routing,0.231,0.000,0.071,,10,13.882
 t6,trk_top,detailed routing,0.088,0.000,0.077,330,0,13.882
+p5,trk_part,detailed routing,0.606,0.000,0.086,,0,2.865
+t7,trk_top,detailed routing,0.142,0.000,0.083,,0,13.882
