@@ -63,8 +63,12 @@ define equivalence
 		"control_rule: off" \
 		"clock: [$(EQ_CLOCKS_$(1))]" \
 		"constants: {scan_en: 0}" \
+		"reset: {$(EQ_RESET_$(1))}" \
+		"reset_cycles: 3" \
 		"hints: ['in/hints']" \
+		"threads: $(THREADS)" \
 		"budget_wall_s: 1800" > $(2)/job.yaml
+	sed -n 's/^# the job needs //p' $(6)/hints.lec >> $(2)/job.yaml
 	cd $(2) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -20 $(2)/eqcheck.log; exit $$status
 endef
 EQ_LIBS := $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -72,5 +76,7 @@ EQ_LIBS := $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
            $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 comma := ,
 space := $(subst ,, )
+EQ_RESET_trk_part := rst_n: 0
+EQ_RESET_trk_top := rst_n: 0, prst_n: 0
 EQ_CLOCKS_trk_part := 'clk'
 EQ_CLOCKS_trk_top := 'clk', 'pclk', 'scan_clk'
