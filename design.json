@@ -20,25 +20,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.6368, "target_ns": 7.6368},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 7.6368,
+      "target_ns": 7.6368
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "prst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "prst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "trk_tb",
-    "files": ["model/trk_model_pkg.sv", "tb/trk_tb.sv"],
+    "files": [
+      "model/trk_model_pkg.sv",
+      "tb/trk_tb_if.sv",
+      "tb/trk_bench_pkg.sv",
+      "tb/trk_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=hold",
+      "+test=resets",
+      "+test=tracking"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/trk_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "trk_part"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/trk_top/config.mk", "sdc": ["constraints/trk_top_func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/trk_top/config.mk",
+    "sdc": [
+      "constraints/trk_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
