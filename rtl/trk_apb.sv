@@ -1,5 +1,5 @@
 module trk_apb #(
-  parameter int LANES = 3
+  parameter int LANES = 1
 ) (
   input  logic        pclk,
   input  logic        prst_n,
@@ -63,6 +63,7 @@ module trk_apb #(
 
   // pclk side
   logic        setup_seen;
+  logic        setup_seen_before;
   logic        start;
   logic        pending;
   logic        req;
@@ -182,11 +183,13 @@ module trk_apb #(
     endcase
   end
 
-  // a setup phase met while prst_n is still being released starts its transfer in the access phase
-  assign start = apb_psel && !apb_pready && !pending && (!apb_penable || setup_seen);
+  // a setup phase met while prst_n is still being released starts its transfer in the access
+  // phase; the synchronizer holds the reset for two edges, so two edges of history are kept
+  assign start = apb_psel && !apb_pready && !pending && (!apb_penable || setup_seen || setup_seen_before);
 
   always_ff @(posedge pclk) begin
-    setup_seen <= apb_psel && !apb_penable;
+    setup_seen        <= apb_psel && !apb_penable;
+    setup_seen_before <= setup_seen;
   end
 
   // pclk registers
