@@ -77,7 +77,9 @@ upright                         1231.2 x 1016.8 um, raised from 813 um to hold
                                 its memories
 cells placed                    45,258
 utilization over free core      55.3% placed
-clock tree (clk)                latency 0.86 to 2.83 ns, skew 1.97 ns
+clock tree (clk)                latency 0.86 to 2.83 ns over all sinks,
+                                memory and partition pins included; the
+                                top's registers within 0.47 ns by the timer
 clock tree (pclk)               latency 0.65 to 0.67 ns
 scan                            4 own chains of 2,117 to 2,119 flops, one
                                 lockup latch, 16 partition chains
@@ -104,8 +106,8 @@ Open
   registers.
 * The falling-edge input registers of the memory wrappers take the synchronized reset for
   recovery in half a cycle, here in the line-of-sight table.
-* The clock tree's skew (1.97 ns among the top's own registers) is far over the 0.8 ns
-  target, and the partitions' insertion (1.5 to 1.7 ns inside) is not yet balanced against
-  the spine registers. Flat timing across the levels was not run.
+* The tree's latency spreads over 1.97 ns once the memories' and partitions' clock pins
+  count; the partitions' insertion (1.5 to 1.7 ns inside) is not yet balanced against the
+  spine registers, and flat timing across the levels was not run.
 * The outline is nearly twice the 7 mm2 target (see the first synthesis record).
 * Channel risers, the TopMetal2 bus and the supply grid have not been through an IR run.
