@@ -314,7 +314,7 @@ Offset ``0x8000 + channel * 0x200 + index * 4``, channel 0 to 63 (partition
 =====  ===================  ======  ======  =====================================================
 Index  Name                 Access  Reset   Function
 =====  ===================  ======  ======  =====================================================
-0x00   ``CONFIG``           RW      0       [0] enable, [1] system (0 L5Q, 1 E5a-Q),
+0x00   ``CONFIG``           RW      0x4     [0] enable, [1] system (0 L5Q, 1 E5a-Q),
                                             [8:2] coherent length ``N`` in ms (0 reads as 1,
                                             values above 100 as 100), [15:9] secondary code
                                             start index (0 to 99, larger values taken as 0)
