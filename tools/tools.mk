@@ -42,14 +42,17 @@ define layout_picture
 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash
 endef
 
-# equivalence of the last netlist with the RTL: $(call equivalence,TOP,DIR,NETLIST,BLACKBOXES,SOURCES,HINTS)
-# eqcheck refuses links and inputs in its own folder: DIR is a real path, inputs lie in DIR/in
+# equivalence of the last netlist with the RTL, in two proofs: the synthesized netlist against
+# the RTL, guided by synthesis's hints, and the layout's netlist against the synthesized one,
+# register by register with scan held off
+# $(call equivalence,TOP,DIR,LAYOUT NETLIST,BLACKBOXES,SOURCES,HINTS,SYNTHESIZED NETLIST)
+# eqcheck refuses links and inputs in its own folder: DIR is a real path, inputs lie in DIR/*/in
 define equivalence
-	rm -rf $(2) && mkdir -p $(2)/in
-	$(GATESYN) ref --top $(1) $(foreach b,$(4),--blackbox $(b)) $(foreach p,scan_out,--remove-port $(p)) \
-		$(foreach l,$(EQ_LIBS),--lib $(l)) -o $(2)/in/ref.v $(5) > $(2)/ref.log 2>&1 || { tail -5 $(2)/ref.log; exit 1; }
-	cp $(3) $(2)/in/net.v
-	cp -r $(6) $(2)/in/hints
+	rm -rf $(2) && mkdir -p $(2)/rtl/in $(2)/layout/in
+	$(GATESYN) ref --top $(1) $(foreach b,$(4),--blackbox $(b)) --remove-port scan_out \
+		$(foreach l,$(EQ_LIBS),--lib $(l)) -o $(2)/rtl/in/ref.v $(5) > $(2)/rtl/ref.log 2>&1 || { tail -5 $(2)/rtl/ref.log; exit 1; }
+	cp $(7) $(2)/rtl/in/net.v
+	cp -r $(6) $(2)/rtl/in/hints
 	printf '%s\n' \
 		"input_paths:" \
 		"  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -67,15 +70,32 @@ define equivalence
 		"reset_cycles: 3" \
 		"hints: ['in/hints']" \
 		"threads: $(THREADS)" \
-		"budget_wall_s: 1800" > $(2)/job.yaml
-	sed -n 's/^# the job needs //p' $(6)/hints.lec >> $(2)/job.yaml
-	cd $(2) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -20 $(2)/eqcheck.log; exit $$status
+		"budget_wall_s: 2400" > $(2)/rtl/job.yaml
+	sed -n 's/^# the job needs //p' $(6)/hints.lec >> $(2)/rtl/job.yaml
+	cp $(7) $(2)/layout/in/gold.v
+	cp $(3) $(2)/layout/in/net.v
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/gold.v']" \
+		"  - ['in/net.v']" \
+		"verilog_design1_top: '$(1)'" \
+		"verilog_design2_top: '$(1)'" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(foreach l,$(EQ_LIBS) $(EQ_BLOCK_LIBS_$(1)),'$(l)'))]" \
+		"registers: paired" \
+		"control_rule: off" \
+		"clock: [$(EQ_CLOCKS_$(1))]" \
+		"constants: {scan_en: 0}" \
+		"threads: $(THREADS)" \
+		"budget_wall_s: 1200" > $(2)/layout/job.yaml
+	cd $(2)/layout && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -3 $(2)/layout/eqcheck.log; exit $$status
+	cd $(2)/rtl && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -3 $(2)/rtl/eqcheck.log; exit $$status
 endef
 EQ_LIBS := $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
            $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
            $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 comma := ,
 space := $(subst ,, )
+EQ_BLOCK_LIBS_trk_top = $(abspath $(BUILD))/trk_part/views/trk_part_typ.lib
 EQ_RESET_trk_part := rst_n: 0
 EQ_RESET_trk_top := rst_n: 0, prst_n: 0
 EQ_CLOCKS_trk_part := 'clk'
