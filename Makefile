@@ -138,12 +138,16 @@ early-top: $(BUILD)/trk_top/place.done
 	signoff run signoff/trk_top.toml --early $(BUILD)/trk_top/results/3_place.def
 
 # equivalence of the last netlist of each level with the RTL
+# $(call prove_level,LEVEL,BLACKBOXES)
+define prove_level
+	$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl NETLIST_STAGE=1_synth > $(BUILD)/$(1)/netlist.log 2>&1
+	$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl NETLIST_STAGE=$(LAST_STAGE) >> $(BUILD)/$(1)/netlist.log 2>&1
+	$(call equivalence,$(1),$(realpath $(BUILD))/$(1)/eqcheck,$(call orfs_results,$(1))/$(LAST_STAGE).eq.v,$(2),$(addprefix $(CURDIR)/,$(RTL_FILES)),$(BUILD)/$(1)/synth/hints,$(call orfs_results,$(1))/1_synth.eq.v)
+endef
 eqcheck-part: $(BUILD)/trk_part/place.done
-	$(call layout_flow,trk_part) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl NETLIST_STAGE=$(LAST_STAGE) > $(BUILD)/trk_part/netlist.log 2>&1
-	$(call equivalence,trk_part,$(realpath $(BUILD))/trk_part/eqcheck,$(PART_RESULTS)/$(LAST_STAGE).eq.v,,$(addprefix $(CURDIR)/,$(RTL_FILES)),$(BUILD)/trk_part/synth/hints)
+	$(call prove_level,trk_part,)
 eqcheck-top: $(BUILD)/trk_top/place.done
-	$(call layout_flow,trk_top) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl NETLIST_STAGE=$(LAST_STAGE) > $(BUILD)/trk_top/netlist.log 2>&1
-	$(call equivalence,trk_top,$(realpath $(BUILD))/trk_top/eqcheck,$(TOP_RESULTS)/$(LAST_STAGE).eq.v,trk_part,$(addprefix $(CURDIR)/,$(RTL_FILES)),$(BUILD)/trk_top/synth/hints)
+	$(call prove_level,trk_top,trk_part)
 LAST_STAGE ?= 3_place
 
 # layout pictures for runs/
