@@ -63,9 +63,9 @@ set_output_delay {*}$outside -max [expr {$share * $period}] $bus_outputs
 set_output_delay {*}$outside -min 0.0 $bus_outputs
 
 # scan ports
-# Each chain starts at a memory input register on the south edge, half a cycle from the north
-# pins. In the flow the scan ports therefore take a quarter of the period, as at the top;
-# sign-off's func mode cuts these paths at scan_en.
+# Each chain starts at a falling-edge memory input register on the south edge, half a cycle
+# from the north pins. In the flow the scan ports take a quarter of the period, as at the top;
+# in func mode they keep the buses' share.
 set scan_share [expr {$mode eq "flow" ? 0.25 : $share}]
 set_input_delay {*}$outside -max [expr {$scan_share * $period}] [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
