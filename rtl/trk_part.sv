@@ -1,5 +1,5 @@
 module trk_part #(
-  parameter int LANES = 3
+  parameter int LANES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,

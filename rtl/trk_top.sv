@@ -29,7 +29,7 @@ module trk_top (
 );
 
   // must equal the partition's default
-  localparam int LANES = 3;
+  localparam int LANES = 1;
 
   logic             clk_root;
   logic             pclk_root;
