@@ -45,7 +45,8 @@ endef
 # equivalence of the last netlist with the RTL, in two proofs: the synthesized netlist against
 # the RTL, guided by synthesis's hints, and the layout's netlist against the synthesized one,
 # register by register with scan held off
-# $(call equivalence,TOP,DIR,LAYOUT NETLIST,BLACKBOXES,SOURCES,HINTS,SYNTHESIZED NETLIST)
+# $(call equivalence,TOP,DIR,LAYOUT NETLIST,BLACKBOXES,SOURCES,HINTS,SYNTHESIZED NETLIST,
+#   SYNTHESIZED NETLIST FOR THE LAYOUT PROOF)
 # eqcheck refuses links and inputs in its own folder: DIR is a real path, inputs lie in DIR/*/in
 define equivalence
 	rm -rf $(2) && mkdir -p $(2)/rtl/in $(2)/layout/in
@@ -72,7 +73,7 @@ define equivalence
 		"threads: $(THREADS)" \
 		"budget_wall_s: 2400" > $(2)/rtl/job.yaml
 	sed -n 's/^# the job needs //p' $(6)/hints.lec >> $(2)/rtl/job.yaml
-	cp $(7) $(2)/layout/in/gold.v
+	cp $(8) $(2)/layout/in/gold.v
 	cp $(3) $(2)/layout/in/net.v
 	printf '%s\n' \
 		"input_paths:" \
@@ -81,10 +82,12 @@ define equivalence
 		"verilog_design1_top: '$(1)'" \
 		"verilog_design2_top: '$(1)'" \
 		"liberty_files: [$(subst $(space),$(comma) ,$(foreach l,$(EQ_LIBS) $(EQ_BLOCK_LIBS_$(1)),'$(l)'))]" \
-		"registers: paired" \
+		"$(EQ_LAYOUT_MODE_$(1))" \
 		"control_rule: off" \
 		"clock: [$(EQ_CLOCKS_$(1))]" \
 		"constants: {scan_en: 0}" \
+		"reset: {$(EQ_RESET_$(1))}" \
+		"reset_cycles: 3" \
 		"threads: $(THREADS)" \
 		"budget_wall_s: 1200" > $(2)/layout/job.yaml
 	cd $(2)/layout && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -3 $(2)/layout/eqcheck.log; exit $$status
@@ -96,6 +99,9 @@ EQ_LIBS := $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 comma := ,
 space := $(subst ,, )
 EQ_BLOCK_LIBS_trk_top = $(abspath $(BUILD))/trk_part/views/trk_part_typ.lib
+# the top's lockup latch has no partner in the synthesized netlist
+EQ_LAYOUT_MODE_trk_part := registers: paired
+EQ_LAYOUT_MODE_trk_top := mode: replace
 EQ_RESET_trk_part := rst_n: 0
 EQ_RESET_trk_top := rst_n: 0, prst_n: 0
 EQ_CLOCKS_trk_part := 'clk'
