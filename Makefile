@@ -142,7 +142,7 @@ early-top: $(BUILD)/trk_top/place.done
 define prove_level
 	$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl NETLIST_STAGE=1_synth > $(BUILD)/$(1)/netlist.log 2>&1
 	$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl NETLIST_STAGE=$(LAST_STAGE) >> $(BUILD)/$(1)/netlist.log 2>&1
-	$(call equivalence,$(1),$(realpath $(BUILD))/$(1)/eqcheck,$(call orfs_results,$(1))/$(LAST_STAGE).eq.v,$(2),$(addprefix $(CURDIR)/,$(RTL_FILES)),$(BUILD)/$(1)/synth/hints,$(call orfs_results,$(1))/1_synth.eq.v)
+	$(call equivalence,$(1),$(realpath $(BUILD))/$(1)/eqcheck,$(call orfs_results,$(1))/$(LAST_STAGE).eqlayout.v,$(2),$(addprefix $(CURDIR)/,$(RTL_FILES)),$(BUILD)/$(1)/synth/hints,$(call orfs_results,$(1))/1_synth.eq.v,$(call orfs_results,$(1))/1_synth.eqlayout.v)
 endef
 eqcheck-part: $(BUILD)/trk_part/place.done
 	$(call prove_level,trk_part,)
