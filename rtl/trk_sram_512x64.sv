@@ -1,4 +1,9 @@
-module trk_sram_512x64 (
+module trk_sram_512x64 #(
+  // every write fills one half of a word with wdata[31:0], as the mask's two halves select
+  parameter bit HALF_WRITES = 1'b0,
+  // every write fills the whole word, so the bit mask is tied high
+  parameter bit WORD_WRITES = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        req,
@@ -57,8 +62,44 @@ module trk_sram_512x64 (
   always_ff @(negedge clk) begin
     if (accepted) begin
       macro_addr <= addr;
-      macro_din  <= wdata;
-      macro_mask <= wmask;
+    end
+  end
+
+  if (HALF_WRITES) begin : g_half
+    logic [31:0] half_din;
+    logic        mask_high;
+    logic        mask_low;
+
+    always_ff @(negedge clk) begin
+      if (accepted) begin
+        half_din  <= wdata[31:0];
+        mask_high <= wmask[63];
+        mask_low  <= wmask[0];
+      end
+    end
+
+    assign macro_din  = {half_din, half_din};
+    assign macro_mask = {{32{mask_high}}, {32{mask_low}}};
+
+    halves_alike : assert property (@(posedge clk) disable iff (!rst_n)
+      accepted && write |-> wdata[63:32] == wdata[31:0] && wmask == {{32{wmask[63]}}, {32{wmask[0]}}});
+  end else begin : g_word
+    always_ff @(negedge clk) begin
+      if (accepted) begin
+        macro_din <= wdata;
+      end
+    end
+
+    if (WORD_WRITES) begin : g_unmasked
+      assign macro_mask = {64{1'b1}};
+
+      whole_words : assert property (@(posedge clk) disable iff (!rst_n) accepted && write |-> &wmask);
+    end else begin : g_masked
+      always_ff @(negedge clk) begin
+        if (accepted) begin
+          macro_mask <= wmask;
+        end
+      end
     end
   end
 
