@@ -1359,7 +1359,7 @@ module trk_loop #(
       end
     end
 
-    // loop state: configuration clears it, the service writes it back, CARR_ACCEL sets the integrator
+    // loop state: configuration clears it and sets the integrator from CARR_ACCEL, the service writes it back
     always_ff @(posedge state_clk[s] or negedge rst_n) begin
       if (!rst_n) begin
         state_q.tag        <= 4'd0;
@@ -1382,7 +1382,7 @@ module trk_loop #(
         state_q.code_error <= 32'd0;
         state_q.count      <= 7'd0;
         state_q.error_prev <= 16'd0;
-        state_q.accel_int  <= 24'd0;
+        state_q.accel_int  <= staged_carrier_accel;
         state_q.locked     <= 1'b0;
         state_q.in_range      <= 1'b0;
       end else if (accel_write && cmd_slot == 4'(s)) begin
