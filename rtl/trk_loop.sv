@@ -181,6 +181,9 @@ module trk_loop #(
     return value[21] ? -value : value;
   endfunction
 
+  function automatic logic [22:0] envelope(input logic [21:0] a, input logic [21:0] b);
+    return a >= b ? {1'b0, a} + {2'b00, b[21:1]} : {1'b0, b} + {2'b00, a[21:1]};
+  endfunction
 
   function automatic logic [15:0] saturate16(input logic [21:0] value);
     if (value[21] && value[20:15] != 6'h3F) begin
@@ -192,7 +195,7 @@ module trk_loop #(
     return value[15:0];
   endfunction
 
-  // per-slot state
+  // per-slot state, one register group per writer
 
   typedef struct packed {
     logic       enable;
@@ -202,34 +205,114 @@ module trk_loop #(
   } slot_config_t;
 
   typedef struct packed {
-    logic [3:0]  tag;
-    logic [15:0] epoch;
     logic [6:0]  index;
     logic [27:0] sum_i;
     logic [27:0] sum_q;
     logic [31:0] code_error;
     logic [6:0]  count;
     logic [15:0] error_prev;
-    logic [23:0] accel_int;
     logic        locked;
     logic        in_range;
-  } slot_state_t;
-
-  typedef struct packed {
-    logic [4:0]  head;
-    logic [5:0]  count;
-    logic [15:0] drops;
-  } queue_t;
+  } track_t;
 
   slot_config_t [SLOTS-1:0]  slot_config;
   logic [SLOTS-1:0][13:0]    slot_code_init;
   logic [SLOTS-1:0][31:0]    slot_code_rate;
   logic [SLOTS-1:0][99:0]    slot_secondary;
-  slot_state_t [SLOTS-1:0]   slot_state;
-  queue_t [SLOTS-1:0]        queue;
-  logic [SLOTS-1:0]  pending;
-  logic [SLOTS-1:0]  write_wins;
-  logic [SLOTS-1:0]  configuring;
+  logic [SLOTS-1:0][3:0]     slot_tag;
+  logic [SLOTS-1:0][15:0]    slot_epoch;
+  track_t [SLOTS-1:0]        slot_track;
+  logic [SLOTS-1:0][23:0]    slot_accel_int;
+  logic [SLOTS-1:0][5:0]     queue_head;
+  logic [SLOTS-1:0][5:0]     queue_tail;
+  logic [SLOTS-1:0][15:0]    queue_drops;
+  logic [SLOTS-1:0]          secondary_bit;
+  logic [SLOTS-1:0]          slot_locked;
+  logic [SLOTS-1:0]          pending;
+  logic [SLOTS-1:0]          write_wins;
+  logic [SLOTS-1:0]          configuring;
+
+  // one slot of a per-slot array
+  function automatic slot_config_t pick_config(input slot_config_t [SLOTS-1:0] table_in, input logic [3:0] slot);
+    pick_config = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot == 4'(s)) begin
+        pick_config = table_in[s];
+      end
+    end
+  endfunction
+
+  function automatic track_t pick_track(input track_t [SLOTS-1:0] table_in, input logic [3:0] slot);
+    pick_track = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot == 4'(s)) begin
+        pick_track = table_in[s];
+      end
+    end
+  endfunction
+
+  function automatic logic [31:0] pick32(input logic [SLOTS-1:0][31:0] table_in, input logic [3:0] slot);
+    pick32 = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot == 4'(s)) begin
+        pick32 = table_in[s];
+      end
+    end
+  endfunction
+
+  function automatic logic [23:0] pick24(input logic [SLOTS-1:0][23:0] table_in, input logic [3:0] slot);
+    pick24 = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot == 4'(s)) begin
+        pick24 = table_in[s];
+      end
+    end
+  endfunction
+
+  function automatic logic [15:0] pick16(input logic [SLOTS-1:0][15:0] table_in, input logic [3:0] slot);
+    pick16 = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot == 4'(s)) begin
+        pick16 = table_in[s];
+      end
+    end
+  endfunction
+
+  function automatic logic [13:0] pick14(input logic [SLOTS-1:0][13:0] table_in, input logic [3:0] slot);
+    pick14 = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot == 4'(s)) begin
+        pick14 = table_in[s];
+      end
+    end
+  endfunction
+
+  function automatic logic [5:0] pick6(input logic [SLOTS-1:0][5:0] table_in, input logic [3:0] slot);
+    pick6 = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot == 4'(s)) begin
+        pick6 = table_in[s];
+      end
+    end
+  endfunction
+
+  function automatic logic [3:0] pick4(input logic [SLOTS-1:0][3:0] table_in, input logic [3:0] slot);
+    pick4 = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot == 4'(s)) begin
+        pick4 = table_in[s];
+      end
+    end
+  endfunction
+
+  function automatic logic pick1(input logic [SLOTS-1:0] table_in, input logic [3:0] slot);
+    pick1 = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot == 4'(s)) begin
+        pick1 = table_in[s];
+      end
+    end
+  endfunction
 
   // shared state
 
@@ -239,6 +322,7 @@ module trk_loop #(
   logic [3:0]        fifo_slot   [SLOTS];
   logic [9:0]        fifo_stamp  [SLOTS];
   logic              fifo_queued [SLOTS];
+  logic [SLOTS-1:0]  fifo_live;
   logic [3:0]        fifo_write_pointer;
   logic [3:0]        fifo_read_pointer;
   logic [4:0]        fifo_count;
@@ -253,10 +337,10 @@ module trk_loop #(
   logic              service_secondary;
   logic              service_complete;
   logic [6:0]        service_count;
+  logic [21:0]       pair_i;
+  logic [21:0]       pair_q;
   logic [21:0]       magnitude_i;
   logic [21:0]       magnitude_q;
-  logic [21:0]       envelope_major;
-  logic [20:0]       envelope_minor;
   logic [22:0]       envelope_early;
   logic [22:0]       envelope_late;
   logic [31:0]       code_error_new;
@@ -266,8 +350,8 @@ module trk_loop #(
   logic [15:0]       aiding_phase;
   logic [23:0]       aiding_accel;
   logic [23:0]       accel_plain;
-  logic signed [41:0] product_hold;
-  logic signed [41:0] gain_hold;
+  logic signed [37:0] product_hold;
+  logic signed [32:0] gain_hold;
   logic [27:0]       rotated_i;
   logic [27:0]       rotated_q;
   logic [27:0]       sum_i_new;
@@ -276,19 +360,18 @@ module trk_loop #(
   logic signed [25:0] cordic_x;
   logic signed [25:0] cordic_y;
   logic [15:0]       cordic_z;
-  logic [47:0]       freq_delta;
+  logic [39:0]       freq_delta;
   logic [23:0]       freq_word;
   logic [23:0]       accel_int_new;
-  logic [33:0]       aiding_major;
-  logic [33:0]       aiding_minor;
   logic [17:0]       code_aiding;
+  logic [16:0]       gain_k12;
 
-  // shared multiplier
+  // shared multiplier, two stages
   logic signed [23:0] mul_a;
   logic signed [17:0] mul_b;
-  logic signed [33:0] mul_low;
+  logic signed [32:0] mul_low;
   logic signed [32:0] mul_high;
-  logic signed [41:0] mul_product;
+  logic signed [39:0] mul_product;
 
   // lane load port
   logic              load_pending;
@@ -358,16 +441,27 @@ module trk_loop #(
   logic [13:0]       seek_left2;
   logic [13:0]       seek_index;
   logic [13:0]       seek_chip;
+  logic [13:0]       start_chip;
+  logic [13:0]       start_index;
 
   // command decode
 
   logic [3:0]  cmd_slot;
+  slot_config_t cmd_config;
+  logic        cmd_locked;
+  logic [15:0] cmd_epoch;
+  logic [13:0] cmd_code_init;
   logic        cmd_write;
   logic        cmd_read;
   logic        cmd_correct;
   logic        cmd_enabled;
   logic        cmd_rate_write;
   logic        cmd_idle;
+  logic [5:0]  cmd_head;
+  logic [5:0]  cmd_tail;
+  logic [5:0]  cmd_queue_count;
+  logic [15:0] cmd_drops;
+  logic        config_wanted;
   logic        config_accept;
   logic        init_write;
   logic        code_rate_write;
@@ -379,13 +473,21 @@ module trk_loop #(
   logic        command_load_want;
   logic        history_read_start;
 
-  assign cmd_slot       = command_slot;
-  assign cmd_write      = command_valid && command_op == OP_WRITE;
-  assign cmd_read       = command_valid && command_op == OP_READ;
-  assign cmd_correct    = command_valid && command_op == OP_CORRECT;
-  assign cmd_enabled    = slot_config[cmd_slot].enable;
-  assign cmd_idle       = command_state == COMMAND_IDLE;
-  assign cmd_rate_write = cmd_write && (command_register == REG_RATE_HIGH || command_register == REG_ACCEL || command_register == REG_CODE_RATE);
+  assign cmd_slot        = command_slot;
+  assign cmd_write       = command_valid && command_op == OP_WRITE;
+  assign cmd_read        = command_valid && command_op == OP_READ;
+  assign cmd_correct     = command_valid && command_op == OP_CORRECT;
+  assign cmd_config      = pick_config(slot_config, cmd_slot);
+  assign cmd_enabled     = cmd_config.enable;
+  assign cmd_idle        = command_state == COMMAND_IDLE;
+  assign cmd_rate_write  = cmd_write && (command_register == REG_RATE_HIGH || command_register == REG_ACCEL || command_register == REG_CODE_RATE);
+  assign cmd_head        = pick6(queue_head, cmd_slot);
+  assign cmd_tail        = pick6(queue_tail, cmd_slot);
+  assign cmd_queue_count = cmd_tail - cmd_head;
+  assign cmd_drops       = pick16(queue_drops, cmd_slot);
+  assign cmd_locked      = pick1(slot_locked, cmd_slot);
+  assign cmd_epoch       = pick16(slot_epoch, cmd_slot);
+  assign cmd_code_init   = pick14(slot_code_init, cmd_slot);
 
   // service selection and the epoch queue
 
@@ -400,10 +502,12 @@ module trk_loop #(
   logic              fifo_pop;
   logic [3:0]        head_slot;
   logic [3:0]        start_slot;
+  logic              service_done;
   logic              service_request;
   logic              service_kill;
   logic              load_apply;
   logic              load_free;
+  logic              record_start;
   logic [LANES-1:0]  push_lane;
   logic [LANES-1:0]  lane_queued;
   logic [4:0]        push_count;
@@ -412,7 +516,8 @@ module trk_loop #(
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      dump_accept[l] = dump_valid[l] && !configuring[4'(l * 4) + 4'(dump_slot)] && !(config_accept && cmd_slot == 4'(l * 4) + 4'(dump_slot));
+      dump_accept[l] = dump_valid[l] && !pick1(configuring, 4'(l * 4) + 4'(dump_slot)) &&
+                       !(config_accept && cmd_slot == 4'(l * 4) + 4'(dump_slot));
     end
   end
 
@@ -435,10 +540,44 @@ module trk_loop #(
     end
   end
 
+  function automatic logic [3:0] fifo_advance(input logic [3:0] pointer, input logic [4:0] amount);
+    logic [4:0] sum;
+    sum = {1'b0, pointer} + amount;
+    if (sum >= 5'(SLOTS)) begin
+      sum = sum - 5'(SLOTS);
+    end
+    return sum[3:0];
+  endfunction
+
+  always_comb begin
+    head_slot = 4'd0;
+    for (int e = 0; e < SLOTS; e++) begin
+      if (fifo_read_pointer == 4'(e)) begin
+        head_slot = fifo_slot[e];
+      end
+    end
+  end
+
+  logic [9:0] head_stamp;
+  logic       head_queued;
+  logic       head_live;
+
+  always_comb begin
+    head_stamp  = 10'd0;
+    head_queued = 1'b0;
+    head_live   = 1'b0;
+    for (int e = 0; e < SLOTS; e++) begin
+      if (fifo_read_pointer == 4'(e)) begin
+        head_stamp  = fifo_stamp[e];
+        head_queued = fifo_queued[e];
+        head_live   = fifo_live[e];
+      end
+    end
+  end
+
   assign service_free    = !service_active && !corr_inflight && !(corr_request && !corr_write);
-  assign head_slot       = fifo_slot[fifo_read_pointer];
   assign fifo_pop        = service_free && fifo_count != 5'd0;
-  assign start_from_fifo = fifo_pop && pending[head_slot] && !(config_accept && cmd_slot == head_slot);
+  assign start_from_fifo = fifo_pop && head_live && pick1(pending, head_slot) && !(config_accept && cmd_slot == head_slot);
   assign service_start   = start_from_fifo || (service_free && fifo_count == 5'd0 && any_dump);
   assign start_slot      = start_from_fifo ? head_slot : first_dump_slot;
 
@@ -454,15 +593,6 @@ module trk_loop #(
     end
   end
 
-  function automatic logic [3:0] fifo_advance(input logic [3:0] pointer, input logic [4:0] amount);
-    logic [4:0] sum;
-    sum = {1'b0, pointer} + amount;
-    if (sum >= 5'(SLOTS)) begin
-      sum = sum - 5'(SLOTS);
-    end
-    return sum[3:0];
-  endfunction
-
   always_comb begin
     push_count = 5'd0;
     for (int l = 0; l < LANES; l++) begin
@@ -475,10 +605,39 @@ module trk_loop #(
     offset = 5'd0;
     for (int l = 0; l < LANES; l++) begin
       if (push_lane[l]) begin
-        fifo_slot[fifo_advance(fifo_write_pointer, offset)]   <= 4'(l * 4) + 4'(dump_slot);
-        fifo_stamp[fifo_advance(fifo_write_pointer, offset)]  <= stamp_counter;
-        fifo_queued[fifo_advance(fifo_write_pointer, offset)] <= lane_queued[l];
+        for (int e = 0; e < SLOTS; e++) begin
+          if (fifo_advance(fifo_write_pointer, offset) == 4'(e)) begin
+            fifo_slot[e]   <= 4'(l * 4) + 4'(dump_slot);
+            fifo_stamp[e]  <= stamp_counter;
+            fifo_queued[e] <= lane_queued[l];
+          end
+        end
         offset = offset + 5'd1;
+      end
+    end
+  end
+
+  // a configuration retires the slot's queued epoch, so that a later epoch cannot take its place
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_live <= '0;
+    end else begin
+      logic [4:0] offset;
+      offset = 5'd0;
+      for (int e = 0; e < SLOTS; e++) begin
+        if (config_accept && fifo_slot[e] == cmd_slot) begin
+          fifo_live[e] <= 1'b0;
+        end
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (push_lane[l]) begin
+          for (int e = 0; e < SLOTS; e++) begin
+            if (fifo_advance(fifo_write_pointer, offset) == 4'(e)) begin
+              fifo_live[e] <= 1'b1;
+            end
+          end
+          offset = offset + 5'd1;
+        end
       end
     end
   end
@@ -499,33 +658,35 @@ module trk_loop #(
 
   // per-slot reads for the service
 
-  logic [27:0] svc_sum_i;
-  logic [27:0] svc_sum_q;
-  logic [31:0] svc_code_error;
-  logic [6:0]  svc_count;
+  track_t      svc_track;
   logic [6:0]  svc_length;
-  logic [15:0] svc_error_prev;
   logic [23:0] svc_accel_int;
   logic [15:0] svc_epoch;
   logic [3:0]  svc_tag;
   logic [31:0] svc_code_rate;
-  logic        svc_small;
+  logic [5:0]  svc_head;
+  logic [5:0]  svc_tail;
   logic        svc_wins;
   logic [1:0]  svc_lane;
 
-  assign svc_sum_i      = slot_state[service_slot].sum_i;
-  assign svc_sum_q      = slot_state[service_slot].sum_q;
-  assign svc_code_error = slot_state[service_slot].code_error;
-  assign svc_count      = slot_state[service_slot].count;
-  assign svc_length     = slot_config[service_slot].length;
-  assign svc_error_prev = slot_state[service_slot].error_prev;
-  assign svc_accel_int  = slot_state[service_slot].accel_int;
-  assign svc_epoch      = slot_state[service_slot].epoch;
-  assign svc_tag        = slot_state[service_slot].tag;
-  assign svc_code_rate  = slot_code_rate[service_slot];
-  assign svc_small      = slot_state[service_slot].in_range;
-  assign svc_wins       = write_wins[service_slot];
-  assign svc_lane       = service_slot[3:2];
+  assign svc_track     = pick_track(slot_track, service_slot);
+  always_comb begin
+    svc_length = 7'd0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (service_slot == 4'(s)) begin
+        svc_length = slot_config[s].length;
+      end
+    end
+  end
+
+  assign svc_accel_int = pick24(slot_accel_int, service_slot);
+  assign svc_epoch     = pick16(slot_epoch, service_slot);
+  assign svc_tag       = pick4(slot_tag, service_slot);
+  assign svc_code_rate = pick32(slot_code_rate, service_slot);
+  assign svc_head      = pick6(queue_head, service_slot);
+  assign svc_tail      = pick6(queue_tail, service_slot);
+  assign svc_wins      = pick1(write_wins, service_slot);
+  assign svc_lane      = service_slot[3:2];
 
   // dump store reads: sums for the service, state for the records and the filter
   logic [5:0][21:0] svc_sums;
@@ -537,19 +698,40 @@ module trk_loop #(
   logic [31:0]      store_code_rate;
   logic [15:0]      store_time;
   logic             store_time_valid;
+  logic [7:0]       target_pass_count;
 
   assign sums_slot  = service_slot[1:0];
-  assign svc_sums   = sums[svc_lane];
   assign state_lane = record_busy ? record_slot[3:2] : service_slot[3:2];
   assign state_slot = record_busy ? record_slot[1:0] : service_slot[1:0];
 
-  assign store_carrier_phase = state_carrier_phase[state_lane];
-  assign store_carrier_rate  = state_carrier_rate[state_lane];
-  assign store_carrier_accel = state_carrier_accel[state_lane];
-  assign store_code_phase    = state_code_phase[state_lane];
-  assign store_code_rate     = state_code_rate[state_lane];
-  assign store_time          = state_time[state_lane];
-  assign store_time_valid    = state_time_valid[state_lane];
+  always_comb begin
+    svc_sums            = '0;
+    store_carrier_phase = '0;
+    store_carrier_rate  = '0;
+    store_carrier_accel = '0;
+    store_code_phase    = '0;
+    store_code_rate     = '0;
+    store_time          = '0;
+    store_time_valid    = 1'b0;
+    target_pass_count   = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (svc_lane == 2'(l)) begin
+        svc_sums = sums[l];
+      end
+      if (state_lane == 2'(l)) begin
+        store_carrier_phase = state_carrier_phase[l];
+        store_carrier_rate  = state_carrier_rate[l];
+        store_carrier_accel = state_carrier_accel[l];
+        store_code_phase    = state_code_phase[l];
+        store_code_rate     = state_code_rate[l];
+        store_time          = state_time[l];
+        store_time_valid    = state_time_valid[l];
+      end
+      if (load_target[3:2] == 2'(l)) begin
+        target_pass_count = pass_count[l];
+      end
+    end
+  end
 
   // correction check
 
@@ -559,9 +741,11 @@ module trk_loop #(
   logic        entry_stale;
   logic        entry_match;
   logic        correction_wait;
+  logic        stale_again;
   logic        service_pop;
   logic        service_read_now;
   logic [3:0]  service_read_slot;
+  logic [5:0]  start_queue_count;
   logic        corr_free;
   logic        corr_grant_read;
   logic        corr_grant_push;
@@ -575,8 +759,13 @@ module trk_loop #(
   assign correction_wait = service_read_wanted || corr_inflight || (corr_request && !corr_write);
   assign service_pop     = service_active && service_step == STEP_CORRECTION && corr_rvalid && (entry_stale || entry_match) && !service_kill;
 
+  assign start_queue_count = pick6(queue_tail, start_slot) - pick6(queue_head, start_slot);
   assign service_read_slot = service_start ? start_slot : service_slot;
-  assign service_read_now  = service_start ? queue[start_slot].count != 6'd0 : (service_active && service_read_wanted && queue[service_slot].count != 6'd0);
+  // a stale entry is popped and the next one read in the same cycle, one entry every three cycles
+  assign stale_again       = service_active && service_step == STEP_CORRECTION && corr_rvalid && entry_stale &&
+                             !service_kill && svc_tail - svc_head != 6'd1;
+  assign service_read_now  = service_start ? start_queue_count != 6'd0 :
+                             (stale_again || (service_active && service_read_wanted && svc_tail != svc_head));
   assign corr_free         = !corr_request || (corr_request && corr_ready);
   assign corr_grant_read   = service_read_now && corr_free;
   assign corr_grant_push   = command_state == COMMAND_PUSH && corr_free && !service_read_now;
@@ -621,38 +810,41 @@ module trk_loop #(
   logic               mul_issue;
   logic signed [23:0] mul_next_a;
   logic signed [17:0] mul_next_b;
-  logic [16:0]        gain_k12;
-
-  assign gain_k12 = {1'b0, gain_k1} + {1'b0, gain_k2};
 
   always_comb begin
     mul_issue  = 1'b1;
-    mul_next_a = 24'sd0;
-    mul_next_b = 18'sd0;
+    mul_next_a = mul_a;
+    mul_next_b = mul_b;
     case (service_step)
       5'd4: begin
-        mul_next_a = 24'(signed'(svc_sums[2]));
+        mul_next_a = 24'(signed'(pair_i));
         mul_next_b = 18'(rotation_cos);
       end
       5'd5: begin
-        mul_next_a = 24'(signed'(svc_sums[3]));
+        mul_next_a = 24'(signed'(pair_q));
         mul_next_b = 18'(rotation_sin);
       end
       5'd6: begin
-        mul_next_a = 24'(signed'(svc_sums[3]));
+        mul_next_a = 24'(signed'(pair_q));
         mul_next_b = 18'(rotation_cos);
       end
       5'd7: begin
-        mul_next_a = 24'(signed'(svc_sums[2]));
+        mul_next_a = 24'(signed'(pair_i));
         mul_next_b = 18'(rotation_sin);
       end
       5'd8: begin
-        mul_next_a = 24'(signed'(svc_error_prev));
+        mul_next_a = 24'(signed'(svc_track.error_prev));
         mul_next_b = signed'({2'b00, gain_k1});
       end
       5'd9: begin
         mul_next_a = signed'(code_error_new[31:8]);
         mul_next_b = signed'({2'b00, gain_kd});
+      end
+      STEP_CORDIC_END: begin
+        mul_next_b = signed'({1'b0, gain_k12});
+      end
+      STEP_GAIN_RATE: begin
+        mul_next_b = signed'({2'b00, gain_k3});
       end
       default: begin
         mul_issue = 1'b0;
@@ -660,33 +852,32 @@ module trk_loop #(
     endcase
   end
 
-  // the phase error enters the first stage directly, one cycle earlier than through the operand registers
+  // the phase error enters the first stage directly, a cycle earlier than through the operand register
   logic               mul_direct;
   logic signed [23:0] mul_stage_a;
-  logic signed [17:0] mul_stage_b;
 
   assign mul_direct  = service_step == STEP_GAIN_RATE || service_step == STEP_GAIN_ACCEL;
   assign mul_stage_a = mul_direct ? 24'(signed'(cordic_z)) : mul_a;
-  assign mul_stage_b = mul_direct ? (service_step == STEP_GAIN_RATE ? signed'({1'b0, gain_k12}) : signed'({2'b00, gain_k3})) : mul_b;
 
   always_ff @(posedge clk) begin
+    gain_k12 <= {1'b0, gain_k1} + {1'b0, gain_k2};
     if (service_active && mul_issue) begin
       mul_a <= mul_next_a;
       mul_b <= mul_next_b;
     end
-    mul_low     <= mul_stage_a * signed'({1'b0, mul_stage_b[8:0]});
-    mul_high    <= mul_stage_a * signed'(mul_stage_b[17:9]);
-    mul_product <= (42'(mul_high) <<< 9) + 42'(mul_low);
+    mul_low     <= mul_stage_a * signed'({1'b0, mul_b[8:0]});
+    mul_high    <= mul_stage_a * signed'(mul_b[17:9]);
+    mul_product <= (40'(mul_high) <<< 9) + 40'(mul_low);
   end
 
   // datapath of the service
 
-  // low bits of the negated sums and the low half of the rate sum are not needed
+  // low bits of the negated sums are not needed
   /* verilator lint_off UNUSEDSIGNAL */
   logic [27:0]        negated_i;
   logic [27:0]        negated_q;
   logic [47:0]        freq_sum;
-  logic signed [33:0] code_aiding_next;
+  logic [33:0]        aiding_sum;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [27:0]        sum_q_next;
   logic [15:0]        history_q;
@@ -700,8 +891,6 @@ module trk_loop #(
   logic signed [25:0] cordic_x2;
   logic signed [25:0] cordic_y2;
   logic [15:0]        cordic_z2;
-  logic [41:0]        gain_difference;
-  logic [47:0]        freq_delta_next;
   logic [31:0]        rate_new;
   logic [23:0]        accel_new;
   logic               error_small;
@@ -709,7 +898,7 @@ module trk_loop #(
 
   assign negated_i        = -rotated_i;
   assign negated_q        = -rotated_q;
-  assign sum_q_next       = service_secondary ? svc_sum_q - rotated_q : svc_sum_q + rotated_q;
+  assign sum_q_next       = service_secondary ? svc_track.sum_q - rotated_q : svc_track.sum_q + rotated_q;
   assign history_q        = saturate16(service_secondary ? negated_q[27:6] : rotated_q[27:6]);
   assign cordic_flip      = sum_i_new[27];
 
@@ -738,20 +927,25 @@ module trk_loop #(
     end
   end
 
-  assign gain_difference  = mul_product - gain_hold;
-  assign freq_delta_next  = 48'(signed'(gain_difference)) << 8;
-  assign freq_sum         = store_carrier_rate + (48'(mul_product) << 8) - (48'(gain_hold) << 8);
-  assign code_aiding_next = aiding_major + aiding_minor;
-  assign rate_new         = rate_base + 32'(signed'(code_aiding));
-  assign accel_new        = accel_int_new + aiding_accel;
-  assign error_small      = signed'(cordic_z) > -16'sd2048 && signed'(cordic_z) < 16'sd2048;
-  assign index_next       = slot_state[service_slot].index == 7'd99 ? 7'd0 : slot_state[service_slot].index + 7'd1;
+  // 570 * F32 as 512 + 64 - 8 + 2
+  assign freq_sum    = store_carrier_rate + {freq_delta, 8'd0};
+  assign aiding_sum  = (34'(signed'(freq_word)) <<< 9) + (34'(signed'(freq_word)) <<< 6) -
+                       (34'(signed'(freq_word)) <<< 3) + (34'(signed'(freq_word)) <<< 1);
+  assign rate_new    = rate_base + 32'(signed'(code_aiding));
+  assign accel_new   = accel_int_new + aiding_accel;
+  assign error_small = signed'(cordic_z) > -16'sd2048 && signed'(cordic_z) < 16'sd2048;
+  assign index_next  = svc_track.index == 7'd99 ? 7'd0 : svc_track.index + 7'd1;
 
-  assign service_kill    = config_accept && cmd_slot == service_slot;
+  // a configuration waits for a cycle in which no service writes back and no load lands
   assign load_apply      = load_pending && phase + 2'd1 == load_target[1:0];
   assign load_free       = !load_pending || load_apply;
-  assign service_request = service_active && !service_kill && load_free &&
+  assign service_done    = service_active && load_free &&
                            ((service_step == STEP_SUMS_DONE && !service_complete) || service_step == STEP_RATES_DONE);
+  assign config_wanted   = cmd_idle && cmd_write && command_register == REG_CONFIG;
+  assign config_accept   = config_wanted && !service_done && !load_apply;
+  assign service_kill    = config_accept && service_active && cmd_slot == service_slot;
+  assign service_request = service_done;
+  assign record_start    = load_apply && load_service;
   assign command_load_grant = command_load_want && load_free && !service_request;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -770,9 +964,7 @@ module trk_loop #(
       end else if (service_active) begin
         if (service_step == STEP_CORRECTION) begin
           if (corr_rvalid) begin
-            if (entry_stale) begin
-              service_read_wanted <= 1'b1;
-            end else begin
+            if (!stale_again) begin
               service_step <= service_step + 5'd1;
             end
           end else if (!correction_wait) begin
@@ -790,77 +982,77 @@ module trk_loop #(
   always_ff @(posedge clk) begin
     if (service_start) begin
       service_slot   <= start_slot;
-      service_stamp  <= start_from_fifo ? fifo_stamp[fifo_read_pointer] : stamp_counter;
-      service_queued <= start_from_fifo ? fifo_queued[fifo_read_pointer] : first_dump_queued;
+      service_stamp  <= start_from_fifo ? head_stamp : stamp_counter;
+      service_queued <= start_from_fifo ? head_queued : first_dump_queued;
     end
 
     case (service_step)
       5'd0: begin
-        magnitude_i       <= magnitude22(svc_sums[0]);
-        magnitude_q       <= magnitude22(svc_sums[1]);
-        service_secondary <= slot_secondary[service_slot][slot_state[service_slot].index];
+        pair_i            <= svc_sums[0];
+        pair_q            <= svc_sums[1];
+        service_secondary <= pick1(secondary_bit, service_slot);
+        service_count     <= svc_track.count + 7'd1;
+        service_complete  <= svc_track.count + 7'd1 == svc_length;
       end
       5'd1: begin
-        envelope_major   <= magnitude_i >= magnitude_q ? magnitude_i : magnitude_q;
-        envelope_minor   <= magnitude_i >= magnitude_q ? magnitude_q[21:1] : magnitude_i[21:1];
-        magnitude_i      <= magnitude22(svc_sums[4]);
-        magnitude_q      <= magnitude22(svc_sums[5]);
-        service_count    <= svc_count + 7'd1;
-        service_complete <= svc_count + 7'd1 == svc_length;
+        pair_i      <= svc_sums[4];
+        pair_q      <= svc_sums[5];
+        magnitude_i <= magnitude22(pair_i);
+        magnitude_q <= magnitude22(pair_q);
       end
       5'd2: begin
-        envelope_early <= {1'b0, envelope_major} + {2'b00, envelope_minor};
-        envelope_major <= magnitude_i >= magnitude_q ? magnitude_i : magnitude_q;
-        envelope_minor <= magnitude_i >= magnitude_q ? magnitude_q[21:1] : magnitude_i[21:1];
+        pair_i         <= svc_sums[2];
+        pair_q         <= svc_sums[3];
+        magnitude_i    <= magnitude22(pair_i);
+        magnitude_q    <= magnitude22(pair_q);
+        envelope_early <= envelope(magnitude_i, magnitude_q);
       end
       STEP_CORRECTION: begin
-        envelope_late <= {1'b0, envelope_major} + {2'b00, envelope_minor};
-        aided        <= entry_match && corr_rvalid;
-        aiding_phase <= (entry_match && corr_rvalid) ? corr_rdata[43:28] : 16'd0;
-        aiding_accel <= (entry_match && corr_rvalid) ? corr_rdata[27:4] : 24'd0;
+        envelope_late <= envelope(magnitude_i, magnitude_q);
+        aided         <= entry_match && corr_rvalid;
+        aiding_phase  <= (entry_match && corr_rvalid) ? corr_rdata[43:28] : 16'd0;
+        aiding_accel  <= (entry_match && corr_rvalid) ? corr_rdata[27:4] : 24'd0;
       end
       5'd4: begin
         accel_plain    <= svc_accel_int + aiding_accel;
-        code_error_new <= svc_code_error + 32'(envelope_early) - 32'(envelope_late);
+        code_error_new <= svc_track.code_error + 32'(envelope_early) - 32'(envelope_late);
       end
       5'd7: begin
-        product_hold <= mul_product;
+        product_hold <= 38'(mul_product);
       end
       5'd8: begin
-        rotated_i <= 28'((product_hold + mul_product) >>> 14);
+        rotated_i <= 28'((40'(product_hold) + mul_product) >>> 14);
       end
       5'd9: begin
-        product_hold <= mul_product;
-        sum_i_new    <= service_secondary ? svc_sum_i - rotated_i : svc_sum_i + rotated_i;
+        product_hold <= 38'(mul_product);
+        sum_i_new    <= service_secondary ? svc_track.sum_i - rotated_i : svc_track.sum_i + rotated_i;
         history_i    <= saturate16(service_secondary ? negated_i[27:6] : rotated_i[27:6]);
       end
       5'd10: begin
-        rotated_q <= 28'((product_hold - mul_product) >>> 14);
+        rotated_q <= 28'((40'(product_hold) - mul_product) >>> 14);
         cordic_x  <= cordic_flip ? -26'(signed'(sum_i_new[27:4])) : 26'(signed'(sum_i_new[27:4]));
         cordic_z  <= cordic_flip ? 16'h8000 : 16'h0000;
       end
       5'd11: begin
-        gain_hold <= mul_product;
+        gain_hold <= 33'(mul_product);
         sum_q_new <= sum_q_next;
       end
       STEP_SUMS_DONE: begin
-        cordic_y <= cordic_flip ? -26'(signed'(sum_q_new[27:4])) : 26'(signed'(sum_q_new[27:4]));
-        dll_term <= mul_product[39:8];
+        cordic_y  <= cordic_flip ? -26'(signed'(sum_q_new[27:4])) : 26'(signed'(sum_q_new[27:4]));
+        dll_term  <= mul_product[39:8];
       end
       STEP_CORDIC: begin
         rate_base <= svc_code_rate + dll_term;
       end
       5'd23: begin
-        freq_delta <= freq_delta_next;
-        freq_word  <= freq_sum[47:24];
+        freq_delta <= mul_product - 40'(gain_hold);
       end
       5'd24: begin
+        freq_word     <= freq_sum[47:24];
         accel_int_new <= svc_accel_int + {mul_product[15:0], 8'd0};
-        aiding_major  <= (34'(signed'(freq_word)) <<< 9) + (34'(signed'(freq_word)) <<< 6);
-        aiding_minor  <= (34'(signed'(freq_word)) <<< 1) - (34'(signed'(freq_word)) <<< 3);
       end
       5'd25: begin
-        code_aiding <= code_aiding_next[33:16];
+        code_aiding <= aiding_sum[33:16];
       end
       default: begin
       end
@@ -873,21 +1065,20 @@ module trk_loop #(
     end
   end
 
-  // history write, one word per epoch
+  // history word, written when the epoch's load lands
   always_ff @(posedge clk) begin
     if (service_active && service_step == 5'd11) begin
-      hist_word        <= {history_i, history_q};
-      hist_write_slot  <= service_slot;
-      hist_write_index <= svc_epoch[6:0];
+      hist_word <= {history_i, history_q};
+    end
+    if (record_start) begin
+      hist_write_slot  <= record_slot;
+      hist_write_index <= record_epoch[6:0];
     end
   end
 
   // lane load port
 
   logic        command_load_config;
-  logic [47:0] command_load_freq;
-  logic [23:0] command_load_accel;
-  logic [31:0] command_load_rate;
   logic        command_freq_set;
   logic        command_accel_set;
   logic        command_rate_set;
@@ -916,7 +1107,7 @@ module trk_loop #(
       load_freq_add  <= service_complete && !svc_wins;
       load_accel_set <= !svc_wins;
       load_rate_set  <= service_complete && !svc_wins;
-      load_freq      <= freq_delta;
+      load_freq      <= {freq_delta, 8'd0};
       load_accel     <= service_complete ? accel_new : accel_plain;
       load_rate      <= rate_new;
     end else if (command_load_grant) begin
@@ -929,9 +1120,9 @@ module trk_loop #(
       load_freq_add      <= 1'b0;
       load_accel_set     <= command_accel_set;
       load_rate_set      <= command_rate_set;
-      load_freq          <= command_load_freq;
-      load_accel         <= command_load_accel;
-      load_rate          <= command_load_rate;
+      load_freq          <= staged_carrier_rate;
+      load_accel         <= staged_carrier_accel;
+      load_rate          <= command_load_config ? pick32(slot_code_rate, cmd_slot) : command_word[31:0];
       load_code_fraction <= staged_start_fraction;
       load_chip          <= seek_chip;
       load_code1         <= final_code1;
@@ -950,12 +1141,10 @@ module trk_loop #(
 
   // records
 
-  logic        record_start;
   logic [9:0]  record_age;
   logic [5:0]  channel;
   logic [63:0] meas_beat;
 
-  assign record_start = load_apply && load_service;
   assign record_age   = stamp_counter - record_stamp;
   assign channel      = {part_id, record_slot};
   assign result_hold  = record_busy || record_start;
@@ -967,7 +1156,7 @@ module trk_loop #(
       record_epoch      <= svc_epoch;
       record_aided      <= aided;
       record_queued     <= service_queued;
-      record_locked     <= svc_small && error_small;
+      record_locked     <= svc_track.in_range && error_small;
       record_complete   <= service_complete;
       record_error      <= cordic_z;
       record_phase      <= aiding_phase;
@@ -978,7 +1167,7 @@ module trk_loop #(
     end
     if (record_start) begin
       record_latency <= record_age > 10'd255 ? 8'd255 : record_age[7:0];
-      record_offset  <= pass_count[load_target[3:2]];
+      record_offset  <= target_pass_count;
     end
   end
 
@@ -1037,8 +1226,6 @@ module trk_loop #(
 
   // command unit
 
-  logic [13:0] start_chip;
-  logic [13:0] start_index;
   logic        seek_done;
   logic        seek_system;
   logic [13:0] seek_init;
@@ -1046,19 +1233,22 @@ module trk_loop #(
   logic [6:0]  start_secondary;
   logic [6:0]  clamped_length;
 
-  assign start_chip      = staged_start_chip > LAST_CHIP ? 14'd0 : staged_start_chip;
-  assign start_index     = start_chip == 14'd0 ? LAST_CHIP : start_chip - 14'd1;
+  // the start chip and the chip before it follow the staging register a cycle late
+  always_ff @(posedge clk) begin
+    start_chip  <= staged_start_chip > LAST_CHIP ? 14'd0 : staged_start_chip;
+    start_index <= (staged_start_chip > LAST_CHIP || staged_start_chip == 14'd0) ? LAST_CHIP : staged_start_chip - 14'd1;
+  end
+
   assign seek_system     = command_word[1];
-  assign seek_init       = seek_system ? slot_code_init[cmd_slot] : {1'b0, slot_code_init[cmd_slot][12:0]};
+  assign seek_init       = seek_system ? cmd_code_init : {1'b0, cmd_code_init[12:0]};
   assign seek_done       = seek_left1 == 14'd0 && seek_left2 == 14'd0;
   assign start_secondary = command_word[15:9] > 7'd99 ? 7'd0 : command_word[15:9];
   assign clamped_length  = command_word[8:2] == 7'd0 ? 7'd1 : (command_word[8:2] > 7'd100 ? 7'd100 : command_word[8:2]);
-  assign history_index   = slot_state[cmd_slot].epoch[6:0] - 7'd1 - command_word[46:40];
+  assign history_index   = cmd_epoch[6:0] - 7'd1 - command_word[46:40];
 
-  assign config_accept   = cmd_idle && cmd_write && command_register == REG_CONFIG;
   assign init_write      = cmd_idle && cmd_write && command_register == REG_CODE_INIT;
   assign secondary_write = cmd_idle && cmd_write && command_register >= REG_SECONDARY0 && command_register <= REG_SECONDARY3;
-  assign push_drop       = cmd_idle && cmd_correct && queue[cmd_slot].count == 6'd32;
+  assign push_drop       = cmd_idle && cmd_correct && cmd_queue_count == 6'd32;
   assign push_accept     = corr_grant_push;
 
   // rate writes to an enabled channel go through the load port, others only set registers
@@ -1070,9 +1260,6 @@ module trk_loop #(
   assign command_freq_set    = command_state == COMMAND_LOAD || command_register == REG_RATE_HIGH;
   assign command_accel_set   = command_state == COMMAND_LOAD || command_register == REG_ACCEL;
   assign command_rate_set    = command_state == COMMAND_LOAD || command_register == REG_CODE_RATE;
-  assign command_load_freq   = staged_carrier_rate;
-  assign command_load_accel  = staged_carrier_accel;
-  assign command_load_rate   = command_state == COMMAND_LOAD ? slot_code_rate[cmd_slot] : command_word[31:0];
 
   // last step of the seek, from the chip before the start to the start
   always_comb begin
@@ -1195,21 +1382,31 @@ module trk_loop #(
 
   // read data
 
-  logic [31:0] register_data;
-  logic [31:0] history_data;
-  logic        history_upper;
+  logic [31:0]  register_data;
+  logic [31:0]  history_data;
+  logic         history_upper;
+  logic [99:0]  cmd_secondary;
+
+  always_comb begin
+    cmd_secondary = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (cmd_slot == 4'(s)) begin
+        cmd_secondary = slot_secondary[s];
+      end
+    end
+  end
 
   always_comb begin
     case (command_register)
-      REG_CONFIG:     register_data = {16'd0, slot_config[cmd_slot].start, slot_config[cmd_slot].length, slot_config[cmd_slot].system, slot_config[cmd_slot].enable};
-      REG_CODE_INIT:  register_data = {18'd0, slot_code_init[cmd_slot]};
-      REG_CODE_RATE:  register_data = slot_code_rate[cmd_slot];
-      REG_SECONDARY0: register_data = slot_secondary[cmd_slot][31:0];
-      REG_SECONDARY1: register_data = slot_secondary[cmd_slot][63:32];
-      REG_SECONDARY2: register_data = slot_secondary[cmd_slot][95:64];
-      REG_SECONDARY3: register_data = {28'd0, slot_secondary[cmd_slot][99:96]};
-      REG_STATUS:     register_data = {10'd0, slot_state[cmd_slot].locked, slot_config[cmd_slot].enable, slot_state[cmd_slot].tag, slot_state[cmd_slot].epoch};
-      REG_QUEUE:      register_data = {queue[cmd_slot].drops, 10'd0, queue[cmd_slot].count};
+      REG_CONFIG:     register_data = {16'd0, cmd_config.start, cmd_config.length, cmd_config.system, cmd_config.enable};
+      REG_CODE_INIT:  register_data = {18'd0, cmd_code_init};
+      REG_CODE_RATE:  register_data = pick32(slot_code_rate, cmd_slot);
+      REG_SECONDARY0: register_data = cmd_secondary[31:0];
+      REG_SECONDARY1: register_data = cmd_secondary[63:32];
+      REG_SECONDARY2: register_data = cmd_secondary[95:64];
+      REG_SECONDARY3: register_data = {28'd0, cmd_secondary[99:96]};
+      REG_STATUS:     register_data = {10'd0, cmd_locked, cmd_config.enable, pick4(slot_tag, cmd_slot), cmd_epoch};
+      REG_QUEUE:      register_data = {cmd_drops, 10'd0, cmd_queue_count};
       default:        register_data = 32'd0;
     endcase
   end
@@ -1223,54 +1420,108 @@ module trk_loop #(
   assign history_data = history_upper ? (hist_rvalid[1] ? hist_rdata[1][63:32] : hist_rdata[0][63:32]) : (hist_rvalid[1] ? hist_rdata[1][31:0] : hist_rdata[0][31:0]);
   assign read_data    = command_state == COMMAND_HISTORY_WAIT ? history_data : register_data;
 
-  // per-slot registers
+  // per-slot registers: each group has one shared next value and a clock gate per slot
 
-  logic [SLOTS-1:0] config_clk;
-  logic [SLOTS-1:0] init_clk;
-  logic [SLOTS-1:0] code_rate_clk;
-  logic [SLOTS-1:0] state_clk;
-  logic [SLOTS-1:0] state_write;
-  logic [SLOTS-1:0] writeback;
-  logic [3:0][SLOTS-1:0] secondary_clk;
+  logic [3:0]  tag_next;
+  logic [15:0] epoch_next;
+  track_t      track_next;
+  logic [23:0] accel_int_next;
+  logic [5:0]  tail_next;
+
+  assign tag_next       = pick4(slot_tag, cmd_slot) + 4'd1;
+  assign epoch_next     = config_accept ? 16'd0 : record_epoch + 16'd1;
+  assign accel_int_next = service_request ? accel_int_new : staged_carrier_accel;
+  assign tail_next      = config_accept ? cmd_head : cmd_tail + 6'd1;
+
+  always_comb begin
+    track_next = svc_track;
+    if (config_accept) begin
+      track_next       = '0;
+      track_next.index = start_secondary;
+    end else begin
+      track_next.index = index_next;
+      if (service_complete) begin
+        track_next.sum_i      = 28'd0;
+        track_next.sum_q      = 28'd0;
+        track_next.code_error = 32'd0;
+        track_next.count      = 7'd0;
+        track_next.error_prev = cordic_z;
+        track_next.locked     = svc_track.in_range && error_small;
+        track_next.in_range   = error_small;
+      end else begin
+        track_next.sum_i      = sum_i_new;
+        track_next.sum_q      = sum_q_new;
+        track_next.code_error = code_error_new;
+        track_next.count      = service_count;
+      end
+    end
+  end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    assign writeback[s]   = service_request && service_slot == 4'(s);
-    assign state_write[s] = writeback[s] || (config_accept && cmd_slot == 4'(s)) || (accel_write && cmd_slot == 4'(s));
+    logic config_here;
+    logic command_here;
+    logic service_here;
+    logic config_clk;
+    logic init_clk;
+    logic code_rate_clk;
+    logic track_clk;
+    logic accel_clk;
+    logic epoch_clk;
+    logic [3:0] secondary_clk;
+
+    assign config_here  = config_accept && cmd_slot == 4'(s);
+    assign command_here = cmd_slot == 4'(s);
+    assign service_here = service_slot == 4'(s);
 
     trk_clock_gate u_config_gate (
       .clk         (clk),
-      .enable      (config_accept && cmd_slot == 4'(s)),
+      .enable      (config_here),
       .test_enable (scan_en),
-      .gated_clk   (config_clk[s])
+      .gated_clk   (config_clk)
     );
 
     trk_clock_gate u_init_gate (
       .clk         (clk),
-      .enable      (init_write && cmd_slot == 4'(s)),
+      .enable      (init_write && command_here),
       .test_enable (scan_en),
-      .gated_clk   (init_clk[s])
+      .gated_clk   (init_clk)
     );
 
     trk_clock_gate u_code_rate_gate (
       .clk         (clk),
-      .enable      (code_rate_write && cmd_slot == 4'(s)),
+      .enable      (code_rate_write && command_here),
       .test_enable (scan_en),
-      .gated_clk   (code_rate_clk[s])
+      .gated_clk   (code_rate_clk)
     );
 
-    trk_clock_gate u_state_gate (
+    trk_clock_gate u_track_gate (
       .clk         (clk),
-      .enable      (state_write[s]),
+      .enable      (config_here || (service_request && service_here)),
       .test_enable (scan_en),
-      .gated_clk   (state_clk[s])
+      .gated_clk   (track_clk)
+    );
+
+    trk_clock_gate u_accel_gate (
+      .clk         (clk),
+      .enable      (config_here || (accel_write && command_here) ||
+                    (service_request && service_here && service_complete && !svc_wins)),
+      .test_enable (scan_en),
+      .gated_clk   (accel_clk)
+    );
+
+    trk_clock_gate u_epoch_gate (
+      .clk         (clk),
+      .enable      (config_here || (record_start && load_target == 4'(s))),
+      .test_enable (scan_en),
+      .gated_clk   (epoch_clk)
     );
 
     for (genvar w = 0; w < 4; w++) begin : g_word
       trk_clock_gate u_secondary_gate (
         .clk         (clk),
-        .enable      (secondary_write && cmd_slot == 4'(s) && command_register[1:0] == 2'(w)),
+        .enable      (secondary_write && command_here && command_register[1:0] == 2'(w)),
         .test_enable (scan_en),
-        .gated_clk   (secondary_clk[w][s])
+        .gated_clk   (secondary_clk[w])
       );
     end
 
@@ -1281,8 +1532,13 @@ module trk_loop #(
     logic [31:0]  secondary1_q;
     logic [31:0]  secondary2_q;
     logic [3:0]   secondary3_q;
-    slot_state_t  state_q;
-    queue_t       queue_q;
+    logic [3:0]   tag_q;
+    logic [15:0]  epoch_q;
+    track_t       track_q;
+    logic [23:0]  accel_q;
+    logic [5:0]   head_q;
+    logic [5:0]   tail_q;
+    logic [15:0]  drops_q;
     logic         pending_q;
     logic         wins_q;
     logic         configuring_q;
@@ -1291,27 +1547,36 @@ module trk_loop #(
     assign slot_code_init[s] = init_q;
     assign slot_code_rate[s] = rate_q;
     assign slot_secondary[s] = {secondary3_q, secondary2_q, secondary1_q, secondary0_q};
-    assign slot_state[s]     = state_q;
-    assign queue[s]          = queue_q;
+    assign slot_tag[s]       = tag_q;
+    assign slot_epoch[s]     = epoch_q;
+    assign slot_track[s]     = track_q;
+    assign slot_accel_int[s] = accel_q;
+    assign queue_head[s]     = head_q;
+    assign queue_tail[s]     = tail_q;
+    assign queue_drops[s]    = drops_q;
+    assign secondary_bit[s]  = slot_secondary[s][track_q.index];
+    assign slot_locked[s]    = track_q.locked;
     assign pending[s]        = pending_q;
     assign write_wins[s]     = wins_q;
     assign configuring[s]    = configuring_q;
 
-    always_ff @(posedge config_clk[s] or negedge rst_n) begin
+    always_ff @(posedge config_clk or negedge rst_n) begin
       if (!rst_n) begin
         config_q.enable <= 1'b0;
         config_q.system <= 1'b0;
         config_q.length <= 7'd1;
         config_q.start  <= 7'd0;
+        tag_q           <= 4'd0;
       end else begin
         config_q.enable <= command_word[0];
         config_q.system <= command_word[1];
         config_q.length <= clamped_length;
         config_q.start  <= command_word[15:9];
+        tag_q           <= tag_next;
       end
     end
 
-    always_ff @(posedge init_clk[s] or negedge rst_n) begin
+    always_ff @(posedge init_clk or negedge rst_n) begin
       if (!rst_n) begin
         init_q <= 14'd0;
       end else begin
@@ -1319,7 +1584,7 @@ module trk_loop #(
       end
     end
 
-    always_ff @(posedge code_rate_clk[s] or negedge rst_n) begin
+    always_ff @(posedge code_rate_clk or negedge rst_n) begin
       if (!rst_n) begin
         rate_q <= 32'd0;
       end else begin
@@ -1327,7 +1592,7 @@ module trk_loop #(
       end
     end
 
-    always_ff @(posedge secondary_clk[0][s] or negedge rst_n) begin
+    always_ff @(posedge secondary_clk[0] or negedge rst_n) begin
       if (!rst_n) begin
         secondary0_q <= 32'd0;
       end else begin
@@ -1335,7 +1600,7 @@ module trk_loop #(
       end
     end
 
-    always_ff @(posedge secondary_clk[1][s] or negedge rst_n) begin
+    always_ff @(posedge secondary_clk[1] or negedge rst_n) begin
       if (!rst_n) begin
         secondary1_q <= 32'd0;
       end else begin
@@ -1343,7 +1608,7 @@ module trk_loop #(
       end
     end
 
-    always_ff @(posedge secondary_clk[2][s] or negedge rst_n) begin
+    always_ff @(posedge secondary_clk[2] or negedge rst_n) begin
       if (!rst_n) begin
         secondary2_q <= 32'd0;
       end else begin
@@ -1351,7 +1616,7 @@ module trk_loop #(
       end
     end
 
-    always_ff @(posedge secondary_clk[3][s] or negedge rst_n) begin
+    always_ff @(posedge secondary_clk[3] or negedge rst_n) begin
       if (!rst_n) begin
         secondary3_q <= 4'd0;
       end else begin
@@ -1359,70 +1624,45 @@ module trk_loop #(
       end
     end
 
-    // loop state: configuration clears it and sets the integrator from CARR_ACCEL, the service writes it back
-    always_ff @(posedge state_clk[s] or negedge rst_n) begin
+    always_ff @(posedge track_clk or negedge rst_n) begin
       if (!rst_n) begin
-        state_q.tag        <= 4'd0;
-        state_q.epoch      <= 16'd0;
-        state_q.index      <= 7'd0;
-        state_q.sum_i      <= 28'd0;
-        state_q.sum_q      <= 28'd0;
-        state_q.code_error <= 32'd0;
-        state_q.count      <= 7'd0;
-        state_q.error_prev <= 16'd0;
-        state_q.accel_int  <= 24'd0;
-        state_q.locked     <= 1'b0;
-        state_q.in_range      <= 1'b0;
-      end else if (config_accept && cmd_slot == 4'(s)) begin
-        state_q.tag        <= state_q.tag + 4'd1;
-        state_q.epoch      <= 16'd0;
-        state_q.index      <= start_secondary;
-        state_q.sum_i      <= 28'd0;
-        state_q.sum_q      <= 28'd0;
-        state_q.code_error <= 32'd0;
-        state_q.count      <= 7'd0;
-        state_q.error_prev <= 16'd0;
-        state_q.accel_int  <= staged_carrier_accel;
-        state_q.locked     <= 1'b0;
-        state_q.in_range      <= 1'b0;
-      end else if (accel_write && cmd_slot == 4'(s)) begin
-        state_q.accel_int  <= staged_carrier_accel;
-      end else if (service_complete) begin
-        state_q.epoch      <= state_q.epoch + 16'd1;
-        state_q.index      <= index_next;
-        state_q.sum_i      <= 28'd0;
-        state_q.sum_q      <= 28'd0;
-        state_q.code_error <= 32'd0;
-        state_q.count      <= 7'd0;
-        state_q.error_prev <= cordic_z;
-        state_q.accel_int  <= svc_wins ? state_q.accel_int : accel_int_new;
-        state_q.locked     <= svc_small && error_small;
-        state_q.in_range      <= error_small;
+        track_q <= '0;
       end else begin
-        state_q.epoch      <= state_q.epoch + 16'd1;
-        state_q.index      <= index_next;
-        state_q.sum_i      <= sum_i_new;
-        state_q.sum_q      <= sum_q_new;
-        state_q.code_error <= code_error_new;
-        state_q.count      <= service_count;
+        track_q <= track_next;
       end
     end
 
-    // correction queue pointers
+    always_ff @(posedge accel_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        accel_q <= 24'd0;
+      end else begin
+        accel_q <= accel_int_next;
+      end
+    end
+
+    always_ff @(posedge epoch_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        epoch_q <= 16'd0;
+      end else begin
+        epoch_q <= epoch_next;
+      end
+    end
+
+    // correction queue pointers: the service pops at the head, commands push and flush at the tail
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        queue_q.head  <= 5'd0;
-        queue_q.count <= 6'd0;
-        queue_q.drops <= 16'd0;
-      end else if (config_accept && cmd_slot == 4'(s)) begin
-        queue_q.count <= 6'd0;
+        head_q  <= 6'd0;
+        tail_q  <= 6'd0;
+        drops_q <= 16'd0;
       end else begin
-        if (service_pop && service_slot == 4'(s)) begin
-          queue_q.head <= queue_q.head + 5'd1;
+        if (service_pop && service_here) begin
+          head_q <= svc_head + 6'd1;
         end
-        queue_q.count <= queue_q.count + 6'(push_accept && cmd_slot == 4'(s)) - 6'(service_pop && service_slot == 4'(s));
-        if (push_drop && cmd_slot == 4'(s) && queue_q.drops != 16'hFFFF) begin
-          queue_q.drops <= queue_q.drops + 16'd1;
+        if ((config_accept || push_accept) && command_here) begin
+          tail_q <= tail_next;
+        end
+        if (push_drop && command_here && cmd_drops != 16'hFFFF) begin
+          drops_q <= cmd_drops + 16'd1;
         end
       end
     end
@@ -1431,11 +1671,11 @@ module trk_loop #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         pending_q     <= 1'b0;
-        wins_q  <= 1'b0;
+        wins_q        <= 1'b0;
         configuring_q <= 1'b0;
-      end else if (config_accept && cmd_slot == 4'(s)) begin
+      end else if (config_here) begin
         pending_q     <= 1'b0;
-        wins_q  <= 1'b0;
+        wins_q        <= 1'b0;
         configuring_q <= 1'b1;
       end else begin
         if (dump_accept[s / 4] && dump_slot == 2'(s % 4)) begin
@@ -1445,7 +1685,7 @@ module trk_loop #(
         end
         if (record_start && load_target == 4'(s)) begin
           wins_q <= 1'b0;
-        end else if (command_load_grant && cmd_rate_write && cmd_slot == 4'(s) && pending_q) begin
+        end else if (command_load_grant && cmd_rate_write && command_here && pending_q) begin
           wins_q <= 1'b1;
         end
         if (command_state == COMMAND_APPLY && load_apply && !load_service && load_config && load_target == 4'(s)) begin
@@ -1488,15 +1728,21 @@ module trk_loop #(
     end
   end
 
+  logic [4:0] read_head;
+
+  assign read_head = 5'(pick6(queue_head, service_read_slot) + 6'(stale_again));
+
   always_ff @(posedge clk) begin
     if (corr_grant_read) begin
-      corr_address <= {service_read_slot, queue[service_read_slot].head};
+      corr_address <= {service_read_slot, read_head};
     end else if (corr_grant_push) begin
-      corr_address <= {cmd_slot, queue[cmd_slot].head + queue[cmd_slot].count[4:0]};
+      corr_address <= {cmd_slot, cmd_tail[4:0]};
     end
   end
 
-  trk_sram_512x64 u_corrq (
+  trk_sram_512x64 #(
+    .WORD_WRITES (1'b1)
+  ) u_corrq (
     .clk    (clk),
     .rst_n  (rst_n),
     .req    (corr_request),
@@ -1530,7 +1776,7 @@ module trk_loop #(
       end else if (hist_free) begin
         hist_request <= 2'b00;
       end
-      if (service_active && service_step == 5'd11 && !service_kill) begin
+      if (record_start) begin
         hist_write_wanted <= 1'b1;
       end else if (history_write_start) begin
         hist_write_wanted <= 1'b0;
@@ -1550,7 +1796,9 @@ module trk_loop #(
     end
   end
 
-  trk_sram_512x64 u_hist0 (
+  trk_sram_512x64 #(
+    .HALF_WRITES (1'b1)
+  ) u_hist0 (
     .clk    (clk),
     .rst_n  (rst_n),
     .req    (hist_request[0]),
@@ -1563,7 +1811,9 @@ module trk_loop #(
     .rvalid (hist_rvalid[0])
   );
 
-  trk_sram_512x64 u_hist1 (
+  trk_sram_512x64 #(
+    .HALF_WRITES (1'b1)
+  ) u_hist1 (
     .clk    (clk),
     .rst_n  (rst_n),
     .req    (hist_request[1]),
