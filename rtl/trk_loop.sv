@@ -94,7 +94,6 @@ module trk_loop #(
   localparam logic [4:0] STEP_CORDIC     = 5'd13;
   localparam logic [4:0] STEP_CORDIC_END = 5'd20;
   localparam logic [4:0] STEP_GAIN_RATE  = 5'd21;
-  localparam logic [4:0] STEP_GAIN_ACCEL = 5'd22;
   localparam logic [4:0] STEP_RATES_DONE = 5'd26;
 
   // code generator
@@ -778,8 +777,10 @@ module trk_loop #(
   logic signed [15:0] sine_far;
   logic signed [15:0] rotation_cos;
   logic signed [15:0] rotation_sin;
+  logic signed [15:0] applied_cos;
+  logic signed [15:0] applied_sin;
 
-  assign rotation_angle = aiding_phase[15:8];
+  assign rotation_angle = corr_rdata[43:36];
   assign rotation_fine  = rotation_angle[5:0];
   assign sine_near      = 16'(SINE[rotation_fine]);
   assign sine_far       = 16'(SINE[7'd64 - 7'(rotation_fine)]);
@@ -818,19 +819,19 @@ module trk_loop #(
     case (service_step)
       5'd4: begin
         mul_next_a = 24'(signed'(pair_i));
-        mul_next_b = 18'(rotation_cos);
+        mul_next_b = 18'(applied_cos);
       end
       5'd5: begin
         mul_next_a = 24'(signed'(pair_q));
-        mul_next_b = 18'(rotation_sin);
+        mul_next_b = 18'(applied_sin);
       end
       5'd6: begin
         mul_next_a = 24'(signed'(pair_q));
-        mul_next_b = 18'(rotation_cos);
+        mul_next_b = 18'(applied_cos);
       end
       5'd7: begin
         mul_next_a = 24'(signed'(pair_i));
-        mul_next_b = 18'(rotation_sin);
+        mul_next_b = 18'(applied_sin);
       end
       5'd8: begin
         mul_next_a = 24'(signed'(svc_track.error_prev));
@@ -856,11 +857,11 @@ module trk_loop #(
   logic               mul_direct;
   logic signed [23:0] mul_stage_a;
 
-  assign mul_direct  = service_step == STEP_GAIN_RATE || service_step == STEP_GAIN_ACCEL;
   assign mul_stage_a = mul_direct ? 24'(signed'(cordic_z)) : mul_a;
 
   always_ff @(posedge clk) begin
-    gain_k12 <= {1'b0, gain_k1} + {1'b0, gain_k2};
+    gain_k12   <= {1'b0, gain_k1} + {1'b0, gain_k2};
+    mul_direct <= service_active && (service_step == STEP_CORDIC_END || service_step == STEP_GAIN_RATE);
     if (service_active && mul_issue) begin
       mul_a <= mul_next_a;
       mul_b <= mul_next_b;
@@ -874,13 +875,15 @@ module trk_loop #(
 
   // low bits of the negated sums are not needed
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [27:0]        negated_i;
-  logic [27:0]        negated_q;
+  logic [27:0]        negation_i;
+  logic [27:0]        negation_q;
   logic [47:0]        freq_sum;
   logic [33:0]        aiding_sum;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [27:0]        sum_q_next;
   logic [15:0]        history_q;
+  logic [21:0]        negated_i;
+  logic [21:0]        negated_q;
   logic               cordic_flip;
   logic [2:0]         cordic_round;
   logic [3:0]         shift_first;
@@ -896,13 +899,11 @@ module trk_loop #(
   logic               error_small;
   logic [6:0]         index_next;
 
-  assign negated_i        = -rotated_i;
-  assign negated_q        = -rotated_q;
+  assign negation_i       = -rotated_i;
+  assign negation_q       = -rotated_q;
   assign sum_q_next       = service_secondary ? svc_track.sum_q - rotated_q : svc_track.sum_q + rotated_q;
-  assign history_q        = saturate16(service_secondary ? negated_q[27:6] : rotated_q[27:6]);
   assign cordic_flip      = sum_i_new[27];
 
-  assign cordic_round = 3'(service_step - STEP_CORDIC);
   assign shift_first  = {cordic_round, 1'b0};
   assign shift_second = {cordic_round, 1'b1};
 
@@ -1012,6 +1013,8 @@ module trk_loop #(
         aided         <= entry_match && corr_rvalid;
         aiding_phase  <= (entry_match && corr_rvalid) ? corr_rdata[43:28] : 16'd0;
         aiding_accel  <= (entry_match && corr_rvalid) ? corr_rdata[27:4] : 24'd0;
+        applied_cos   <= (entry_match && corr_rvalid) ? rotation_cos : 16'sd16384;
+        applied_sin   <= (entry_match && corr_rvalid) ? rotation_sin : 16'sd0;
       end
       5'd4: begin
         accel_plain    <= svc_accel_int + aiding_accel;
@@ -1026,9 +1029,10 @@ module trk_loop #(
       5'd9: begin
         product_hold <= 38'(mul_product);
         sum_i_new    <= service_secondary ? svc_track.sum_i - rotated_i : svc_track.sum_i + rotated_i;
-        history_i    <= saturate16(service_secondary ? negated_i[27:6] : rotated_i[27:6]);
+        negated_i    <= negation_i[27:6];
       end
       5'd10: begin
+        history_i <= saturate16(service_secondary ? negated_i : rotated_i[27:6]);
         rotated_q <= 28'((40'(product_hold) - mul_product) >>> 14);
         cordic_x  <= cordic_flip ? -26'(signed'(sum_i_new[27:4])) : 26'(signed'(sum_i_new[27:4]));
         cordic_z  <= cordic_flip ? 16'h8000 : 16'h0000;
@@ -1036,8 +1040,10 @@ module trk_loop #(
       5'd11: begin
         gain_hold <= 33'(mul_product);
         sum_q_new <= sum_q_next;
+        negated_q <= negation_q[27:6];
       end
       STEP_SUMS_DONE: begin
+        history_q <= saturate16(service_secondary ? negated_q : rotated_q[27:6]);
         cordic_y  <= cordic_flip ? -26'(signed'(sum_q_new[27:4])) : 26'(signed'(sum_q_new[27:4]));
         dll_term  <= mul_product[39:8];
       end
@@ -1058,6 +1064,7 @@ module trk_loop #(
       end
     endcase
 
+    cordic_round <= service_step == STEP_SUMS_DONE ? 3'd0 : cordic_round + 3'd1;
     if (service_step >= STEP_CORDIC && service_step <= STEP_CORDIC_END) begin
       cordic_x <= cordic_x2;
       cordic_y <= cordic_y2;
@@ -1067,10 +1074,8 @@ module trk_loop #(
 
   // history word, written when the epoch's load lands
   always_ff @(posedge clk) begin
-    if (service_active && service_step == 5'd11) begin
-      hist_word <= {history_i, history_q};
-    end
     if (record_start) begin
+      hist_word        <= {history_i, history_q};
       hist_write_slot  <= record_slot;
       hist_write_index <= record_epoch[6:0];
     end
