@@ -25,7 +25,10 @@ module trk_part #(
 
   // reset, synchronized again and bypassed in test mode
   logic reset_sync_n;
+  // the assertions' disable conditions read the reset as data
+  /* verilator lint_off SYNCASYNCNET */
   logic reset_n;
+  /* verilator lint_on SYNCASYNCNET */
 
   trk_sync u_reset_sync (
     .clk      (clk),
