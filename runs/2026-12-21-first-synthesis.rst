@@ -54,3 +54,5 @@ The outline is nearly twice the 7 mm2 target. The partition alone holds 2.2 time
 flip-flops, and four partitions set the leg at 12.2 mm2. The recovery order of the plan
 applies: state widths first, then the loop's per-slot state sized to ``LANES * 4`` (the loop
 now holds 6,543 flip-flops), then latch-array register files for slot and channel state.
+
+The RTL was then set to one lane per partition; its figures are in the record of that run.
