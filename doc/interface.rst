@@ -314,9 +314,10 @@ Offset ``0x8000 + channel * 0x200 + index * 4``, channel 0 to 63 (partition
 =====  ===================  ======  ======  =====================================================
 Index  Name                 Access  Reset   Function
 =====  ===================  ======  ======  =====================================================
-0x00   ``CONFIG``           RW      0x4     [0] enable, [1] system (0 L5Q, 1 E5a-Q),
-                                            [8:2] coherent length ``N`` in ms (0 reads as 1,
-                                            values above 100 as 100), [15:9] secondary code
+0x00   ``CONFIG``           RW      0       [0] enable, [1] system (0 L5Q, 1 E5a-Q),
+                                            [8:2] coherent length ``N`` in ms (a written 0
+                                            reads as 1 and values above 100 as 100; the
+                                            reset value 0 acts as 1), [15:9] secondary code
                                             start index (0 to 99, larger values taken as 0)
 0x01   ``CODE_INIT``        RW      0       [13:0] initial state of code register 2
 0x02   ``CARR_RATE_LO``     RW      0       [31:0] carrier rate bits [31:0]

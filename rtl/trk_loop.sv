@@ -669,10 +669,11 @@ module trk_loop #(
   logic [1:0]  svc_lane;
 
   assign svc_track     = pick_track(slot_track, service_slot);
+  // the reset length of 0 acts as 1, and a written 0 is stored as 1
   always_comb begin
-    svc_length = 7'd0;
+    svc_length = 7'd1;
     for (int s = 0; s < SLOTS; s++) begin
-      if (service_slot == 4'(s)) begin
+      if (service_slot == 4'(s) && slot_config[s].length != 7'd0) begin
         svc_length = slot_config[s].length;
       end
     end
@@ -1569,7 +1570,7 @@ module trk_loop #(
       if (!rst_n) begin
         config_q.enable <= 1'b0;
         config_q.system <= 1'b0;
-        config_q.length <= 7'd1;
+        config_q.length <= 7'd0;
         config_q.start  <= 7'd0;
         tag_q           <= 4'd0;
       end else begin

@@ -723,7 +723,7 @@ package trk_bench_pkg;
         staging_start[p] = '0;
       end
       for (int ch = 0; ch < 64; ch++) begin
-        config_mirror[ch] = 32'h4;
+        config_mirror[ch] = '0;
         code_init_mirror[ch] = '0;
         code_rate_mirror[ch] = '0;
         for (int k = 0; k < 4; k++) sec_mirror[ch][k] = '0;
@@ -740,7 +740,7 @@ package trk_bench_pkg;
       return (ch & 15) < slots;
     endfunction
 
-    // a written length of 0 reads as 1 and one above 100 as 100; the reset value reads as 0x4
+    // a written length of 0 reads as 1 and one above 100 as 100; the reset value reads as 0
     function logic [31:0] config_read_value(logic [31:0] value);
       int length;
       length = int'(value[8:2]);
@@ -1180,7 +1180,7 @@ package trk_bench_pkg;
         for (int slot = 0; slot < 16; slot++) begin
           apb_access(1'b0, channel_reg(p * 16 + slot, CH_CONFIG), 32'h0, result);
           built[p][slot] = !result.error;
-          if (!result.error && result.data !== 32'h4) fail($sformatf("CONFIG of channel %0d reads 0x%08h after reset", p * 16 + slot, result.data));
+          if (!result.error && result.data !== 32'h0) fail($sformatf("CONFIG of channel %0d reads 0x%08h after reset", p * 16 + slot, result.data));
         end
       end
       slots = 0;
