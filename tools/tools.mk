@@ -69,6 +69,7 @@ define equivalence
 		"constants: {scan_en: 0}" \
 		"reset: {$(EQ_RESET_$(1))}" \
 		"reset_cycles: 3" \
+		"unset_registers: chosen_after_reset" \
 		"hints: ['in/hints']" \
 		"threads: $(THREADS)" \
 		"budget_wall_s: 2400" > $(2)/rtl/job.yaml
