@@ -83,12 +83,10 @@ define equivalence
 		"verilog_design1_top: '$(1)'" \
 		"verilog_design2_top: '$(1)'" \
 		"liberty_files: [$(subst $(space),$(comma) ,$(foreach l,$(EQ_LIBS) $(EQ_BLOCK_LIBS_$(1)),'$(l)'))]" \
-		"$(EQ_LAYOUT_MODE_$(1))" \
+		$(EQ_LAYOUT_KEYS_$(1)) \
 		"control_rule: off" \
 		"clock: [$(EQ_CLOCKS_$(1))]" \
 		"constants: {scan_en: 0}" \
-		"reset: {$(EQ_RESET_$(1))}" \
-		"reset_cycles: 3" \
 		"threads: $(THREADS)" \
 		"budget_wall_s: 1200" > $(2)/layout/job.yaml
 	cd $(2)/layout && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -3 $(2)/layout/eqcheck.log; exit $$status
@@ -100,10 +98,11 @@ EQ_LIBS := $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 comma := ,
 space := $(subst ,, )
 EQ_BLOCK_LIBS_trk_top = $(abspath $(BUILD))/trk_part/views/trk_part_typ.lib
-# the top's lockup latch has no partner in the synthesized netlist
-EQ_LAYOUT_MODE_trk_part := registers: paired
-EQ_LAYOUT_MODE_trk_top := mode: replace
 EQ_RESET_trk_part := rst_n: 0
 EQ_RESET_trk_top := rst_n: 0, prst_n: 0
+# layout against synthesis: register by register, but at the top, where the lockup latch has
+# no partner, with free registers from a reset
+EQ_LAYOUT_KEYS_trk_part := "registers: paired"
+EQ_LAYOUT_KEYS_trk_top := "mode: replace" "reset: {$(EQ_RESET_trk_top)}" "reset_cycles: 3"
 EQ_CLOCKS_trk_part := 'clk'
 EQ_CLOCKS_trk_top := 'clk', 'pclk', 'scan_clk'
