@@ -11,9 +11,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.6368, "target_ns": 7.6368}
+    {
+      "port": "clk",
+      "period_ns": 7.6368,
+      "target_ns": 7.6368
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "trk_tb",
     "instance": "dut.u_part3",
@@ -28,18 +36,39 @@
       "rtl/trk_meas_out.sv",
       "rtl/trk_top.sv",
       "model/trk_model_pkg.sv",
+      "tb/trk_tb_if.sv",
+      "tb/trk_bench_pkg.sv",
       "tb/trk_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=hold",
+      "+test=resets",
+      "+test=tracking"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/trk_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/trk_part/config.mk", "sdc": ["constraints/trk_part_func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/trk_part/config.mk",
+    "sdc": [
+      "constraints/trk_part_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

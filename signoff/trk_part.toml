@@ -17,6 +17,10 @@ sdc = ["constraints/trk_part_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# only in the bench, where the partition stands in the top
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # partition ports are registered at both ends, so each side gets a share of the period
 [[timing.port]]
 name = ["*"]
