@@ -10,9 +10,8 @@ review, and S1 to S4 came from a second reading.
 
 A finding is high when it gives a wrong result without any sign, a deadlock,
 or a missed target, and medium when it breaks a corner case or a stated
-bound. A finding stays open until the run that covers it is recorded in
-``runs/``. Where the fix is already in the specification, the status says so,
-and the test is still pending.
+bound. A finding stays open until the run that covers it has passed. The bench
+results are those of the four runs at the commit named in the README.
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +33,9 @@ and the test is still pending.
        counts them, and every record has a sequence number. Epoch reports and
        read data never wait on ``meas_ready``, and the loop never waits on
        the result bus.
-     - bench run for ``meas_ready`` low, for at least 2 ms of traffic
-     - fixed in the specification; test pending
+     - ``+test=hold``: ``meas_ready`` low for 2 ms of traffic, with reads,
+       drops and sequence gaps checked
+     - fixed; the run passes
    * - R2
      - Corrections carry no epoch number. The first epoch runs unaided and
        every later one applies the correction meant for the next, about 42
@@ -46,9 +46,9 @@ and the test is still pending.
        discarded, an epoch without one runs unaided and says so in its
        measurement, and configuration flushes the slot's queue. The
        prediction lead and the timestamp wrap are specified.
-     - bench run for aiding and reconfiguration (late prediction, missing
-       correction, reassigned channel)
-     - fixed in the specification; test pending
+     - ``+test=tracking``: late and missing predictions, a reassigned
+       channel, stale corrections
+     - fixed; the run passes
    * - R3
      - "Pending" is undefined. Channel 6's epoch one cycle after channel 1's
        loads 49 cycles after its own epoch.
@@ -56,17 +56,18 @@ and the test is still pending.
      - Pending means dumped and not yet loaded. The 40-cycle bound applies to
        an epoch that finds none pending, and queued epochs have their own
        bound, ``40 + 32 * k``.
-     - ``+test=workload`` (``nco_load_cycles``, unqueued epochs only), and
-       the bench run for queued epochs
-     - fixed in the specification; test pending
+     - ``+test=workload`` (``nco_load_cycles``, unqueued epochs only) and
+       ``+test=resets`` (epochs one cycle apart and in one cycle)
+     - fixed; both runs pass, worst unqueued load 28 cycles
    * - R4
      - ``rst_n`` after beat 0 of a prediction record restarts the beat count,
        and every later record is shifted by one beat with no error.
      - medium
      - Port ``pred_last``. The prediction buffer discards beats until a record
        starts cleanly and counts framing errors.
-     - bench run for framing (reset mid-record, short and long records)
-     - fixed in the specification; test pending
+     - ``+test=resets``: ``rst_n`` with a record half sent, then short and
+       long records
+     - fixed; the run passes
    * - R5
      - ``prst_n`` alone clears a toggle request in flight, which clk takes as
        a new request and zeroes channel 0. ``rst_n`` alone leaves a request
@@ -77,9 +78,9 @@ and the test is still pending.
        accesses to clk state with ``apb_pslverr``. The handshake flops are
        reset by both resets, and clk takes a request only after seeing the
        line idle once.
-     - bench run for resets (each reset alone during an APB write, and an
-       access in the first cycle after each reset)
-     - fixed in the specification; test pending
+     - ``+test=resets``: each reset alone during traffic and an access in the
+       first cycle after each reset
+     - fixed; the run passes
    * - R6
      - An APB rate write reaches the lane 12 cycles after an epoch. The loop
        overwrites it at cycle 27, and the next epoch reloads the old
@@ -87,8 +88,9 @@ and the test is still pending.
      - medium
      - The loop is the only writer of NCO rates. A configuration write sets
        the loop's state and wins over an epoch in progress.
-     - bench run for rate write (inside the same channel's loop update)
-     - fixed in the specification; test pending
+     - ``+test=resets``: rate writes swept across the same channel's loop
+       update
+     - fixed; the run passes
    * - R7
      - Outline. About 7,300 flops a partition at 63.5 um2 make the average
        cell about 24 um2 and the outline about 7.9 mm2 at 62%, and the first
@@ -98,9 +100,9 @@ and the test is still pending.
        synthesis projects the outline, and the recovery order is state
        widths, then ``trk_state_rf``, then ``LANES``. The estimate in the
        Budgets chapter confirms the case.
-     - trial synthesis outline, with area by unit, in a run record, and the
-       floorplan script's outline against 7 mm2
-     - open until the run is recorded
+     - first synthesis and the one-lane run (``runs/2026-12-21-first-
+       synthesis.rst``, ``runs/2026-12-21-one-lane.rst``)
+     - open: 9.12 mm2 at one lane against 7 mm2
    * - R8
      - ``u_part3`` fed up a channel TopMetal1 strap (1.8 ohm over 1,600 um)
        drops about 20 mV, twice the top's 10.8 mV share, and the spine has no
@@ -113,7 +115,8 @@ and the test is still pending.
        levels comes first.
      - IR runs at both levels, with the worst drop before and after every
        strap, via or clock-buffer change
-     - open until the run is recorded
+     - open: the hand model is in the Budgets chapter, and no IR run has been
+       made
    * - R9
      - Hold into SRAM inputs (1.05 ns on ``A_DIN``, 0.85 ns on ``A_ADDR`` at
        the slow corner). Launched from rising-edge pin registers, each input
@@ -122,9 +125,9 @@ and the test is still pending.
      - high
      - The wrappers launch SRAM inputs from falling-edge registers at the
        pins, first in their chains, and tie unused mask bits high.
-     - hold-buffer area script at each level, and routed hold on the wrappers
-       at the slow and fast corners
-     - fixed in the specification; test pending
+     - routed hold on the wrappers at both corners (flow runs p6 and t8), and
+       a hold-buffer area script at each level
+     - routed hold met; the area script is not written yet
    * - R10
      - Stacked SRAMs. Two of the three face each other and escape only through
        the side gaps, about 148 tracks with a 40 um halo (398 with 10 um) for
@@ -133,9 +136,10 @@ and the test is still pending.
      - The escape is designed: macros at R90 side by side, or the
        prompt-history pair as one 1024-word memory with shared inputs. Halos
        are 10 um or less.
-     - partition floorplan taken to global route, with its congestion map in
-       the run record
-     - open until the run is recorded
+     - partition floorplan at global route and detailed route
+       (``runs/2026-12-21-partition-placement.rst``)
+     - fixed: the turned memories route with no violations once their pins
+       sit on Metal2 tracks
    * - R11
      - Port registers must lie within 300 ps of their mean. A top port wired
        straight to a partition pin sees the partition's clock about 2 ns (its
@@ -148,7 +152,7 @@ and the test is still pending.
        0.6 ns.
      - sign-off timing after the clock tree at both levels, with the
        ``clocks`` items clean in both modes
-     - fixed in the specification; test pending
+     - open: sign-off timing not run yet
    * - S1
      - A correction computed for a slot's old configuration is still in
        flight when the slot is reconfigured for another satellite. It arrives
@@ -158,8 +162,9 @@ and the test is still pending.
      - A 4-bit configuration tag per slot, stepped by each ``CONFIG`` write
        and carried in epoch reports and corrections. A correction whose tag
        does not match is discarded.
-     - bench run for aiding and reconfiguration
-     - fixed in the specification; test pending
+     - ``+test=tracking``: reconfiguration with a correction in flight for
+       the old configuration
+     - fixed; the run passes
    * - S2
      - Epochs, predictions and measurements have no common sample time
        across partitions, so a prediction cannot be matched to an epoch and
@@ -168,8 +173,9 @@ and the test is still pending.
      - One 32-bit sample counter at the capture register. ``smp_mark`` goes
        to the partitions with the sample whose ``T[15:0]`` is 0, and each
        partition keeps its time from it.
-     - bench run for tracking
-     - fixed in the specification; test pending
+     - ``+test=tracking``: two partitions tracking one signal report equal
+       epoch times
+     - fixed; the run passes
    * - S3
      - After ``prst_n`` alone, the data of a read issued before the reset
        can return after it and answer a new read.
@@ -177,13 +183,15 @@ and the test is still pending.
      - The clk side keeps the record of an outstanding read through
        ``prst_n`` and takes no new request until that data has returned and
        been discarded.
-     - bench run for resets
-     - fixed in the specification; test pending
+     - ``+test=resets``: ``prst_n`` alone with partition reads in flight and
+       a busy result path
+     - fixed; the run passes
    * - S4
      - ``rst_n`` reaches the APB side asynchronously, so the responses of a
        live transfer can change between pclk edges.
      - medium
      - The clk-domain reset indication is synchronized into pclk for
        assertion as well as release.
-     - bench runs for resets and for registers
-     - fixed in the specification; test pending
+     - ``+test=resets``; the two-flop synchronizer is a structure, since a
+       zero-delay simulation cannot show the race
+     - fixed in the RTL; the run passes
