@@ -64,9 +64,9 @@ set_output_delay {*}$outside -min 0.0 $bus_outputs
 
 # scan ports
 # Each chain starts at a falling-edge memory input register on the south edge, half a cycle
-# from the north pins. In the flow the scan ports take a quarter of the period, as at the top;
-# in func mode they keep the buses' share.
-set scan_share [expr {$mode eq "flow" ? 0.25 : $share}]
+# from the north pins, so the scan ports take a quarter of the period in every mode, as at
+# the top.
+set scan_share 0.25
 set_input_delay {*}$outside -max [expr {$scan_share * $period}] [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max [expr {$scan_share * $period}] [get_ports scan_out*]

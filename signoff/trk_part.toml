@@ -21,12 +21,19 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-# partition ports are registered at both ends, so each side gets a share of the period
+# partition buses are registered at both ends, so each side gets a share of the period
 [[timing.port]]
-name = ["*"]
+name = ["part_id*", "smp_*", "cmd_*", "res_*"]
 modes = ["func"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# each chain starts at a falling-edge memory register half a cycle from the pins
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
 
 [[timing.port]]
 name = ["*"]
