@@ -24,7 +24,7 @@ orfs_reports = $(BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(1)/base
 PART_RESULTS = $(call orfs_results,trk_part)
 TOP_RESULTS = $(call orfs_results,trk_top)
 
-.PHONY: all synth-part place-part cts-part route-part abstract-part eqcheck-part early-part \
+.PHONY: ci gate-part gate-top all synth-part place-part cts-part route-part abstract-part eqcheck-part early-part \
         finish-part finish-top synth-top place-top cts-top route-top eqcheck-top early-top check pictures ci-flow \
         gds lef lib netlist spef sdc clean FORCE
 all: place-top
@@ -159,8 +159,29 @@ pictures: $(BUILD)/trk_part/place.done $(BUILD)/trk_top/place.done
 	IMAGE_LEFS='$(IMAGE_LEFS) $(PART_VIEWS)/trk_part.lef' IMAGE_DEF=$(TOP_RESULTS)/3_place.def IMAGE_PNG=runs/trk_top_place.png IMAGE_WIDTH=1600 \
 		$(layout_picture) flow/save_image.tcl > $(BUILD)/trk_top/picture.log 2>&1
 
+# the flow's gate on the last stage of each level, in both sign-off modes, against signoff/pending
+GATE_STAGE ?= 5_route
+# $(call gate_level,LEVEL)
+define gate_level
+	rm -rf $(BUILD)/$(1)/gate && mkdir -p $(BUILD)/$(1)/gate
+	for mode in func shift; do \
+		$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/gate.tcl GATE_STAGE=$(GATE_STAGE) GATE_MODE=$$mode \
+			GATE_OUT=$(abspath $(BUILD))/$(1)/gate/gate_$$mode.txt > $(BUILD)/$(1)/gate/gate_$$mode.log 2>&1 \
+			|| { tail -20 $(BUILD)/$(1)/gate/gate_$$mode.log; exit 1; }; \
+	done
+	python3 scripts/flow_gate.py $(1) $(BUILD)/$(1)/gate $(if $(filter 5_% 6_%,$(GATE_STAGE)),$(call orfs_reports,$(1))/5_route_drc.rpt)
+endef
+gate-part: $(BUILD)/trk_part/route.done
+	$(call gate_level,trk_part)
+gate-top: $(BUILD)/trk_top/route.done
+	$(call gate_level,trk_top)
+
 # what CI runs of the flow
-ci-flow: check early-part early-top eqcheck-part eqcheck-top route-part route-top
+ci-flow: check early-part early-top eqcheck-part eqcheck-top route-part route-top gate-part gate-top
+
+# the test command
+ci:
+	bash scripts/ci.sh
 
 # final database, GDS, netlist and parasitics
 # $(call finish_level,LEVEL)

@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# what every landing must pass: sign-off's function checks at both levels, the flow at full
+# size to its last stage with its gate, equivalence, the early sign-off and the floorplan check
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "=== $name"
+    if "$@" > "$out/$name.log" 2>&1; then
+        echo "    passed in $((SECONDS - start)) s"
+    else
+        echo "    FAILED in $((SECONDS - start)) s; last lines:"
+        tail -25 "$out/$name.log" | sed 's/^/    /'
+        failures+=("$name")
+    fi
+}
+
+verdict() {
+    grep -E '^SIGNOFF (PASS|OPEN|PARTIAL)' "$1" > /dev/null
+}
+
+function_checks() {
+    local level=$1
+    signoff run "signoff/$level.toml" -j 6 --only "$FUNCTION_CHECKS" --out "$out/signoff_$level" \
+        | tee "$out/signoff_$level.txt"
+    verdict "$out/signoff_$level.txt"
+}
+
+FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
+
+# the bench of both levels runs beside the flow, on its own cores
+(
+    step function_trk_top function_checks trk_top
+    step function_trk_part function_checks trk_part
+    printf '%s\n' "${failures[@]}" > "$out/function.failures"
+) &
+function_pid=$!
+
+step layout make THREADS=8 route-part route-top
+step gate make THREADS=8 gate-part gate-top
+step floorplan make THREADS=8 check
+step early make early-part early-top
+step equivalence make THREADS=4 eqcheck-part eqcheck-top
+
+wait $function_pid
+while read -r name; do
+    [ -n "$name" ] && failures+=("$name")
+done < "$out/function.failures"
+
+echo "=== summary"
+for name in "${failures[@]}"; do
+    echo "    failed: $name"
+done
+total=$(ls "$out"/*.log | wc -l)
+echo "ci: $((total - ${#failures[@]})) passed, ${#failures[@]} failed"
+[ ${#failures[@]} -eq 0 ]
