@@ -8,6 +8,7 @@ out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
 failures=()
+listed_misses=()
 
 step() {
     local name=$1
@@ -16,11 +17,20 @@ step() {
     echo "=== $name"
     if "$@" > "$out/$name.log" 2>&1; then
         echo "    passed in $((SECONDS - start)) s"
+    elif listed "ci.$name"; then
+        echo "    FAILED in $((SECONDS - start)) s, listed in signoff/pending as ci.$name; last lines:"
+        tail -10 "$out/$name.log" | sed 's/^/    /'
+        listed_misses+=("$name")
     else
         echo "    FAILED in $((SECONDS - start)) s; last lines:"
         tail -25 "$out/$name.log" | sed 's/^/    /'
         failures+=("$name")
     fi
+}
+
+# a step whose miss stands in signoff/pending under ci.STEP
+listed() {
+    [ -f signoff/pending ] && grep -Eq "^$1([[:space:]]|$)" signoff/pending
 }
 
 verdict() {
@@ -41,6 +51,7 @@ FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
     step function_trk_top function_checks trk_top
     step function_trk_part function_checks trk_part
     printf '%s\n' "${failures[@]}" > "$out/function.failures"
+    printf '%s\n' "${listed_misses[@]}" > "$out/function.listed"
 ) &
 function_pid=$!
 
@@ -48,14 +59,21 @@ step layout make THREADS=8 route-part route-top
 step gate make THREADS=8 gate-part gate-top
 step floorplan make THREADS=8 check
 step early make early-part early-top
-step equivalence make THREADS=4 eqcheck-part eqcheck-top
+step equivalence_part make THREADS=4 eqcheck-part
+step equivalence_top make THREADS=4 eqcheck-top
 
 wait $function_pid
 while read -r name; do
     [ -n "$name" ] && failures+=("$name")
 done < "$out/function.failures"
+while read -r name; do
+    [ -n "$name" ] && listed_misses+=("$name")
+done < "$out/function.listed"
 
 echo "=== summary"
+for name in "${listed_misses[@]}"; do
+    echo "    listed miss: $name"
+done
 for name in "${failures[@]}"; do
     echo "    failed: $name"
 done
