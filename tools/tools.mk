@@ -51,7 +51,9 @@ endef
 define equivalence
 	rm -rf $(2) && mkdir -p $(2)/rtl/in $(2)/layout/in
 	$(GATESYN) ref --top $(1) $(foreach b,$(4),--blackbox $(b)) --remove-port scan_out \
-		$(foreach l,$(EQ_LIBS),--lib $(l)) -o $(2)/rtl/in/ref.v $(5) > $(2)/rtl/ref.log 2>&1 || { tail -5 $(2)/rtl/ref.log; exit 1; }
+		$(foreach l,$(EQ_LIBS),--lib $(l)) --findings $(2)/rtl/findings.txt \
+		-o $(2)/rtl/in/ref.v $(5) > $(2)/rtl/ref.log 2>&1 || { tail -5 $(2)/rtl/ref.log; exit 1; }
+	! grep -E '^(undriven|z) ' $(2)/rtl/findings.txt
 	cp $(7) $(2)/rtl/in/net.v
 	cp -r $(6) $(2)/rtl/in/hints
 	printf '%s\n' \
@@ -62,7 +64,7 @@ define equivalence
 		"verilog_design2_top: '$(1)'" \
 		"liberty_files: [$(subst $(space),$(comma) ,$(foreach l,$(EQ_LIBS),'$(l)'))]" \
 		"mode: replace" \
-		"golden_x: free" \
+		"golden_x: $(EQ_GOLDEN_X_$(1))" \
 		"coarse_cells: true" \
 		"control_rule: off" \
 		"clock: [$(EQ_CLOCKS_$(1))]" \
@@ -72,7 +74,7 @@ define equivalence
 		"unset_registers: chosen_after_reset" \
 		"hints: ['in/hints']" \
 		"threads: $(THREADS)" \
-		"budget_wall_s: 2400" > $(2)/rtl/job.yaml
+		"budget_wall_s: 900" > $(2)/rtl/job.yaml
 	sed -n 's/^# the job needs //p' $(6)/hints.lec >> $(2)/rtl/job.yaml
 	cp $(8) $(2)/layout/in/gold.v
 	cp $(3) $(2)/layout/in/net.v
@@ -99,6 +101,11 @@ comma := ,
 space := $(subst ,, )
 EQ_BLOCK_LIBS_trk_top = $(abspath $(BUILD))/trk_part/views/trk_part_typ.lib
 EQ_RESET_trk_part := rst_n: 0
+# the loop unit can read past the ends of its slot arrays, where the RTL gives x and synthesis
+# any value, so the partition's proof takes an x of the RTL as a don't-care. An undriven net or
+# a z would then pass unseen, so the findings of the reference must hold neither.
+EQ_GOLDEN_X_trk_part := dont_care
+EQ_GOLDEN_X_trk_top := free
 EQ_RESET_trk_top := rst_n: 0, prst_n: 0
 # layout against synthesis: register by register, but at the top, where the lockup latch has
 # no partner, with free registers from a reset
