@@ -89,17 +89,19 @@ module trk_spine #(
   logic [3:0][POINTER_BITS-1:0] write_pointer;
   logic [3:0][POINTER_BITS-1:0] read_pointer;
   logic [3:0][COUNT_BITS-1:0]   count;
-  logic [3:0]                   nonempty;
   logic [3:0]                   crowded;
+  logic [3:0]                   waiting;
   logic [3:0]                   candidates;
   logic [3:0]                   pop;
   logic [3:0][64:0]             fifo_head;
-  logic                         locked;
+  logic                         go;
   logic [1:0]                   current;
+  logic                         in_record;
+  logic                         record_open;
+  logic                         go_next;
+  logic [1:0]                   select;
   logic [1:0]                   next_start;
   logic                         meas_record;
-  logic [1:0]                   select;
-  logic                         go;
   logic [63:0]                  head_data;
   logic                         head_last;
   logic [7:0]                   head_type;
@@ -287,7 +289,6 @@ module trk_spine #(
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      nonempty[p]  = count[p] != '0;
       fifo_head[p] = '0;
       for (int entry = 0; entry < RESULT_DEPTH; entry++) begin
         if (read_pointer[p] == POINTER_BITS'(entry)) begin
@@ -297,54 +298,60 @@ module trk_spine #(
     end
   end
 
-  // merge: a partition keeps the path until the last beat of its record
+  // merge, with the queue chosen a cycle ahead so that a beat only passes
+  // a 4:1 mux on its way along the spine
   always_comb begin
     for (int p = 0; p < 4; p++) begin
+      pop[p] = go && current == 2'(p);
+    end
+  end
+
+  assign head_data  = fifo_head[current][63:0];
+  assign head_last  = fifo_head[current][64];
+  assign head_type  = head_data[63:56];
+  assign head_epoch = !in_record && head_type == TYPE_EPOCH;
+  assign head_meas  = !in_record && head_type == TYPE_MEAS;
+  assign head_read  = !in_record && head_type == TYPE_READ;
+
+  // queue state after this cycle's pop, a beat written now counts next cycle
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      waiting[p] = count[p] > COUNT_BITS'(pop[p]);
       crowded[p] = count[p] >= COUNT_BITS'(RESULT_DEPTH / 2);
     end
   end
 
+  // a partition keeps the path until the last beat of its record
+  assign record_open = go ? !head_last : in_record;
+
   // queues past half full go first, so that no res_ready stays low for long
-  assign candidates = |crowded ? crowded : nonempty;
+  assign candidates = |crowded ? crowded : waiting;
 
   always_comb begin
-    select = current;
-    go     = locked && nonempty[current];
-    if (!locked) begin
+    select  = current;
+    go_next = record_open && waiting[current];
+    if (!record_open) begin
       for (int step = 3; step >= 0; step--) begin
         if (candidates[2'(next_start + 2'(step))]) begin
-          select = 2'(next_start + 2'(step));
-          go     = 1'b1;
+          select  = 2'(next_start + 2'(step));
+          go_next = 1'b1;
         end
       end
     end
   end
 
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      pop[p] = go && select == 2'(p);
-    end
-  end
-
-  assign head_data  = fifo_head[select][63:0];
-  assign head_last  = fifo_head[select][64];
-  assign head_type  = head_data[63:56];
-  assign head_epoch = !locked && head_type == TYPE_EPOCH;
-  assign head_meas  = !locked && head_type == TYPE_MEAS;
-  assign head_read  = !locked && head_type == TYPE_READ;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      locked      <= 1'b0;
-      current     <= 2'd0;
-      next_start  <= 2'd0;
-      meas_record <= 1'b0;
-    end else if (go) begin
-      locked  <= !head_last;
-      current <= select;
-      if (!locked) begin
-        next_start  <= select + 2'd1;
-        meas_record <= head_meas;
+      go         <= 1'b0;
+      current    <= 2'd0;
+      in_record  <= 1'b0;
+      next_start <= 2'd0;
+    end else begin
+      go        <= go_next;
+      current   <= select;
+      in_record <= record_open;
+      if (go_next && !record_open) begin
+        next_start <= select + 2'd1;
       end
     end
   end
@@ -352,14 +359,18 @@ module trk_spine #(
   // routing by record type, with the channel made global
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      meas_record   <= 1'b0;
       epoch_valid   <= 1'b0;
       read_valid    <= 1'b0;
       meas_in_valid <= 1'b0;
       meas_in_last  <= 1'b0;
     end else begin
+      if (go && !in_record) begin
+        meas_record <= head_meas;
+      end
       epoch_valid   <= go && head_epoch;
       read_valid    <= go && head_read;
-      meas_in_valid <= go && (head_meas || (locked && meas_record));
+      meas_in_valid <= go && (head_meas || (in_record && meas_record));
       meas_in_last  <= head_last;
     end
   end
@@ -368,7 +379,7 @@ module trk_spine #(
     if (go) begin
       result_data <= head_data;
       if (head_epoch || head_meas) begin
-        result_data[55:54] <= select;
+        result_data[55:54] <= current;
       end
     end
   end
