@@ -1258,14 +1258,15 @@ module trk_loop #(
   assign push_accept     = corr_grant_push;
 
   // rate writes to an enabled channel go through the load port, others only set registers
-  assign command_load_want = (cmd_idle && cmd_rate_write && cmd_enabled) || (command_state == COMMAND_LOAD);
+  assign command_load_want = (cmd_idle && cmd_rate_write && cmd_enabled) || command_load_config;
   assign code_rate_write   = cmd_idle && cmd_write && command_register == REG_CODE_RATE && (!cmd_enabled || command_load_grant);
   assign accel_write       = cmd_idle && cmd_write && command_register == REG_ACCEL && cmd_enabled && command_load_grant;
 
-  assign command_load_config = command_state == COMMAND_LOAD;
-  assign command_freq_set    = command_state == COMMAND_LOAD || command_register == REG_RATE_HIGH;
-  assign command_accel_set   = command_state == COMMAND_LOAD || command_register == REG_ACCEL;
-  assign command_rate_set    = command_state == COMMAND_LOAD || command_register == REG_CODE_RATE;
+  // a configuration's load is asked for as the seek ends
+  assign command_load_config = command_state == COMMAND_LOAD || (command_state == COMMAND_SEEK && seek_done);
+  assign command_freq_set    = command_load_config || command_register == REG_RATE_HIGH;
+  assign command_accel_set   = command_load_config || command_register == REG_ACCEL;
+  assign command_rate_set    = command_load_config || command_register == REG_CODE_RATE;
 
   // last step of the seek, from the chip before the start to the start
   always_comb begin
@@ -1299,7 +1300,7 @@ module trk_loop #(
         end
         COMMAND_SEEK: begin
           if (seek_done) begin
-            command_state <= COMMAND_LOAD;
+            command_state <= command_load_grant ? COMMAND_APPLY : COMMAND_LOAD;
           end
         end
         COMMAND_LOAD: begin
@@ -1353,9 +1354,23 @@ module trk_loop #(
     endcase
   end
 
+  // the seek starts when the configuration is first seen, also if its acceptance waits a cycle
+  logic seek_started;
+  logic seek_load;
+
+  assign seek_load = config_wanted && !seek_started;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seek_started <= 1'b0;
+    end else begin
+      seek_started <= config_wanted && !config_accept;
+    end
+  end
+
   // code seek: jumps of 256, 16 and 1 shifts, each register on its own count
   always_ff @(posedge clk) begin
-    if (config_accept) begin
+    if (seek_load) begin
       seek_code1 <= seek_system ? 14'h3FFF : 14'h1FFF;
       seek_code2 <= seek_init;
       seek_left1 <= (!seek_system && start_index >= L5_PERIOD1) ? start_index - L5_PERIOD1 : start_index;
