@@ -35,7 +35,7 @@ partition, synthesis against placement      equivalent, 1 s        equivalent, 1
 partition, synthesis against routing        not run                equivalent, 2 s
 top, RTL against synthesis                  not run                equivalent, 9 s
 top, synthesis against placement            equivalent             equivalent, 57 s
-top, synthesis against routing              not run                equivalent, 30 s
+top, synthesis against routing              not run                equivalent, 53 s
 ==========================================  =====================  =====================
 
 Every compare point was decided in each passing proof (1,063 and 1,483 against the RTL, 23,905
@@ -47,6 +47,6 @@ Not checked
 
 The scan chains in shift are not proved, because ``scan_en`` is held at 0 and ``scan_out`` is
 not compared. The memory macros are compared at their pins, and glitches on clocks and resets
-are not looked for. The partition's routed proof ran through ``make eqcheck-part
-LAST_STAGE=5_route``. The top's was run once outside make, on the same routed layout, because
-a new make call would have rebuilt the top's layout from a newer synthesis first.
+are not looked for. The routed proofs ran through ``make eqcheck-part eqcheck-top
+LAST_STAGE=5_route`` on layouts routed from the same netlists, and are not part of CI's
+placement run.
