@@ -310,7 +310,15 @@ Channel registers
 ~~~~~~~~~~~~~~~~~
 
 Offset ``0x8000 + channel * 0x200 + index * 4``, channel 0 to 63 (partition
-``channel[5:4]``, slot ``channel[3:0]``). A channel whose slot is not built
+``channel[5:4]``, slot ``channel[3:0]``). Writing ``CONFIG`` keeps the drop count of ``QUEUE``. A start index above 99
+reads back as written and is used as 0. ``HISTORY`` entries older than the
+last ``CONFIG`` or reset hold whatever the memory held, since it is not
+cleared. History is written, and the epoch count incremented, at the rate
+load, so an epoch dropped by a ``CONFIG`` leaves no entry. When the result
+buffer is full, the ``EPOCH`` and ``MEAS`` records of one epoch count as two
+drops.
+
+A channel whose slot is not built
 (``channel[3:0] >= LANES * 4``) ends every access with ``apb_pslverr``.
 
 =====  ===================  ======  ======  =====================================================
@@ -397,7 +405,9 @@ read                                    and delays a pending write by at most on
                                         so a projection never sees a record that is half overwritten.
 Epochs of several channels at once      The loop unit takes them in order of arrival, lower lane
                                         first within one cycle. An epoch that finds none pending
-                                        loads within 40 cycles. One that finds ``k`` pending loads
+                                        loads within 40 cycles when at most 4 stale corrections
+                                        stand ahead of its own in the queue; each further stale
+                                        entry adds 3 cycles. One that finds ``k`` pending loads
                                         within ``40 + 32 * k`` cycles, so at most 520 cycles when
                                         every slot of a 4-lane partition dumps within four cycles.
 Correction against its epoch            At a channel's epoch with count ``c``, queued entries with a
