@@ -4,11 +4,11 @@ package trk_bench_pkg;
   import trk_model_pkg::*;
 
   localparam real PCLK_PERIOD = 20.0;
+  localparam real SCAN_PERIOD = 40.0;
   localparam logic [31:0] ID_VALUE = 32'h54524B31;
   localparam int APB_LIMIT = 200;
   localparam int RELEASE_CYCLES = 8;
 
-  localparam longint NOMINAL_RATE = 64'h5000_0000;
   localparam longint FAST_RATE = 64'd3865470566;
   localparam longint DOPPLER_5KHZ = 64'd11006034943734;
   localparam longint ACCEL_100G = 64'd258852;
@@ -51,6 +51,10 @@ package trk_bench_pkg;
     logic pred_last = 1'b0;
     logic pred_valid = 1'b0;
     logic meas_ready = 1'b1;
+    logic test_mode = 1'b0;
+    bit clocks_stopped = 1'b0;
+    bit scan_clocked = 1'b0;
+    bit offer_while_stopped = 1'b0;
     logic apb_psel = 1'b0;
     logic apb_penable = 1'b0;
     logic apb_pwrite = 1'b0;
@@ -108,12 +112,13 @@ package trk_bench_pkg;
       repeat (cycles) @(posedge vif.clk);
     endtask
 
+    // the APB master follows pclk, or scan_clk in test mode
     task pclk_wait(int cycles);
       if (cycles > 8) begin
-        #(PCLK_PERIOD * (cycles - 2));
+        #((scan_clocked ? SCAN_PERIOD : PCLK_PERIOD) * (cycles - 2));
         cycles = 2;
       end
-      repeat (cycles) @(posedge vif.pclk);
+      repeat (cycles) @(posedge vif.apb_clk);
     endtask
 
 
@@ -534,8 +539,13 @@ package trk_bench_pkg;
     // clock domain cycle
 
     function void clk_drive();
-      pred_drive();
+      if (!scan_clocked) pred_drive();
       meas_drive();
+      if (offer_while_stopped) begin
+        smp_valid = 1'b1;
+        smp_data = 8'(rand64());
+        return;
+      end
       if (sample_mode != 0 && sample_hold == 0 && rst_n && (pause_after < 0 || samples_sent <= pause_after) &&
           (cycle + 1 - last_sample_cycle >= 4 + 4 * early_pending ||
            (overrun_requests > 0 && !early_pending && cycle + 1 - last_sample_cycle == 2))) begin
@@ -549,6 +559,7 @@ package trk_bench_pkg;
 
     function void clk_sample();
       int index;
+      if (clocks_stopped) return;
       if (smp_valid && rst_n) begin
         // an early sample is followed by a gap of at least four cycles, so it counts once
         // whether the next spacing is taken from it or from the sample before it
@@ -565,7 +576,7 @@ package trk_bench_pkg;
         if (model != null) model.push_sample(smp_data);
         stream_step();
       end
-      pred_sample();
+      if (!scan_clocked) pred_sample();
       meas_sample();
       if (model != null) begin
         while (model.errors.size() > 0) fail({"model: ", model.errors.pop_front()});
@@ -664,13 +675,17 @@ package trk_bench_pkg;
     endtask
 
     task apb_finish(output apb_result_t result);
-      while (apb_results.size() == 0) @(posedge vif.pclk or negedge vif.pclk);
+      while (apb_results.size() == 0) @(posedge vif.apb_clk or negedge vif.apb_clk);
       result = apb_results.pop_front();
     endtask
+
+    // reads that reached a partition since rst_n, which the read tags count
+    int partition_reads = 0;
 
     task apb_access(bit write, logic [15:0] addr, logic [31:0] wdata, output apb_result_t result);
       apb_start(write, addr, wdata);
       apb_finish(result);
+      if (!write && !result.error && !result.aborted && (addr >= 16'h8000 || (addr >= 16'h0100 && addr < 16'h0180))) partition_reads++;
       if (debug) $display("%0.1f ns APB %s 0x%04h 0x%08h -> 0x%08h err %0b waits %0d", $realtime, write ? "write" : "read",
                           addr, wdata, result.data, result.error, result.waits);
     endtask
@@ -1199,6 +1214,7 @@ package trk_bench_pkg;
     endtask
 
     task clear_state_after_clk_reset();
+      partition_reads = 0;
       model = new();
       model.debug = debug;
       mirror_reset_clk();
@@ -1407,13 +1423,16 @@ package trk_bench_pkg;
       sample_hold--;
     endtask
 
-    // power virus: every channel at 5 kHz and 100 g on full-scale random samples
+    // power virus: every channel at 5 kHz and 100 g on full-scale random samples. The fast
+    // code rate gives every channel two full epochs and a third that shows the acceleration
+    // applied by its first correction in a short run.
 
     task test_workload();
       channel_config_t c;
       int index;
       int ch;
-      start_run("workload", 4.0e6);
+      int over_range[3] = '{16383, 10230, 10235};
+      start_run("workload", 2.0e6);
       reg_write(REG_PROJ_KV, 32'h3000);
       reg_write(REG_PROJ_KA, 32'h0200);
       for (int p = 0; p < 4; p++) set_gains(p, 'h0400, 'h0040, 'h0001, 'h0100);
@@ -1422,10 +1441,14 @@ package trk_bench_pkg;
         for (int p = 0; p < 4; p++) begin
           ch = channel_at(p, k);
           random_los(ch);
-          c = random_config(NOMINAL_RATE);
+          c = random_config(FAST_RATE);
           c.carrier_rate = index[0] ? -DOPPLER_5KHZ : DOPPLER_5KHZ;
           c.carrier_accel = index[1] ? -ACCEL_100G : ACCEL_100G;
-          c.start_chip = CODE_LENGTH - 1 - 40 * (index + 1);
+          c.start_chip = CODE_LENGTH - 1 - 12 * (index + 1);
+
+          // partitions 2 and 3 dump their slots together, and start chips above 10229 read as 0
+          if (p >= 2) c.start_chip = CODE_LENGTH - 1 - 12 * (p + 1);
+          if (p < 3 && k == slots - 1) c.start_chip = over_range[p];
           configure(ch, c);
           reg_write(channel_reg(ch, CH_CARR_ACCEL), {8'h0, c.carrier_accel[23:0]});
           index++;
@@ -1433,10 +1456,11 @@ package trk_bench_pkg;
       end
       stream_start(8184, 65472 + 12000, 0);
       start_samples(1);
-      while (samples_sent < 32736 * 2 + 40 * 4 * slots * 4 + 1500) begin
+      while (samples_sent + 3000 < 3 * 11367 + 14 * 4 * slots + 400) begin
         read_channel_state(channel_at(int'(rand_range(0, 3)), int'(rand_range(0, slots - 1))));
-        wait_samples(6000);
+        wait_samples(3000);
       end
+      wait_sample_time(3 * 11367 + 14 * 4 * slots + 400);
       close_run(3000);
       sample_rate_figure();
     endtask
@@ -1674,6 +1698,90 @@ package trk_bench_pkg;
       close_run(2000);
       check_bursts();
       check_races();
+      test_mode_checks();
+    endtask
+
+    // test_mode rises and falls while every clock is low, so the clock roots see no edge
+    // and the sample offered meanwhile is never taken
+    task test_mode_pulse();
+      samples_pause();
+      clocks_stopped = 1'b1;
+      #20.0;
+      offer_while_stopped = 1'b1;
+      #50.0;
+      test_mode = 1'b1;
+      -> resets_changed;
+      #100.0;
+      test_mode = 1'b0;
+      -> resets_changed;
+      #50.0;
+      offer_while_stopped = 1'b0;
+      #30.0;
+      clocks_stopped = 1'b0;
+      samples_resume();
+    endtask
+
+    // test mode: rst_n reaches the clk domain with every clock low, then scan_clk clocks
+    // both roots while registers and predictions are written and checked
+    task test_mode_checks();
+      sample_mode = 0;
+      stream_on = 1'b0;
+      meas_mode = 0;
+      while (pred_beats.size() > 0) clk_wait(1);
+      clk_wait(200);
+      checks_armed = 1'b0;
+      if (vif.pred_ready !== 1'b1) fail("pred_ready is not 1 before the reset in test mode");
+      clocks_stopped = 1'b1;
+      #50.0;
+      test_mode = 1'b1;
+      -> resets_changed;
+      #50.0;
+      rst_n = 1'b0;
+      -> resets_changed;
+      #20.0;
+      if (vif.pred_ready !== 1'b0 || vif.meas_valid !== 1'b0) begin
+        fail($sformatf("rst_n in test mode leaves pred_ready %b and meas_valid %b", vif.pred_ready, vif.meas_valid));
+      end
+      clear_state_after_clk_reset();
+      scan_clocked = 1'b1;
+      pclk_wait(3);
+      pclk_register_check(REG_STATUS, 32'h1);
+      access_in_clk_reset(1'b0, REG_PROJ_KV);
+      pclk_wait(1);
+      #5.0;
+      rst_n = 1'b1;
+      -> resets_changed;
+      wait_clk_released();
+      check_read_write(REG_SCRATCH, 32'h3C5A_A5C3);
+      check_read_write(REG_PROJ_KV, 32'h0000_9A5B);
+      check_read_write(part_reg(2, 0), 32'h0000_4321);
+      check_read_write(los_reg(9, 1), 32'h0000_0ACE);
+      reg_check(channel_reg(channel_at(3, 1), CH_CONFIG));
+
+      // predictions on scan_clk, one of them short
+      pred_push_record(4000, 11, 22, 33, 44, 55, 66);
+      pred_beats.push_back('{data: 64'h0123_4567_89AB_CDEF, last: 1'b1});
+      pred_push_record(8000, -11, -22, -33, -44, -55, -66);
+      while (pred_beats.size() > 0) pclk_wait(1);
+      pclk_wait(2);
+      if (predictions_accepted != 2 || framing_errors != 1) fail("the predictions sent in test mode were not taken");
+      reg_check(REG_PRED_COUNT);
+      reg_check(REG_FRAMING);
+
+      // prst_n clears the pclk registers and leaves the clk domain alone
+      pclk_wait(1);
+      #5.0;
+      prst_n = 1'b0;
+      -> resets_changed;
+      mirror_reset_pclk();
+      pclk_wait(2);
+      #5.0;
+      prst_n = 1'b1;
+      -> resets_changed;
+      pclk_wait(2);
+      reg_check(REG_SCRATCH);
+      reg_check(REG_PROJ_KV);
+      reg_check(REG_STATUS);
     endtask
 
     // meas_ready low for more than 2 ms, with the register map checked meanwhile
@@ -1757,6 +1865,10 @@ package trk_bench_pkg;
       reg_check(part_reg(2, 4));
       reg_write(part_reg(3, 5), 32'hFFFF_FFFF);
       reg_check(part_reg(3, 5));
+      for (int ch = 0; ch < 64; ch++) begin
+        if (!slot_built(ch)) continue;
+        for (int index = CH_SEC_CODE0; index < CH_SEC_CODE0 + 4; index++) check_read_write(channel_reg(ch, index), 32'(rand64()));
+      end
     endtask
 
     // channel registers of idle channels and the shared staging registers, during tracking
@@ -1802,6 +1914,20 @@ package trk_bench_pkg;
       for (int word = 0; word < 4; word++) check_read_write(los_reg(63, word), 32'(rand64()));
     endtask
 
+    // The carrier rate of each hold channel puts 0x03 and a read tag in bits [63:48] of its
+    // record's beat 2, where a READ record has its type and tag. A read of the partition
+    // follows each first epoch, four cycles later for every channel, so that some read waits
+    // behind a record that carries its own tag. Only these reads follow the set-up.
+    task reads_across_records();
+      longint epoch_end[$];
+      foreach (hold_channels[i]) epoch_end.push_back(samples_sent + samples_to_epoch(hold_channels[i]));
+      foreach (hold_channels[i]) begin
+        wait_sample_time(epoch_end[i]);
+        clk_wait(4 * i);
+        reg_check(part_reg(hold_channels[i] / 16, 0));
+      end
+    endtask
+
     task test_hold();
       channel_config_t c;
       int sequence_before;
@@ -1825,19 +1951,23 @@ package trk_bench_pkg;
       for (int p = 0; p < 4; p++) set_gains(p, 0, 0, 0, 0);
       foreach (hold_channels[i]) begin
         random_los(hold_channels[i]);
-        c = fast_config(int'(rand_range(10000, 10200)));
+        c = fast_config(10229 - 60 * (i + 1));
         c.carrier_accel = 0;
+        c.carrier_rate = (longint'(3) << 40) | (longint'((partition_reads + 1 + i) & 255) << 32) | longint'(rand64() & 32'hffff_ffff);
         configure(hold_channels[i], c);
       end
       stream_start(8184, 65472 + 12000, 0);
       meas_mode = 1;
       start_samples(1);
-      wait_samples(1200);
+      reads_across_records();
+      wait_sample_time(1200);
       foreach (hold_channels[i]) begin
         if (model.channel_state(hold_channels[i]).completions == 0 || model.channel_state(hold_channels[i]).expected.size() != 0) begin
           fail($sformatf("channel %0d has not delivered its first measurement before the hold", hold_channels[i]));
         end
       end
+      foreach (hold_channels[i]) read_channel_state(hold_channels[i]);
+      test_mode_pulse();
 
       // the hold ends shortly before a group of epochs, after more than 2 ms
       meas_mode = 2;
@@ -1892,6 +2022,49 @@ package trk_bench_pkg;
       sample_mode = 0;
       clk_wait(64);
       for (int p = 0; p < 4; p++) reg_check(part_reg(p, 4));
+      abandoned_write();
+    endtask
+
+    // A gain write that waits behind a CONFIG and a K1 write of partition 0 is abandoned by
+    // prst_n. Start chip 0 gives the CONFIG its longest seek, so the write is still waiting
+    // when the next request arrives. That request, to line-of-sight word 0x1008, has the
+    // address bits of K3 in the gain space, so K3 shows whether the write kept its address.
+    task abandoned_write();
+      apb_result_t first;
+      apb_result_t second;
+      apb_result_t flight;
+      reg_write(part_reg(0, 1), 32'h0000_0B0B);
+      reg_write(part_reg(0, 2), 32'h0000_0A0A);
+      reg_write(channel_reg(channel_at(0, 3), CH_CODE_START), 32'h0);
+      apb_start(1'b1, channel_reg(channel_at(0, 3), CH_CONFIG), 32'h0);
+      apb_start(1'b1, part_reg(0, 0), 32'h0000_0C0C);
+      apb_start(1'b1, part_reg(0, 1), 32'h0000_0D0D);
+      apb_finish(first);
+      apb_finish(second);
+      if (first.error || second.error) fail("CONFIG or K1 write before the abandoned write ended with pslverr");
+      mirror_write(channel_reg(channel_at(0, 3), CH_CONFIG), 32'h0);
+      mirror_write(part_reg(0, 0), 32'h0000_0C0C);
+      pclk_wait(6);
+      #1.0;
+      prst_n = 1'b0;
+      -> resets_changed;
+      apb_abort = 1'b1;
+      apb_finish(flight);
+      mirror_reset_pclk();
+      pclk_wait(3);
+      #1.0;
+      prst_n = 1'b1;
+      -> resets_changed;
+      reg_write(los_reg(0, 2), 32'h0000_7777);
+
+      apb_access(1'b0, part_reg(0, 1), 32'h0, flight);
+      if (flight.error || (flight.data !== 32'h0B0B && flight.data !== 32'h0D0D)) begin
+        fail($sformatf("K2 written across prst_n reads 0x%08h pslverr %0b", flight.data, flight.error));
+      end
+      gain_mirror[0][1] = flight.data;
+      reg_check(part_reg(0, 2));
+      reg_check(part_reg(0, 0));
+      reg_check(los_reg(0, 2));
     endtask
 
     // late and missing predictions, ring overwrite, and reconfiguration with stale

@@ -44,15 +44,13 @@ module trk_tb;
     wait (bench != null);
     bench.clk_period = clk_period;
     forever begin
-      pins.clk = 1'b1;
+      pins.clk = !bench.clocks_stopped;
       bench.cycle++;
       #(clk_period * 0.5);
       bench.clk_drive();
       pins.smp_valid = bench.smp_valid;
       pins.smp_data = bench.smp_data;
-      pins.pred_valid = bench.pred_valid;
-      pins.pred_data = bench.pred_data;
-      pins.pred_last = bench.pred_last;
+      if (!bench.scan_clocked) pred_pins();
       pins.meas_ready = bench.meas_ready;
       pins.clk = 1'b0;
       #(clk_period * 0.5);
@@ -60,22 +58,63 @@ module trk_tb;
     end
   end
 
+  task automatic pred_pins();
+    pins.pred_valid = bench.pred_valid;
+    pins.pred_data = bench.pred_data;
+    pins.pred_last = bench.pred_last;
+  endtask
+
+  task automatic apb_pins();
+    pins.apb_psel = bench.apb_psel;
+    pins.apb_penable = bench.apb_penable;
+    pins.apb_pwrite = bench.apb_pwrite;
+    pins.apb_paddr = bench.apb_paddr;
+    pins.apb_pwdata = bench.apb_pwdata;
+  endtask
+
   initial begin
     wait (bench != null);
     #3.1;
     forever begin
-      pins.pclk = 1'b1;
-      bench.pcycle++;
-      #10.0;
-      bench.pclk_drive();
-      pins.apb_psel = bench.apb_psel;
-      pins.apb_penable = bench.apb_penable;
-      pins.apb_pwrite = bench.apb_pwrite;
-      pins.apb_paddr = bench.apb_paddr;
-      pins.apb_pwdata = bench.apb_pwdata;
-      pins.pclk = 1'b0;
-      #10.0;
-      bench.pclk_sample();
+      if (bench.scan_clocked) begin
+        // test mode: scan_clk clocks both roots. The APB and prediction inputs are idle
+        // around each falling edge, so a root that takes the wrong edge sees no transfer.
+        pins.scan_clk = 1'b1;
+        pins.apb_clk = 1'b1;
+        bench.pcycle++;
+        #10.0;
+        bench.pclk_drive();
+        bench.pred_drive();
+        apb_pins();
+        pred_pins();
+        #5.0;
+        pins.apb_psel = 1'b0;
+        pins.apb_penable = 1'b0;
+        pins.apb_paddr = ~pins.apb_paddr;
+        pins.apb_pwdata = ~pins.apb_pwdata;
+        pins.pred_valid = 1'b0;
+        pins.pred_data = ~pins.pred_data;
+        #5.0;
+        pins.scan_clk = 1'b0;
+        pins.apb_clk = 1'b0;
+        #5.0;
+        apb_pins();
+        pred_pins();
+        #15.0;
+        bench.pclk_sample();
+        bench.pred_sample();
+      end else begin
+        pins.pclk = !bench.clocks_stopped;
+        pins.apb_clk = !bench.clocks_stopped;
+        bench.pcycle++;
+        #10.0;
+        bench.pclk_drive();
+        apb_pins();
+        pins.pclk = 1'b0;
+        pins.apb_clk = 1'b0;
+        #10.0;
+        bench.pclk_sample();
+      end
     end
   end
 
@@ -93,13 +132,14 @@ module trk_tb;
     end
   end
 
-  // resets change between clock edges, whenever a test asks
+  // resets and test_mode change between clock edges, whenever a test asks
   initial begin
     wait (bench != null);
     forever begin
       @(bench.resets_changed);
       pins.rst_n = bench.rst_n;
       pins.prst_n = bench.prst_n;
+      pins.test_mode = bench.test_mode;
     end
   end
 

@@ -4,6 +4,7 @@ interface trk_tb_if;
   logic clk = 1'b0;
   logic pclk = 1'b0;
   logic scan_clk = 1'b0;
+  logic apb_clk = 1'b0;
   logic rst_n = 1'b0;
   logic prst_n = 1'b0;
   logic test_mode = 1'b0;
