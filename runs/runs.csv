@@ -13,3 +13,5 @@ p5,trk_part,detailed routing,0.606,0.000,0.086,,0,2.865
 t7,trk_top,detailed routing,0.142,0.000,0.083,,0,13.882
 p6,trk_part,detailed routing,0.294,0.000,0.078,14,0,1.738
 t8,trk_top,detailed routing,0.299,0.000,0.060,68,0,9.121
+p7,trk_part,detailed routing,0.565,0.000,0.090,,0,1.690
+t9,trk_top,detailed routing,0.382,0.000,0.066,,0,8.918
