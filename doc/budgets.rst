@@ -216,8 +216,11 @@ this order, before anything else is changed:
    and share of the decode) against 63.5 um2. The lane state stays in flops,
    because it is the lane ring itself.
 
-``LANES`` is then set to the largest value whose outline is under 7 mm2. On
-this estimate that is ``LANES = 1``, with 0.04 mm2 to spare.
+On this estimate only ``LANES = 1`` fits, with 0.04 mm2 to spare. The first
+synthesis set ``LANES`` to 1 by cell count, and the routed L at one lane is
+8.92 mm2 with the state still in flops (``runs/2026-12-21-one-lane.rst`` and
+``runs/2026-12-21-spine-merge-and-gate.rst``), so the latch-array step is
+the next one.
 
 Power and static IR drop
 ------------------------

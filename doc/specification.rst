@@ -23,11 +23,13 @@ Units and data flow
 -------------------
 
 Each partition has ``LANES`` correlator lanes. ``LANES`` is the sizing
-parameter, from 1 to 4, and is 3 unless trial synthesis sets it otherwise.
-Every lane serves four channel slots in turn, visiting slot ``cycle mod 4`` in
-each cycle, so that it processes one channel-sample per cycle and sees every
-one of its channels once per sample. A partition therefore has ``LANES * 4``
-channel slots (12 at ``LANES = 3``, 48 channels in the block).
+parameter, from 1 to 4. It is set to 1, the value whose first synthesis came
+nearest the planned 28,000 cells a partition (35,575 cells, against 60,620 at
+three lanes). Every lane serves four channel slots in turn, visiting slot
+``cycle mod 4`` in each cycle, so that it processes one channel-sample per
+cycle and sees every one of its channels once per sample. A partition
+therefore has ``LANES * 4`` channel slots (4 at ``LANES = 1``, 16 channels in
+the block; 12 and 48 at ``LANES = 3``).
 
 .. list-table::
    :header-rows: 1
