@@ -7,6 +7,12 @@ ports got a quarter of the period, and the flow's last stage was held to a
 gate in both sign-off modes. The figures are from ``make ci`` on a clean
 checkout of commit 6c0894e (runs p7 and t9 of the table).
 
+.. image:: trk_top_place.png
+   :width: 500
+
+The picture is the top's placement at one lane (run t8); the spine change
+moves no macro or strip.
+
 Spine merge
 -----------
 
@@ -70,4 +76,18 @@ top shift hold            not checked     -2.291 ns
 ========================  ==============  ==============
 
 Sign-off timing itself was not run; the slacks are the flow's, on extracted
-wires at the slow corner.
+wires at the slow corner. The early sign-off on the placed DEF of each level
+(lock compared only in the checkout that has the locked copies beside it)::
+
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          20 of 20 items passed
+    SIGNOFF PARTIAL trk_part (not signed off): 3 passed
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          22 of 22 items passed
+    SIGNOFF PARTIAL trk_top (not signed off): 3 passed
+
+The function checks at that commit: bench 9 of 9 and coverage passed at the
+top, mutants 27 of 30 and 16 of 20 there; at the partition the bench and
+coverage passed and the mutant draw over all modules caught 21 of 30.
