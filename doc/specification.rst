@@ -150,10 +150,17 @@ Hierarchy
        queue in ``u_corrq`` (all ``trk_sram_512x64``)
 
 Each SRAM wrapper holds its macro as ``u_macro``. Clock gates
-(``trk_clock_gate``, on sg13g2_slgcp_1 with its test enable from ``scan_en``),
-synchronizers (``trk_sync``, two flops) and the clock muxes
-(``trk_clock_mux``, one sg13g2_mux2_2 kept as a dont-touch cell) are wrappers
-too, so that no library cell is instantiated outside a wrapper.
+(``trk_clock_gate``, on sg13g2_slgcp_1), synchronizers (``trk_sync``, two
+flops) and the clock muxes (``trk_clock_mux``, one sg13g2_mux2_2 kept as a
+dont-touch cell) are wrappers too, so that no library cell is instantiated
+outside a wrapper.
+
+A clock gate's test enable is ``scan_en`` or the unit's reset, so every gate
+is open in shift mode and while the reset is asserted. A register behind a
+gate then also sees clock edges during reset. The hardware needs no edge for
+its asynchronous reset, but a two-state simulation does where the reset net
+starts low and never falls. Clock gates that synthesis adds for wide enables
+hold registers without a reset, and their test enable is ``scan_en`` alone.
 
 Pipelines and fixed latencies
 -----------------------------

@@ -37,10 +37,22 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
-# clock gates that synthesis added have their test enable tied low; they must open in shift too
+# clock gates that synthesis added have their test enable tied low; they must open in shift too.
+# The RTL's own gates keep their test enable, which scan_en already drives through logic.
+proc ::scan_tied {net} {
+    if {$net eq "NULL"} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
 set gates {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [[$inst findITerm SCE] getNet] ne $scan_en} {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [::scan_tied [[$inst findITerm SCE] getNet]]} {
         lappend gates $inst
     }
 }

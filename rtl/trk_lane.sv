@@ -138,11 +138,17 @@ module trk_lane (
   assign stage_enable[2] = slot_enable[slot1];
   assign stage_enable[3] = slot_enable[slot2];
 
+  // Reset holds every clock gate open, so that a register behind a gate also takes its
+  // reset at a clock edge. A two-state simulation from a random start needs this where
+  // the reset net starts low and never falls.
+  logic gates_open;
+  assign gates_open = scan_en || !rst_n;
+
   for (genvar k = 0; k < 4; k++) begin : g_gate
     trk_clock_gate u_stage_gate (
       .clk         (clk),
       .enable      (stage_enable[k]),
-      .test_enable (scan_en),
+      .test_enable (gates_open),
       .gated_clk   (stage_clk[k])
     );
 
@@ -151,7 +157,7 @@ module trk_lane (
     trk_clock_gate u_store_gate (
       .clk         (clk),
       .enable      (store_enable[k]),
-      .test_enable (scan_en),
+      .test_enable (gates_open),
       .gated_clk   (store_clk[k])
     );
   end

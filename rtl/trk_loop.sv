@@ -1478,6 +1478,12 @@ module trk_loop #(
     end
   end
 
+  // Reset holds every clock gate open, so that a register behind a gate also takes its
+  // reset at a clock edge. A two-state simulation from a random start needs this where
+  // the reset net starts low and never falls.
+  logic gates_open;
+  assign gates_open = scan_en || !rst_n;
+
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic config_here;
     logic command_here;
@@ -1497,28 +1503,28 @@ module trk_loop #(
     trk_clock_gate u_config_gate (
       .clk         (clk),
       .enable      (config_here),
-      .test_enable (scan_en),
+      .test_enable (gates_open),
       .gated_clk   (config_clk)
     );
 
     trk_clock_gate u_init_gate (
       .clk         (clk),
       .enable      (init_write && command_here),
-      .test_enable (scan_en),
+      .test_enable (gates_open),
       .gated_clk   (init_clk)
     );
 
     trk_clock_gate u_code_rate_gate (
       .clk         (clk),
       .enable      (code_rate_write && command_here),
-      .test_enable (scan_en),
+      .test_enable (gates_open),
       .gated_clk   (code_rate_clk)
     );
 
     trk_clock_gate u_track_gate (
       .clk         (clk),
       .enable      (config_here || (service_request && service_here)),
-      .test_enable (scan_en),
+      .test_enable (gates_open),
       .gated_clk   (track_clk)
     );
 
@@ -1526,14 +1532,14 @@ module trk_loop #(
       .clk         (clk),
       .enable      (config_here || (accel_write && command_here) ||
                     (service_request && service_here && service_complete && !svc_wins)),
-      .test_enable (scan_en),
+      .test_enable (gates_open),
       .gated_clk   (accel_clk)
     );
 
     trk_clock_gate u_epoch_gate (
       .clk         (clk),
       .enable      (config_here || (record_start && load_target == 4'(s))),
-      .test_enable (scan_en),
+      .test_enable (gates_open),
       .gated_clk   (epoch_clk)
     );
 
@@ -1541,7 +1547,7 @@ module trk_loop #(
       trk_clock_gate u_secondary_gate (
         .clk         (clk),
         .enable      (secondary_write && command_here && command_register[1:0] == 2'(w)),
-        .test_enable (scan_en),
+        .test_enable (gates_open),
         .gated_clk   (secondary_clk[w])
       );
     end

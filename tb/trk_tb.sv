@@ -43,6 +43,8 @@ module trk_tb;
     void'($value$plusargs("period_ns=%f", clk_period));
     wait (bench != null);
     bench.clk_period = clk_period;
+    // the first rising edge comes after the resets have been asserted
+    #(clk_period * 0.5);
     forever begin
       pins.clk = !bench.clocks_stopped;
       bench.cycle++;
@@ -135,6 +137,8 @@ module trk_tb;
   // resets and test_mode change between clock edges, whenever a test asks
   initial begin
     wait (bench != null);
+    pins.rst_n = bench.rst_n;
+    pins.prst_n = bench.prst_n;
     forever begin
       @(bench.resets_changed);
       pins.rst_n = bench.rst_n;

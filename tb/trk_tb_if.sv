@@ -5,8 +5,9 @@ interface trk_tb_if;
   logic pclk = 1'b0;
   logic scan_clk = 1'b0;
   logic apb_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic prst_n = 1'b0;
+  // resets start released so that asserting them at time 0 is an edge
+  logic rst_n = 1'b1;
+  logic prst_n = 1'b1;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [19:0] scan_in = '0;
