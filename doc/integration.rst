@@ -105,8 +105,8 @@ Scan chains
      - top-level registers. A chain that holds pclk registers starts with them
        and crosses to clk through a lockup latch.
    * - 4 to 7
-     - spine register, chain ``k`` of ``u_part0`` for top chain ``4 + k``,
-       spine register
+     - spine register, lockup latch, chain ``k`` of ``u_part0`` for top
+       chain ``4 + k``, spine register
    * - 8 to 11
      - the same through ``u_part1``
    * - 12 to 15

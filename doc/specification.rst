@@ -339,8 +339,8 @@ Both levels have full scan and clock gating. The scan chains are:
    * - 0 to 3
      - the top's own registers
    * - ``4 + 4p + k``
-     - a spine register, chain ``k`` of partition ``p`` (its ``scan_in[k]``
-       to ``scan_out[k]``), and a spine register
+     - a spine register, a lockup latch, chain ``k`` of partition ``p`` (its
+       ``scan_in[k]`` to ``scan_out[k]``), and a spine register
 
 Each partition has 4 chains, so the top has ``scan_in[19:0]`` and
 ``scan_out[19:0]``. Every top port lands on a top-level register, which is why
@@ -354,7 +354,11 @@ cycle, which covers the skew between the two trees, as described in the
 forum thread "Clock balancing & DFT" on lockup latches at a chain's crossing
 between clock domains. Within the clk part of each chain the falling-edge
 SRAM input registers come first, so that the chain changes from falling to
-rising edge only once.
+rising edge only once. A partition chain that starts with them would take the
+rising-edge spine register's new bit at the falling edge of the same shift
+pulse, and the chain would be one bit short. Each partition chain is therefore
+entered through a lockup latch that is open while the clock is low, so the
+partition's first register takes the spine register's previous bit.
 No chain ends on the first stage of a synchronizer. The two stages are
 stitched together, first then second, so that the first stage drives only the
 second.

@@ -326,7 +326,21 @@ foreach item $partition_chains {
         $scan_in connect $source_net
     }
     ::scan_connect_input [$first findITerm SCD] $source_net
-    ::scan_connect_input [$part findITerm scan_in\[$k\]] [::scan_net_of [$first findITerm Q] [$first getName]_scan]
+
+    # A partition chain may start with falling-edge memory registers, which would take the
+    # spine flop's new bit in the same clock pulse and leave the chain one bit short. A latch
+    # open while the clock is low holds the spine flop's bit until the falling edge.
+    set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] scan_lockup_$chain]
+    [$latch findITerm D] connect [::scan_net_of [$first findITerm Q] [$first getName]_scan]
+    [$latch findITerm GATE_N] connect [[$first findITerm CLK] getNet]
+    [$latch findITerm RESET_B] connect [::scan_tie_high $first]
+    set latch_net [odb::dbNet_create $block scan_lockup_${chain}_q]
+    [$latch findITerm Q] connect $latch_net
+    lassign [::scan_location $first] x y
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+    incr lockups
+    ::scan_connect_input [$part findITerm scan_in\[$k\]] $latch_net
     ::scan_connect_input [$last findITerm SCD] [::scan_net_of [$part findITerm scan_out\[$k\]] [$part getName]_scan_out_$k]
     ::scan_free_port $scan_out
     $scan_out connect [::scan_net_of [$last findITerm Q] [$last getName]_scan]
