@@ -9,6 +9,7 @@ if {[info exists ::trk_mode]} {
 }
 
 # clocks
+set scan_timed [expr {$mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built}]
 if {$mode eq "shift"} {
     create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
     set_clock_uncertainty -setup 0.23 [get_clocks scan_clk]
@@ -24,6 +25,15 @@ if {$mode eq "shift"} {
     set_clock_uncertainty -hold 0.05 [get_clocks pclk]
     set main_clock clk
     set apb_clock pclk
+    if {$scan_timed} {
+        # Once the trees are built the flow also times scan_clk through both muxes, so that
+        # hold between the pclk and clk trees in shift is repaired with the functional paths.
+        # The muxes never pass scan_clk and a functional clock at the same time.
+        create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+        set_clock_uncertainty -setup 0.23 [get_clocks scan_clk]
+        set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+        set_clock_groups -physically_exclusive -group {clk pclk} -group scan_clk
+    }
 }
 set period [get_property [get_clocks $main_clock] period]
 set apb_period [get_property [get_clocks $apb_clock] period]
@@ -65,19 +75,12 @@ set measurement_outputs [get_ports {meas_data* meas_last meas_valid}]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
-if {$mode eq "shift"} {
-    # every data port a quarter of the shift period
-    set shift_inputs [list $sample_inputs $prediction_inputs $measurement_inputs $apb_inputs [get_ports scan_in*]]
-    set shift_outputs [list $prediction_outputs $measurement_outputs $apb_outputs [get_ports scan_out*]]
-    foreach ports $shift_inputs {
-        set_input_delay {*}$outside -max [expr {0.25 * $period}] $ports
-        set_input_delay {*}$outside -min 0.0 $ports
-    }
-    foreach ports $shift_outputs {
-        set_output_delay {*}$outside -max [expr {0.25 * $period}] $ports
-        set_output_delay {*}$outside -min 0.0 $ports
-    }
-} else {
+# scan ports and resets
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set resets [get_ports {rst_n prst_n}]
+
+if {$mode ne "shift"} {
     set_input_delay {*}$outside -max 2.7 $sample_inputs
     set_input_delay {*}$outside -min 0.0 $sample_inputs
 
@@ -97,19 +100,45 @@ if {$mode eq "shift"} {
     set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 
     # scan ports, a quarter of the period
-    set_input_delay {*}$outside -max [expr {0.25 * $period}] [get_ports scan_in*]
-    set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-    set_output_delay {*}$outside -max [expr {0.25 * $period}] [get_ports scan_out*]
-    set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+    set_input_delay {*}$outside -max [expr {0.25 * $period}] $scan_inputs
+    set_input_delay {*}$outside -min 0.0 $scan_inputs
+    set_output_delay {*}$outside -max [expr {0.25 * $period}] $scan_outputs
+    set_output_delay {*}$outside -min 0.0 $scan_outputs
+
+    # resets
+    # rst_n and prst_n are asserted asynchronously and released through a synchronizer in each
+    # domain, so each gets a bound within one period of its domain. The bounds name the
+    # functional clocks because in the flow both ports are timed against scan_clk as well.
+    set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks {clk pclk}] $period
+    set_false_path -hold -from [get_ports rst_n] -to [get_clocks {clk pclk}]
+    set_max_delay -ignore_clock_latency -from [get_ports prst_n] -to [get_clocks {clk pclk}] $apb_period
+    set_false_path -hold -from [get_ports prst_n] -to [get_clocks {clk pclk}]
 }
 
-# resets
-# rst_n and prst_n are asserted asynchronously and released through a synchronizer in each
-# domain (bypassed in shift mode), so each gets a bound within one period of its domain.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] $period
-set_false_path -hold -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency -from [get_ports prst_n] $apb_period
-set_false_path -hold -from [get_ports prst_n]
+if {$mode eq "shift" || $scan_timed} {
+    # every port a quarter of the shift period
+    # In the flow these budgets stand beside the functional ones, so that port hold in shift
+    # is repaired too. The reset synchronizers are bypassed in shift mode and the tester drives
+    # rst_n and prst_n in step with scan_clk like every other port, so both take the same
+    # budget and keep their hold and removal checks. This also times the partitions' rst_n
+    # pins, which their func-mode views check against the partition's clk, and the first stage
+    # of u_apb.u_pclk_live_sync, which the pclk reset bypass feeds from prst_n.
+    set shift_inputs [list $sample_inputs $prediction_inputs $measurement_inputs $apb_inputs $scan_inputs $resets]
+    set shift_outputs [list $prediction_outputs $measurement_outputs $apb_outputs $scan_outputs]
+    set shift_outside $outside
+    if {$scan_timed} {
+        set shift_outside [list {*}[at_mean_arrival scan_clk] -add_delay]
+    }
+    set shift_period [get_property [get_clocks scan_clk] period]
+    foreach ports $shift_inputs {
+        set_input_delay {*}$shift_outside -max [expr {0.25 * $shift_period}] $ports
+        set_input_delay {*}$shift_outside -min 0.0 $ports
+    }
+    foreach ports $shift_outputs {
+        set_output_delay {*}$shift_outside -max [expr {0.25 * $shift_period}] $ports
+        set_output_delay {*}$shift_outside -min 0.0 $ports
+    }
+}
 
 if {$mode ne "shift"} {
     # clock domain crossings

@@ -18,6 +18,11 @@ export TOP_UTILIZATION = 0.62
 export FOOTPRINT_TCL = $(TRK_ROOT)/flow/trk_top/floorplan.tcl
 export PDN_TCL = $(TRK_ROOT)/flow/trk_top/pdn.tcl
 
+# clock tree: muxes kept, and the pclk tree matched to the clk tree for shift before repair
+export PRE_CTS_TCL = $(TRK_ROOT)/flow/trk_top/pre_cts.tcl
+export POST_CTS_TCL = $(TRK_ROOT)/flow/trk_top/post_cts.tcl
+
 # routing: signals up to TopMetal1, TopMetal2 for the grid
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+
