@@ -26,7 +26,9 @@ TOP_RESULTS = $(call orfs_results,trk_top)
 
 .PHONY: ci gate-part gate-top all synth-part place-part cts-part route-part abstract-part eqcheck-part early-part \
         finish-part finish-top synth-top place-top cts-top route-top eqcheck-top early-top check pictures ci-flow \
-        gds lef lib netlist spef sdc clean FORCE
+        gds lef lib netlist spef sdc clean FORCE \
+        flat-timing flat-clock flat-cases scan-part scan-top \
+        hold-area utilization ir-sum reset-x own-cases signoff
 all: place-top
 
 # input stamps: $(call input_stamp,NAME,FILES,STAGES BEFORE,SETTINGS)
@@ -153,10 +155,15 @@ LAST_STAGE ?= 3_place
 # layout pictures for runs/
 IMAGE_LEFS = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
              $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
-pictures: $(BUILD)/trk_part/place.done $(BUILD)/trk_top/place.done
-	IMAGE_LEFS='$(IMAGE_LEFS)' IMAGE_DEF=$(PART_RESULTS)/3_place.def IMAGE_PNG=runs/trk_part_place.png IMAGE_WIDTH=480 \
-		$(layout_picture) flow/save_image.tcl > $(BUILD)/trk_part/picture.log 2>&1
-	IMAGE_LEFS='$(IMAGE_LEFS) $(PART_VIEWS)/trk_part.lef' IMAGE_DEF=$(TOP_RESULTS)/3_place.def IMAGE_PNG=runs/trk_top_place.png IMAGE_WIDTH=1600 \
+# PICTURE_STAGE: 3_place after placement, 6_final once both levels are finished
+PICTURE_STAGE ?= 3_place
+picture_done = $(if $(filter 6_%,$(PICTURE_STAGE)),final.done,place.done)
+picture_name = $(if $(filter 6_%,$(PICTURE_STAGE)),final,place)
+pictures: $(BUILD)/trk_part/$(picture_done) $(BUILD)/trk_top/$(picture_done)
+	IMAGE_LEFS='$(IMAGE_LEFS)' IMAGE_DEF=$(PART_RESULTS)/$(PICTURE_STAGE).def IMAGE_PNG=runs/trk_part_$(picture_name).png \
+		IMAGE_WIDTH=480 $(layout_picture) flow/save_image.tcl > $(BUILD)/trk_part/picture.log 2>&1
+	IMAGE_LEFS='$(IMAGE_LEFS) $(PART_VIEWS)/trk_part.lef' IMAGE_DEF=$(TOP_RESULTS)/$(PICTURE_STAGE).def \
+		IMAGE_PNG=runs/trk_top_$(picture_name).png IMAGE_WIDTH=1600 \
 		$(layout_picture) flow/save_image.tcl > $(BUILD)/trk_top/picture.log 2>&1
 
 # the flow's gate on the last stage of each level, in both sign-off modes, against signoff/pending
@@ -182,6 +189,67 @@ ci-flow: check early-part early-top eqcheck-part eqcheck-top route-part route-to
 # the test command
 ci:
 	bash scripts/ci.sh
+
+# scan shift simulation of each level's routed netlist, through every chain
+scan-part: $(BUILD)/trk_part/final.done
+	SCAN_SHIFT_PART=$(BUILD)/trk_part/results/6_final.v SCAN_SHIFT_WORK=$(BUILD)/scan_shift \
+		scripts/scan_shift.sh trk_part
+scan-top: $(BUILD)/trk_top/final.done
+	SCAN_SHIFT_PART=$(BUILD)/trk_part/results/6_final.v SCAN_SHIFT_TOP=$(BUILD)/trk_top/results/6_final.v \
+		SCAN_SHIFT_WORK=$(BUILD)/scan_shift scripts/scan_shift.sh trk_top
+
+# flat timing and clock tree of both levels, from the full sign-off runs' netlists and parasitics
+FLAT = $(BUILD)/flat
+flat-timing:
+	rm -rf $(FLAT)/timing && mkdir -p $(FLAT)/timing
+	status=0; for corner in slow fast; do \
+		FLAT_CORNER=$$corner FLAT_OUT=$(abspath $(FLAT))/timing $(layout_script) scripts/flat_timing.tcl \
+			> $(FLAT)/timing/$$corner.log 2>&1 || status=1; \
+		cat $(FLAT)/timing/flat_timing_$$corner.txt || { tail -20 $(FLAT)/timing/$$corner.log; status=1; }; \
+	done; exit $$status
+flat-clock:
+	rm -rf $(FLAT)/clock && mkdir -p $(FLAT)/clock
+	FLAT_OUT=$(abspath $(FLAT))/clock $(layout_script) scripts/flat_clock.tcl > $(FLAT)/clock/slow.log 2>&1 \
+		|| { cat $(FLAT)/clock/flat_clock_slow.txt || tail -20 $(FLAT)/clock/slow.log; exit 1; }
+	cat $(FLAT)/clock/flat_clock_slow.txt
+flat-cases:
+	FLAT_OUT=$(abspath $(FLAT)) tests/cases/flat_timing.sh $(layout_script)
+	FLAT_OUT=$(abspath $(FLAT)) tests/cases/flat_clock.sh $(layout_script)
+
+# targets that sign-off does not measure, on the routed levels
+orfs_logs = $(BUILD)/$(1)/orfs/logs/ihp-sg13g2/$(1)/base
+CHECKS_DIR ?= $(BUILD)/checks
+IR_PART_REPORT ?= $(BUILD)/signoff/trk_part/report.json
+IR_TOP_REPORT ?= $(BUILD)/signoff/trk_top/report.json
+hold-area: $(BUILD)/trk_part/route.done $(BUILD)/trk_top/route.done
+	status=0; for level in trk_part trk_top; do \
+		HOLD_LEVEL=$$level HOLD_ODB=$(BUILD)/$$level/results/$(GATE_STAGE).odb HOLD_LOGS=$(call orfs_logs,$$level) \
+			$(layout_script) scripts/hold_area.tcl || status=1; \
+	done; exit $$status
+utilization: $(BUILD)/trk_part/route.done $(BUILD)/trk_top/route.done
+	mkdir -p $(CHECKS_DIR)
+	UTIL_LEVEL=trk_part UTIL_ODB=$(BUILD)/trk_part/results/$(GATE_STAGE).odb UTIL_CONFIG=flow/trk_part/config.mk \
+		UTIL_FIGURES=$(CHECKS_DIR)/utilization_trk_part.txt $(layout_script) scripts/utilization.tcl
+	UTIL_LEVEL=trk_top UTIL_ODB=$(BUILD)/trk_top/results/$(GATE_STAGE).odb UTIL_CONFIG=flow/trk_top/config.mk \
+		UTIL_PART_FIGURES=$(CHECKS_DIR)/utilization_trk_part.txt $(layout_script) scripts/utilization.tcl
+ir-sum:
+	python3 scripts/ir_sum.py --part $(IR_PART_REPORT) --top $(IR_TOP_REPORT)
+
+# four-state reset of the top's RTL: no control output unknown after reset
+reset-x:
+	scripts/reset_x.sh
+
+# each own check on bad inputs, where it must fail
+own-cases: flat-cases $(BUILD)/trk_part/route.done $(BUILD)/trk_top/route.done
+	LAYOUT_SCRIPT='$(layout_script)' BUILD=$(BUILD) bash tests/cases/hold_area.sh $(CHECKS_DIR)/cases
+	LAYOUT_SCRIPT='$(layout_script)' BUILD=$(BUILD) bash tests/cases/utilization.sh $(CHECKS_DIR)/cases
+	python3 tests/cases/ir_sum.py $(CHECKS_DIR)/cases/ir
+	for kind in skip cross hold; do SCAN_SHIFT_WORK=$(BUILD)/scan_shift_cases bash tests/cases/scan_shift_broken.sh $$kind || exit 1; done
+	bash tests/cases/reset_x_bad.sh
+
+# the release check: every level from this checkout to GDS, sign-off and the own checks
+signoff:
+	bash scripts/signoff.sh
 
 # final database, GDS, netlist and parasitics
 # $(call finish_level,LEVEL)

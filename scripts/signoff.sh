@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# make signoff: every level rebuilt from this checkout to GDS, the sign-off command on the
+# partition and then the top, and the project's own checks of the targets that it does not
+# measure. Each step runs whatever the others gave; the summary lists what failed.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/release
+rm -rf "$out"
+mkdir -p "$out"
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "=== $name"
+    if "$@" > "$out/$name.log" 2>&1; then
+        echo "    passed in $((SECONDS - start)) s"
+    else
+        echo "    FAILED in $((SECONDS - start)) s; last lines:"
+        tail -15 "$out/$name.log" | sed 's/^/    /'
+        failures+=("$name")
+    fi
+}
+
+# only SIGNOFF PASS is signed off
+signoff_level() {
+    signoff run "signoff/$1.toml" -j "${SIGNOFF_CORES:-8}" --record | tee "$out/signoff_$1.txt"
+    grep -q '^SIGNOFF PASS' "$out/signoff_$1.txt"
+}
+
+step layout make THREADS=8 finish-part abstract-part finish-top
+step signoff_trk_part signoff_level trk_part
+step signoff_trk_top signoff_level trk_top
+
+# own checks on what the sign-off runs and the layout left
+step scan_part make scan-part
+step scan_top make scan-top
+step flat_timing make THREADS=4 flat-timing
+step flat_clock make THREADS=4 flat-clock
+step hold_area make THREADS=4 hold-area
+step utilization make THREADS=4 utilization
+step ir_sum make ir-sum
+step reset_x make reset-x
+
+# the same checks on bad inputs, where each must fail
+step own_cases make THREADS=4 own-cases
+
+echo "=== summary"
+for name in "${failures[@]}"; do
+    echo "    failed: $name"
+done
+total=$(ls "$out"/*.log | wc -l)
+echo "signoff: $((total - ${#failures[@]})) passed, ${#failures[@]} failed"
+[ ${#failures[@]} -eq 0 ]
