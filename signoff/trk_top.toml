@@ -1,6 +1,9 @@
 include = "signoff/trk_top.limits.toml"
 design = "design.json"
 
+# four partitions and the top's own 38,000 cells: about 180,000 cells flat
+patience = 3
+
 [files]
 synth = "build/trk_top/results/1_synth.v"
 def = "build/trk_top/results/6_final.def"
@@ -24,13 +27,14 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "trk_part"
 lef = "build/trk_part/views/trk_part.lef"
 gds = "build/trk_part/results/6_final.gds"
+report = "build/signoff/trk_part/report.json"
 lib = { slow = "build/trk_part/views/trk_part_slow.lib", typical = "build/trk_part/views/trk_part_typ.lib", fast = "build/trk_part/views/trk_part_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped and stitched after floorplan"
+reason = "scan flops are swapped and stitched after floorplan, and the partitions' scan inputs, tied low in the RTL, are then fed from the spine"
 
 [[allow]]
 what = "latch"
@@ -42,3 +46,42 @@ scheme = "reset"
 from = ["rst_n", "prst_n"]
 modes = ["func"]
 reason = "asynchronous resets, each released through a two-flop synchronizer in its own domain"
+
+# five taps a rail from the chip's core ring: one under the middle of each partition on the
+# bottom TopMetal2 bus, and one on the upright's left edge, on the TopMetal2 strap nearest the
+# middle of its height (flow/trk_top/pdn.tcl)
+[power]
+sources.VDD = [
+    ["TopMetal2", 493.2, 24.06], ["TopMetal2", 1500.0, 24.06], ["TopMetal2", 2506.8, 24.06],
+    ["TopMetal2", 3513.6, 24.06], ["TopMetal2", 6.0, 2402.8],
+]
+sources.VSS = [
+    ["TopMetal2", 493.2, 8.06], ["TopMetal2", 1500.0, 8.06], ["TopMetal2", 2506.8, 8.06],
+    ["TopMetal2", 3513.6, 8.06], ["TopMetal2", 6.0, 2392.8],
+]
+
+# The partitions are black boxes here, and their own runs check the kit's extra rules. On the
+# top's own 2.5 mm2 of upright and spine the extra rules would run for well over an hour.
+[decks]
+extra_rules = false
+
+# APB handshake between pclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_apb.ack", "u_apb.clk_live"]
+reason = "request and acknowledge toggles and the clk-domain live flag, each through a two-flop synchronizer into the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clk_rst.u_prst_sync.data_out"]
+reason = "the synchronized pclk reset reaches the clk side only through the two-flop u_apb.u_pclk_live_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_addr", "u_apb.req_wdata", "u_apb.req_write", "u_apb.req_target", "u_apb.req_history"]
+reason = "request fields held in pclk from the request toggle to its acknowledge, and taken in clk on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.resp_data", "u_apb.resp_error"]
+reason = "response held in clk from the acknowledge toggle until the next request, and taken in pclk on the synchronized acknowledge"
