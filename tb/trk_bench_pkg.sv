@@ -1654,6 +1654,8 @@ package trk_bench_pkg;
       stream_start(8184, 65472 + 12000, 32736);
       start_samples(1);
       rate_write_races();
+      code_rate_write(channel_at(3, 2));
+      rewrite_races(3);
 
       // prst_n alone while partition 1 sends a burst of records
       reg_write(REG_SCRATCH, 32'h5A5A_C3C3);
@@ -1690,7 +1692,7 @@ package trk_bench_pkg;
       los_mirror[15][0] = result.data;
 
       read_channel_state(channel_at(1, 0));
-      wait_sample_time(23400);
+      wait_sample_time(rewrite_end > 23400 ? rewrite_end : 23400);
       aided = 0;
       foreach (seen[i]) if (seen[i].aided) aided++;
       if (seen.size() == 0 || seen[0].seq_number != 0) fail("the first record after rst_n does not carry sequence 0");
@@ -1914,6 +1916,20 @@ package trk_bench_pkg;
       for (int word = 0; word < 4; word++) check_read_write(los_reg(63, word), 32'(rand64()));
     endtask
 
+    // CONFIG of partition 3's idle slot lands while two epochs of its hold channels wait in
+    // the loop unit's queue, which must still serve them. The write is repeated at the next
+    // group of epochs, which waits in the other two entries of the queue.
+    task config_across_queue();
+      longint last_sample;
+      for (int k = 0; k < 2; k++) begin
+        wait_quiet(channel_at(3, 2), 600);
+        last_sample = samples_sent + samples_to_epoch(channel_at(3, 0)) - 1;
+        wait_sample_time(last_sample + 1);
+        while (cycle < sample_presented(last_sample) + 20) @(posedge vif.clk);
+        reg_write(channel_reg(channel_at(3, slots - 1), CH_CONFIG), {16'h0, 7'(rand_range(0, 99)), 7'(rand_range(1, 100)), 2'b10});
+      end
+    endtask
+
     // The carrier rate of each hold channel puts 0x03 and a read tag in bits [63:48] of its
     // record's beat 2, where a READ record has its type and tag. A read of the partition
     // follows each first epoch, four cycles later for every channel, so that some read waits
@@ -1952,6 +1968,13 @@ package trk_bench_pkg;
       foreach (hold_channels[i]) begin
         random_los(hold_channels[i]);
         c = fast_config(10229 - 60 * (i + 1));
+
+        // partition 3's epochs end about a sample apart, so that two of them wait in the
+        // loop unit's queue while the first is served
+        if (hold_channels[i] / 16 == 3) begin
+          c.start_chip = 10229 - 600 - hold_channels[i] % 16;
+          c.start_fraction = 0;
+        end
         c.carrier_accel = 0;
         c.carrier_rate = (longint'(3) << 40) | (longint'((partition_reads + 1 + i) & 255) << 32) | longint'(rand64() & 32'hffff_ffff);
         configure(hold_channels[i], c);
@@ -1981,6 +2004,7 @@ package trk_bench_pkg;
       release_at -= 250;
       hold_end = $realtime + 2.0e6;
       check_channel_read_write();
+      config_across_queue();
       while (samples_sent + 1500 < release_at) begin
         pick = int'(rand_range(0, hold_channels.size() - 1));
         ch = hold_channels[pick];
@@ -2114,10 +2138,10 @@ package trk_bench_pkg;
 
     task aiding_setup();
       channel_config_t c;
-      y_channel = channel_at(2, 1);
+      y_channel = channel_at(3, 0);
       z_channel = channel_at(1, 2);
       early_channel = channel_at(2, 2);
-      aiding_channels = '{y_channel, z_channel, early_channel, channel_at(1, 3), channel_at(2, 3), channel_at(3, 2), channel_at(3, 3)};
+      aiding_channels = '{y_channel, z_channel, early_channel, channel_at(1, 3), channel_at(2, 3), channel_at(2, 1), channel_at(3, 3)};
       foreach (aiding_channels[i]) begin
         random_los(aiding_channels[i]);
         c = fast_config(int'(rand_range(0, 10229)));
@@ -2251,6 +2275,37 @@ package trk_bench_pkg;
       end
     endtask
 
+    // A code initial state and a secondary-code word are rewritten with the values they hold,
+    // inside the window in which a rate write wins. Neither is a rate write, so each epoch's
+    // update must still load, as the channel's next epoch shows.
+    longint rewrite_end = 0;
+
+    task rewrite_races(int part);
+      longint last_sample;
+      longint target;
+      int ch;
+      for (int k = 0; k < 2; k++) begin
+        ch = channel_at(part, k);
+        pause_after_epoch(ch, last_sample);
+        target = sample_presented(last_sample) + 12 + 8 * k;
+        while (cycle < target) @(posedge vif.clk);
+        if (k == 0) reg_write(channel_reg(ch, CH_SEC_CODE0), sec_mirror[ch][0]);
+        else reg_write(channel_reg(ch, CH_CODE_INIT), code_init_mirror[ch]);
+        release_pause();
+        wait_quiet(ch, 300);
+        if (samples_sent + samples_to_epoch(ch) + 300 > rewrite_end) rewrite_end = samples_sent + samples_to_epoch(ch) + 300;
+      end
+    endtask
+
+    // a code rate written to an enabled channel reads back and loads at the next pass
+    task code_rate_write(int ch);
+      wait_quiet(ch, 600);
+      samples_pause();
+      reg_write(channel_reg(ch, CH_CODE_RATE), code_rate_mirror[ch] - 32'h0010_0000);
+      reg_check(channel_reg(ch, CH_CODE_RATE));
+      samples_resume();
+    endtask
+
     task check_races();
       string label;
       int wins;
@@ -2329,8 +2384,8 @@ package trk_bench_pkg;
       configure(b, on_satellite(0, 0.0, 1));
       configure(channel_at(1, 0), on_satellite(0, 3.0, 1));
       random_los(channel_at(1, 0));
-      configure(channel_at(3, 0), on_satellite(1, 0.0, 3));
-      set_los(channel_at(3, 0), 0, 0, 0, 0);
+      configure(channel_at(3, 2), on_satellite(1, 0.0, 3));
+      set_los(channel_at(3, 2), 0, 0, 0, 0);
       if (slots > 1) begin
         configure(channel_at(0, 1), on_satellite(1, 0.0, 1));
         configure(channel_at(1, 1), on_satellite(1, -2.0, 1));
@@ -2351,11 +2406,11 @@ package trk_bench_pkg;
       wait_sample_time(23100);
       for (int age = 0; age < 3; age++) begin
         read_history(a, age);
-        read_history(channel_at(3, 0), age);
+        read_history(channel_at(3, 2), age);
         read_history(channel_at(1, 0), age);
       end
       read_channel_state(a);
-      read_channel_state(channel_at(3, 0));
+      read_channel_state(channel_at(3, 2));
       read_channel_state(channel_at(1, 1));
       wait_sample_time(25300);
       read_channel_state(y_channel);
