@@ -26,3 +26,13 @@ export POST_CTS_TCL = $(TRK_ROOT)/flow/trk_top/post_cts.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
+# repair margins: sign-off extracts the slow corner with 12% more wire capacitance than the
+# flow's nominal rules, which left a weak gate on a long spine wire 0.1 ns short
+export CAP_MARGIN = 15
+export SLEW_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0.15
+
+# setup repair on extracted wires after detailed routing; the margin covers the sign-off's
+# slow-corner wire capacitance, which put the spine's merge 0.48 ns behind the flow's report
+export POST_DETAIL_ROUTE_TCL = $(TRK_ROOT)/flow/trk_top/eco_setup.tcl
+export ECO_SETUP_MARGIN = 0.5
