@@ -434,6 +434,10 @@ Resets
 ``rst_n`` and ``prst_n`` are asserted asynchronously and released through a
 two-flop synchronizer in their own domain. ``test_mode`` bypasses the
 synchronizers. Each partition synchronizes the reset from the spine again.
+When ``rst_n`` of a partition rises between two rising edges of ``clk``, the
+partition leaves reset at the second rising edge that follows and
+``cmd_ready`` is 1 from the third, so a command held valid across the release
+is transferred at the fourth.
 
 Under ``rst_n`` alone, all ``clk`` domain state is reset: the partitions,
 projection, prediction buffer, measurement output and spine, and the

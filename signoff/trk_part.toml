@@ -17,6 +17,13 @@ sdc = ["constraints/trk_part_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# the partition's own ports, cycle by cycle: reset release, correction queues and their drop
+# counts, and epochs that meet in the loop unit
+[[extra_bench]]
+top = "trk_part_tb"
+files = ["tb/trk_part_tb.sv"]
+plusargs = ["+test=resets", "+test=queue", "+test=epochs"]
+
 # only in the bench, where the partition stands in the top
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

@@ -1,0 +1,465 @@
+`timescale 1ns/1ps
+
+module trk_part_tb;
+
+  localparam logic [3:0] OP_WRITE   = 4'd1;
+  localparam logic [3:0] OP_READ    = 4'd2;
+  localparam logic [3:0] OP_CORRECT = 4'd3;
+
+  localparam logic [7:0] REG_CONFIG     = 8'h00;
+  localparam logic [7:0] REG_CODE_RATE  = 8'h05;
+  localparam logic [7:0] REG_CODE_START = 8'h06;
+  localparam logic [7:0] REG_STATUS = 8'h10;
+  localparam logic [7:0] REG_QUEUE  = 8'h11;
+  localparam logic [7:0] REG_K1     = 8'h40;
+  localparam logic [7:0] REG_K2     = 8'h41;
+  localparam logic [7:0] REG_K3     = 8'h42;
+  localparam logic [7:0] REG_KD     = 8'h43;
+
+  localparam logic [7:0] TYPE_EPOCH = 8'd1;
+  localparam logic [7:0] TYPE_MEAS  = 8'd2;
+  localparam logic [7:0] TYPE_READ  = 8'd3;
+
+  localparam int SLOTS       = 4;
+  localparam int QUEUE_DEPTH = 32;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [3:0]  scan_in = 4'd0;
+  logic [3:0]  scan_out;
+  logic [1:0]  part_id = 2'd2;
+  logic [7:0]  smp_data = 8'd0;
+  logic        smp_valid = 1'b0;
+  logic        smp_mark = 1'b0;
+  logic [71:0] cmd_data = 72'd0;
+  logic        cmd_valid = 1'b0;
+  logic        cmd_ready;
+  logic [63:0] res_data;
+  logic        res_last;
+  logic        res_valid;
+  logic        res_ready = 1'b1;
+
+  trk_part dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out),
+    .part_id   (part_id),
+    .smp_data  (smp_data),
+    .smp_valid (smp_valid),
+    .smp_mark  (smp_mark),
+    .cmd_data  (cmd_data),
+    .cmd_valid (cmd_valid),
+    .cmd_ready (cmd_ready),
+    .res_data  (res_data),
+    .res_last  (res_last),
+    .res_valid (res_valid),
+    .res_ready (res_ready)
+  );
+
+  real    period_ns = 7.6368;
+  string  test_name = "queue";
+  int     errors = 0;
+  longint cycle = 0;
+  longint cycle_limit = 400000;
+  logic [7:0] next_tag = 8'd1;
+  logic [3:0] slot_tag [SLOTS];
+  int         expected_drops [SLOTS];
+
+  // clock
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns * 0.5);
+      clk = 1'b1;
+      cycle++;
+      #(period_ns * 0.5);
+      clk = 1'b0;
+    end
+  end
+
+  // watchdog
+  initial begin
+    wait (cycle > cycle_limit);
+    $display("FAIL [%s] watchdog: no end after %0d cycles", test_name, cycle_limit);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  task automatic fail(input string message);
+    errors++;
+    $display("FAIL [%s] cycle %0d: %s", test_name, cycle, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  // result monitor: beats are read at the falling edge, and taken at the next rising one
+  logic [64:0] beats [$];
+
+  always @(negedge clk) begin
+    if (rst_n && res_valid && res_ready) begin
+      beats.push_back({res_last, res_data});
+    end
+  end
+
+  // inputs change and outputs are read at the falling edge
+  task automatic tick();
+    @(negedge clk);
+  endtask
+
+  task automatic send(input logic [3:0] op, input logic [3:0] slot, input logic [63:0] payload);
+    int waited;
+    waited = 0;
+    cmd_valid = 1'b1;
+    cmd_data  = {op, slot, payload};
+    while (!cmd_ready) begin
+      tick();
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("cmd_ready stayed 0 for %0d cycles", waited));
+        break;
+      end
+    end
+    tick();
+    cmd_valid = 1'b0;
+    cmd_data  = ~cmd_data;
+  endtask
+
+  task automatic write_register(input logic [3:0] slot, input logic [7:0] index, input logic [31:0] data);
+    send(OP_WRITE, slot, {index, 24'd0, data});
+  endtask
+
+  task automatic read_register(input logic [3:0] slot, input logic [7:0] index, output logic [31:0] data);
+    logic [7:0] tag;
+    logic [64:0] beat;
+    int waited;
+    tag = next_tag;
+    next_tag = next_tag + 8'd1;
+    send(OP_READ, slot, {index, tag, 48'd0});
+    waited = 0;
+    while (beats.size() == 0 && waited < 1000) begin
+      tick();
+      waited++;
+    end
+    data = 32'd0;
+    if (beats.size() == 0) begin
+      fail($sformatf("no READ record for slot %0d register 0x%02h", slot, index));
+      return;
+    end
+    beat = beats.pop_front();
+    if (beat[63:56] != TYPE_READ || beat[64] != 1'b1 || beat[55:48] != tag || beat[32] != 1'b0) begin
+      fail($sformatf("slot %0d register 0x%02h: record %h, expected a READ with tag 0x%02h and no error",
+                     slot, index, beat, tag));
+    end
+    data = beat[31:0];
+  endtask
+
+  task automatic expect_register(input logic [3:0] slot, input logic [7:0] index, input logic [31:0] expected,
+                                 input string name);
+    logic [31:0] data;
+    read_register(slot, index, data);
+    if (data !== expected) begin
+      fail($sformatf("%s of slot %0d reads 0x%08h, expected 0x%08h", name, slot, data, expected));
+    end
+  endtask
+
+  task automatic expect_queue(input int slot, input int queued);
+    expect_register(4'(slot), REG_QUEUE, {16'(expected_drops[slot]), 10'd0, 6'(queued)}, "QUEUE");
+  endtask
+
+  // correction for an epoch far ahead, so no epoch takes it from the queue
+  task automatic correct(input int slot, input int number);
+    send(OP_CORRECT, 4'(slot), {slot_tag[slot], 16'(1000 + number), 16'(number * 7), 24'(number * 3), 4'd0});
+  endtask
+
+  task automatic configure(input int slot);
+    // enabled, L5Q, 1 ms
+    write_register(4'(slot), REG_CONFIG, 32'h0000_0005);
+    slot_tag[slot] = slot_tag[slot] + 4'd1;
+  endtask
+
+  // reset release: the synchronizer takes two rising edges and cmd_ready one more
+  task automatic release_reset();
+    rst_n = 1'b1;
+    for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+      tick();
+      if (cmd_ready !== (edge_number == 3)) begin
+        fail($sformatf("cmd_ready is %b after rising edge %0d from the release of rst_n, expected %b",
+                       cmd_ready, edge_number, edge_number == 3));
+      end
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_tag[s] = 4'd0;
+      expected_drops[s] = 0;
+    end
+  endtask
+
+  task automatic hold_reset(input int cycles);
+    for (int c = 0; c < cycles; c++) begin
+      tick();
+      if (cmd_ready !== 1'b0 || res_valid !== 1'b0) begin
+        fail($sformatf("cmd_ready %b and res_valid %b in reset, expected 0", cmd_ready, res_valid));
+      end
+    end
+  endtask
+
+  // tests
+  task automatic test_resets();
+    logic [31:0] data;
+
+    // a command is held valid across the release, and is taken only once
+    cmd_valid = 1'b1;
+    cmd_data  = {OP_READ, 4'd0, REG_K1, 8'hA5, 48'd0};
+    hold_reset(8);
+    release_reset();
+    tick();
+    cmd_valid = 1'b0;
+    repeat (40) tick();
+    if (beats.size() != 1) begin
+      fail($sformatf("%0d records after one read across the reset, expected 1", beats.size()));
+    end else if (beats[0] !== {1'b1, TYPE_READ, 8'hA5, 48'd0}) begin
+      fail($sformatf("read across the reset returned %h", beats[0]));
+    end
+    beats.delete();
+
+    write_register(4'd0, REG_K1, 32'h0000_1234);
+    write_register(4'd0, REG_K2, 32'h0000_5678);
+    write_register(4'd0, REG_K3, 32'h0000_9ABC);
+    write_register(4'd0, REG_KD, 32'h0000_DEF0);
+    expect_register(4'd0, REG_K1, 32'h0000_1234, "K1");
+    expect_register(4'd0, REG_KD, 32'h0000_DEF0, "KD");
+    configure(2);
+    for (int n = 0; n < QUEUE_DEPTH + 2; n++) begin
+      correct(2, n);
+    end
+    expected_drops[2] = 2;
+    expect_queue(2, QUEUE_DEPTH);
+
+    // asynchronous assertion between edges
+    #(period_ns * 0.25);
+    rst_n = 1'b0;
+    #(period_ns * 0.05);
+    if (cmd_ready !== 1'b0) begin
+      fail("cmd_ready did not fall with rst_n");
+    end
+    hold_reset(4);
+    release_reset();
+    expect_register(4'd0, REG_K1, 32'd0, "K1");
+    expect_register(4'd0, REG_K3, 32'd0, "K3");
+    expect_queue(2, 0);
+    expect_register(4'd2, REG_STATUS, 32'd0, "STATUS");
+    expect_register(4'd2, REG_CONFIG, 32'd0, "CONFIG");
+    read_register(4'd0, REG_KD, data);
+    if (data !== 32'd0) begin
+      fail($sformatf("KD reads 0x%08h after reset", data));
+    end
+  endtask
+
+  task automatic test_queue();
+    int extra [SLOTS] = '{3, 1, 6, 2};
+    int pushes;
+
+    hold_reset(6);
+    release_reset();
+
+    // fill each queue past its depth
+    for (int s = 0; s < SLOTS; s++) begin
+      configure(s);
+      expect_register(4'(s), REG_STATUS, {10'd0, 1'b0, 1'b1, slot_tag[s], 16'd0}, "STATUS");
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int n = 0; n < QUEUE_DEPTH + extra[s]; n++) begin
+        correct(s, n);
+        if (n == QUEUE_DEPTH - 1) begin
+          expect_queue(s, QUEUE_DEPTH);
+        end
+      end
+      expected_drops[s] = extra[s];
+      expect_queue(s, QUEUE_DEPTH);
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      expect_queue(s, QUEUE_DEPTH);
+    end
+
+    // CONFIG flushes the queue and keeps the drop count
+    configure(1);
+    expect_queue(1, 0);
+    for (int n = 0; n < QUEUE_DEPTH + 2; n++) begin
+      correct(1, n);
+    end
+    expected_drops[1] += 2;
+    expect_queue(1, QUEUE_DEPTH);
+    configure(3);
+    expect_queue(3, 0);
+    correct(3, 0);
+    expect_queue(3, 1);
+
+    // slot 0 saturates
+    pushes = 16'hFFFF - expected_drops[0] - 1;
+    for (int n = 0; n < pushes; n++) begin
+      correct(0, n);
+    end
+    expected_drops[0] = 16'hFFFE;
+    expect_queue(0, QUEUE_DEPTH);
+    for (int n = 0; n < 4; n++) begin
+      correct(0, n);
+    end
+    expected_drops[0] = 16'hFFFF;
+    expect_queue(0, QUEUE_DEPTH);
+    for (int s = 1; s < SLOTS; s++) begin
+      expect_queue(s, s == 3 ? 1 : QUEUE_DEPTH);
+    end
+
+    // only READ records were sent
+    if (beats.size() != 0) begin
+      fail($sformatf("%0d unexpected records, first %h", beats.size(), beats[0]));
+    end
+  endtask
+
+  // slots 0 and 1 end their first epoch on one sample, slot 2 forty samples later
+  task automatic test_epochs();
+    logic [63:0] record [$];
+    logic [63:0] epoch_beat [SLOTS];
+    logic [63:0] meas_beat [SLOTS][6];
+    int          epoch_seen [SLOTS];
+    int          meas_seen [SLOTS];
+    int          slot;
+    logic [64:0] beat;
+    int          queued_pair;
+
+    hold_reset(6);
+    release_reset();
+
+    // half a chip per sample, so the first epochs end within a hundred samples
+    for (int s = 0; s < SLOTS; s++) begin
+      write_register(4'(s), REG_CODE_RATE, 32'h8000_0000);
+      write_register(4'(s), REG_CODE_START, s == 2 ? 32'd10180 : 32'd10200);
+      if (s == 3) begin
+        write_register(4'(s), REG_CONFIG, 32'h0000_0004);
+        slot_tag[s] = slot_tag[s] + 4'd1;
+      end else begin
+        configure(s);
+      end
+    end
+
+    // slot 0 keeps an entry for a later epoch, slot 1 drops one with the old tag, slot 2 applies its own
+    send(OP_CORRECT, 4'd0, {slot_tag[0], 16'd3, 16'h0777, 24'd0, 4'd0});
+    send(OP_CORRECT, 4'd1, {slot_tag[1] - 4'd1, 16'd0, 16'h0555, 24'd0, 4'd0});
+    send(OP_CORRECT, 4'd2, {slot_tag[2], 16'd0, 16'h1234, 24'd0, 4'd0});
+    expect_queue(0, 1);
+    expect_queue(1, 1);
+    expect_queue(2, 1);
+
+    for (int n = 0; n < 300; n++) begin
+      smp_valid = 1'b1;
+      smp_mark  = n == 0;
+      smp_data  = 8'($urandom);
+      tick();
+      smp_valid = 1'b0;
+      smp_mark  = 1'b0;
+      repeat (3) tick();
+    end
+    repeat (200) tick();
+
+    // sort the records by slot
+    for (int s = 0; s < SLOTS; s++) begin
+      epoch_seen[s] = 0;
+      meas_seen[s]  = 0;
+    end
+    while (beats.size() != 0) begin
+      record.delete();
+      do begin
+        beat = beats.pop_front();
+        record.push_back(beat[63:0]);
+      end while (!beat[64] && beats.size() != 0);
+      slot = int'(record[0][51:50]);
+      if (!beat[64] || record[0][55:52] != {2'd2, 2'd0}) begin
+        fail($sformatf("unexpected record of %0d beats, first %h", record.size(), record[0]));
+      end else if (record[0][63:56] == TYPE_EPOCH && record.size() == 1) begin
+        epoch_seen[slot]++;
+        epoch_beat[slot] = record[0];
+      end else if (record[0][63:56] == TYPE_MEAS && record.size() == 6) begin
+        meas_seen[slot]++;
+        for (int b = 0; b < 6; b++) begin
+          meas_beat[slot][b] = record[b];
+        end
+      end else begin
+        fail($sformatf("unexpected record of %0d beats, first %h", record.size(), record[0]));
+      end
+    end
+
+    for (int s = 0; s < SLOTS; s++) begin
+      if (epoch_seen[s] != (s == 3 ? 0 : 1) || meas_seen[s] != (s == 3 ? 0 : 1)) begin
+        fail($sformatf("slot %0d sent %0d EPOCH and %0d MEAS records", s, epoch_seen[s], meas_seen[s]));
+      end
+    end
+    if (errors != 0) begin
+      return;
+    end
+
+    for (int s = 0; s < 3; s++) begin
+      if (epoch_beat[s][49:46] != slot_tag[s] || epoch_beat[s][45:30] != 16'd0 || !epoch_beat[s][29]) begin
+        fail($sformatf("EPOCH of slot %0d is %h", s, epoch_beat[s]));
+      end
+      if (meas_beat[s][0][55:29] != epoch_beat[s][55:29] || meas_beat[s][1][63:48] != 16'd0 ||
+          meas_beat[s][1][47:32] != epoch_beat[s][15:0]) begin
+        fail($sformatf("MEAS of slot %0d is %h %h, its EPOCH %h", s, meas_beat[s][0], meas_beat[s][1], epoch_beat[s]));
+      end
+    end
+    if (epoch_beat[0][15:0] != epoch_beat[1][15:0] || epoch_beat[2][15:0] - epoch_beat[0][15:0] != 16'd40) begin
+      fail($sformatf("epoch times %0d, %0d and %0d", epoch_beat[0][15:0], epoch_beat[1][15:0], epoch_beat[2][15:0]));
+    end
+
+    // the later of the pair finds the other pending
+    queued_pair = int'(meas_beat[0][0][27]) + int'(meas_beat[1][0][27]);
+    if (queued_pair != 1 || meas_beat[2][0][27]) begin
+      fail($sformatf("queued flags %b %b %b", meas_beat[0][0][27], meas_beat[1][0][27], meas_beat[2][0][27]));
+    end
+    if (meas_beat[0][0][28] || meas_beat[1][0][28] || !meas_beat[2][0][28] ||
+        meas_beat[2][2][15:0] != 16'h1234 || meas_beat[0][2][15:0] != 16'd0 || meas_beat[1][2][15:0] != 16'd0) begin
+      fail($sformatf("aided flags %b %b %b, aiding phases %h %h %h",
+                     meas_beat[0][0][28], meas_beat[1][0][28], meas_beat[2][0][28],
+                     meas_beat[0][2][15:0], meas_beat[1][2][15:0], meas_beat[2][2][15:0]));
+    end
+    expect_queue(0, 1);
+    expect_queue(1, 0);
+    expect_queue(2, 0);
+    for (int s = 0; s < 3; s++) begin
+      expect_register(4'(s), REG_STATUS, {10'd0, 1'b0, 1'b1, slot_tag[s], 16'd1}, "STATUS");
+    end
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "resets": begin
+        cycle_limit = 5000;
+        test_resets();
+      end
+      "epochs": begin
+        cycle_limit = 20000;
+        test_epochs();
+      end
+      "queue": begin
+        cycle_limit = 260000;
+        test_queue();
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    repeat (4) tick();
+    $display("[%s] %0d cycles, %0d errors", test_name, cycle, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
