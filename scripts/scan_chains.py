@@ -13,7 +13,7 @@ A chain passes buffers, delay cells and lockup latches. A block's chain k counts
 flops traced in the block's own module. Every scan flop must lie on exactly one chain, no net
 of a chain may feed a second scan input, and the data must not be inverted. In shift, a
 chain must take one cycle for each of its flops, so no rising-edge flop may feed a
-falling-edge one.
+falling-edge one, unless a latch open while the clock is low stands between them.
 """
 import re
 import sys
@@ -280,6 +280,10 @@ def walk(chain, design, blocks):
             result.edges.append((name, design.edge(pins["CLK"][0])))
             net = pins["SCD"][0]
         elif pin == "Q" and "D" in pins and ("GATE" in pins or "GATE_N" in pins):
+            # a latch open while its clock is low holds the bit through the rising edge, so a
+            # falling-edge flop after it takes the bit of the flop before it
+            if "GATE_N" in pins and design.edge(pins["GATE_N"][0]) == "rising":
+                result.edges.append((name, "holds"))
             net = pins["D"][0]
         elif (cell == "assign" or re.match(r"sg13g2_(buf|dlygate)", cell)) and pin == "X":
             net = pins["A"][0]
@@ -296,6 +300,10 @@ def walk(chain, design, blocks):
             result.length += inner.length
             clock = design.edge(pins["clk"][0])
             for flop, edge in reversed(inner.edges):
+                if edge == "holds":
+                    if clock == "rising":
+                        result.edges.append((f"{name}.{flop}", edge))
+                    continue
                 seen = None if edge is None or clock is None else (edge if clock == "rising" else FLIP[edge])
                 result.edges.append((f"{name}.{flop}", seen))
             scan_in = pins["scan_in"]
