@@ -31,10 +31,10 @@ report = "build/signoff/trk_part/report.json"
 lib = { slow = "build/trk_part/views/trk_part_slow.lib", typical = "build/trk_part/views/trk_part_typ.lib", fast = "build/trk_part/views/trk_part_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
+hold = { scan_en = 0, "trk_part/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped and stitched after floorplan, and the partitions' scan inputs, tied low in the RTL, are then fed from the spine"
+reason = "scan flops are swapped and stitched after floorplan, and the partitions' scan inputs, tied low in the RTL, are then fed from the spine through lockup latches; with scan_en at 0 they reach no register"
 
 [[allow]]
 what = "latch"
