@@ -37,8 +37,10 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -spacing 4.0 -pitch $part
 # TopMetal2: the bus along the bottom edge under the partitions' south ends, then straps
 # over the spine and the upright only
 add_pdn_stripe -grid core -layer TopMetal2 -width 12.0 -spacing 4.0 -pitch [expr {2 * $core_h}] -offset 0.5 -number_of_straps 2
+# The spine draws most of the top's current along 4 mm, so its straps are wide: TopMetal2
+# carries no signals.
 set above [expr {$part_top + 14.0}]
-add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -spacing 4.0 -pitch 40.0 -offset $above \
+add_pdn_stripe -grid core -layer TopMetal2 -width 14.0 -spacing 6.0 -pitch 40.0 -offset $above \
     -number_of_straps [expr {2 * int(($core_h - $above) / 40.0)}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
