@@ -53,7 +53,7 @@ reason = "asynchronous resets, each released through a two-flop synchronizer in 
 [power]
 sources.VDD = [
     ["TopMetal2", 493.2, 24.06], ["TopMetal2", 1500.0, 24.06], ["TopMetal2", 2506.8, 24.06],
-    ["TopMetal2", 3513.6, 24.06], ["TopMetal2", 6.0, 2402.8],
+    ["TopMetal2", 3513.6, 24.06], ["TopMetal2", 6.0, 2412.8],
 ]
 sources.VSS = [
     ["TopMetal2", 493.2, 8.06], ["TopMetal2", 1500.0, 8.06], ["TopMetal2", 2506.8, 8.06],

@@ -32,7 +32,10 @@ export CAP_MARGIN = 15
 export SLEW_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0.15
 
-# setup repair on extracted wires after detailed routing; the margin covers the sign-off's
-# slow-corner wire capacitance, which put the spine's merge 0.48 ns behind the flow's report
+# repair on extracted wires after detailed routing: slew and capacitance, nets longer than
+# 800 um, then setup with a margin for the sign-off's slow-corner wire capacitance (which put
+# the spine's merge 0.48 ns behind the flow's report), then hold
 export POST_DETAIL_ROUTE_TCL = $(TRK_ROOT)/flow/trk_top/eco_setup.tcl
 export ECO_SETUP_MARGIN = 0.5
+export ECO_MAX_WIRE_LENGTH = 800
+export ECO_HOLD_MARGIN = 0.1

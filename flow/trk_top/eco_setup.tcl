@@ -1,4 +1,4 @@
-# slew, capacitance and setup repair on the detailed routes
+# slew, capacitance, setup and hold repair on the detailed routes
 # Global routing estimates let the spine's merge logic pass with slack to spare, but the
 # extracted routes miss: that logic is spread along the strip, and weak gates drive routes of
 # a millimetre whose slew the estimates understate. The last violations are repaired here on
@@ -20,15 +20,38 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# The repair's own wire estimates still let a gate drive 2.7 mm of route at 3.6 ns of slew,
+# and it cuts no routed net for length. Long signal nets lose their routes, so that the
+# repair cuts them into lengths the kit's buffers drive at a clean edge.
+set max_length [expr {$::env(ECO_MAX_WIRE_LENGTH) * [$block getDbUnitsPerMicron]}]
+set long_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+        continue
+    }
+    if {[[$net getWire] getLength] > $max_length} {
+        odb::dbWire_destroy [$net getWire]
+        lappend long_nets $net
+    }
+}
+utl::info FLW 953 "eco: [llength $long_nets] nets longer than $::env(ECO_MAX_WIRE_LENGTH) um unrouted for repair"
+
 # Buffers stay and pins keep their nets, so a net is changed only through a cell that was
-# added, resized or moved.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# added, resized or moved, or where its route was taken above.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
+    -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $eco_margin -few_cells -skip_buffer_removal -skip_pin_swap \
     -skip_gate_cloning
+# buffers on long nets make some paths faster, in shift too
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -few_cells
 detailed_placement
 
 set changed 0
 set nets {}
+foreach net $long_nets {
+    dict set nets [$net getName] $net
+}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
