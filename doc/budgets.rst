@@ -496,6 +496,37 @@ at 0.71% against 1.0%. These are hand-model estimates. The IR runs at both
 levels replace them, and the worst drop is recorded before and after every
 strap, via or clock-buffer change.
 
+The sign-off runs measure the drop at the workload's current, fed at the
+taps that ``power.sources`` gives. The partition matches its model. The top
+does not, because the grid generator lays one riser a rail in the partition
+channels (VDD in the first, VSS in the third) instead of both in each, so
+the right end of the spine is fed along its TopMetal2 straps over up to 3 mm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level and grid
+     - VDD
+     - VSS
+     - Run
+   * - partition, 10 um TopMetal1 straps at a 40 um pitch
+     - 0.28%
+     - 0.29%
+     - p8
+   * - partition, clock gates open in reset (same grid)
+     - 0.28%
+     - 0.32%
+     - p9, p10
+   * - top, 6 um TopMetal2 straps over the spine
+     - 2.02%
+     - 5.08%
+     - t11
+   * - top, 14 um TopMetal2 straps over the spine
+     - 1.00%
+     - 3.84%
+     - t13
+
 **Feeding a partition through a channel.** A TopMetal1 strap in a 40 um
 channel can be about 19 um wide per rail, and over the 1,600 um of a
 partition's height it has 1.8 ohm. Fed that way, ``u_part3`` (the farthest

@@ -102,7 +102,8 @@ results are those of the four runs at the commit named in the README.
        Budgets chapter confirms the case.
      - first synthesis and the one-lane run (``runs/2026-12-21-first-
        synthesis.rst``, ``runs/2026-12-21-one-lane.rst``)
-     - open: 9.12 mm2 at one lane against 7 mm2
+     - open: 8.92 mm2 as laid out and 9.36 mm2 at 62% utilization
+       (``make utilization``, run t13)
    * - R8
      - ``u_part3`` fed up a channel TopMetal1 strap (1.8 ohm over 1,600 um)
        drops about 20 mV, twice the top's 10.8 mV share, and the spine has no
@@ -115,8 +116,8 @@ results are those of the four runs at the commit named in the README.
        levels comes first.
      - IR runs at both levels, with the worst drop before and after every
        strap, via or clock-buffer change
-     - open: the hand model is in the Budgets chapter, and no IR run has been
-       made
+     - open: the partition drops 0.32% (p10, limit 0.6%), the top 1.00% and
+       3.84% (t13, limit 1.0%), with one riser a rail in the channels
    * - R9
      - Hold into SRAM inputs (1.05 ns on ``A_DIN``, 0.85 ns on ``A_ADDR`` at
        the slow corner). Launched from rising-edge pin registers, each input
@@ -127,7 +128,8 @@ results are those of the four runs at the commit named in the README.
        pins, first in their chains, and tie unused mask bits high.
      - routed hold on the wrappers at both corners (flow runs p6 and t8), and
        a hold-buffer area script at each level
-     - routed hold met; the area script is not written yet
+     - closed: routed hold met at both corners, hold buffers 0.088% and
+       1.168% of cell area (``make hold-area``, runs p10 and t13)
    * - R10
      - Stacked SRAMs. Two of the three face each other and escape only through
        the side gaps, about 148 tracks with a 40 um halo (398 with 10 um) for
@@ -152,7 +154,9 @@ results are those of the four runs at the commit named in the README.
        0.6 ns.
      - sign-off timing after the clock tree at both levels, with the
        ``clocks`` items clean in both modes
-     - open: sign-off timing not run yet
+     - open: the ``clocks`` items pass in both modes at both levels (p10,
+       t13), but the top's own check reads 0.93 ns between the shift trees'
+       means against 0.6 ns (``make flat-clock``)
    * - S1
      - A correction computed for a slot's old configuration is still in
        flight when the slot is reconfigured for another satellite. It arrives

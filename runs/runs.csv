@@ -15,3 +15,10 @@ p6,trk_part,detailed routing,0.294,0.000,0.078,14,0,1.738
 t8,trk_top,detailed routing,0.299,0.000,0.060,68,0,9.121
 p7,trk_part,detailed routing,0.565,0.000,0.090,,0,1.690
 t9,trk_top,detailed routing,0.382,0.000,0.066,,0,8.918
+p8,trk_part,sign-off (first full run),0.375,0.000,0.086,,0,1.690
+t10,trk_top,sign-off (first full run),-0.096,-0.272,-2.601,,0,8.918
+p9,trk_part,sign-off (clock gates open in reset),0.484,0.000,0.074,,0,1.691
+t11,trk_top,sign-off (matched trees; setup repair after routing),-0.522,-4.007,0.072,,0,8.922
+p10,trk_part,sign-off PASS (partition bench),0.484,0.000,0.074,,0,1.691
+t12,trk_top,sign-off stopped after ir (slew repair; 14 um TopMetal2; slack met),,,,,0,8.922
+t13,trk_top,sign-off (long nets buffered; hold repair after routing),-0.004,-0.004,0.114,,0,8.922

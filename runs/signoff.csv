@@ -1,0 +1,33 @@
+name,figure,value
+trk_part,bench_nco_load_cycles,28
+trk_part,bench_sample_rate_msps,32.7362
+trk_part,cell_area_um2,782378
+trk_part,core_area_um2,1.66714e+06
+trk_part,die_area_um2,1.69108e+06
+trk_part,excepted_endpoints,3896
+trk_part,exceptions,8
+trk_part,hold_slack_ns,0.074052
+trk_part,max_delays_ns,47.6368
+trk_part,multicycles,3
+trk_part,period_ns,7.6368
+trk_part,power_mw,38.36
+trk_part,setup_slack_ns,0.483808
+trk_part,synth_cells,33339
+trk_part,timed_endpoints,34948
+trk_part,wire_length_um,2.47568e+06
+trk_top,bench_nco_load_cycles,28
+trk_top,bench_sample_rate_msps,32.7362
+trk_top,cell_area_um2,888232
+trk_top,core_area_um2,4.69987e+06
+trk_top,die_area_um2,1.174e+07
+trk_top,excepted_endpoints,580
+trk_top,exceptions,14
+trk_top,hold_slack_ns,0.113613
+trk_top,max_delays_ns,27.6368
+trk_top,multicycles,3
+trk_top,period_ns,7.6368
+trk_top,power_mw,201.772
+trk_top,setup_slack_ns,-0.003884
+trk_top,synth_cells,38354
+trk_top,timed_endpoints,37184
+trk_top,wire_length_um,3.73607e+06
