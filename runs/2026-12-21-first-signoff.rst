@@ -6,7 +6,8 @@ layouts of commit 410e50a taken to GDS (``make finish-part finish-top``), and
 then again on the layouts that its findings changed. These are runs p8 to p10
 and t10 to t13 of the table. The last ones, p10 and t13, are on the layouts of
 commit 57d0a33 (both levels at 8 threads), and ``make ci`` passed on a clean
-checkout of that commit (8 steps, 23 minutes).
+checkout of that commit (8 steps, 23 minutes). ``runs/signoff.csv`` holds the figures
+that the sign-off command wrote for the last run of each level (``--record``).
 
 .. image:: trk_top_final.png
    :width: 500
