@@ -31,3 +31,8 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.23]
+
+# outline at RTL freeze: the frozen partition at 62% utilization of its free core
+[[goal]]
+figure = "die_area_um2"
+max = 1782000

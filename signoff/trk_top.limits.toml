@@ -94,3 +94,9 @@ max = 40
 [[goal]]
 figure = "bench_sample_rate_msps"
 min = 32.736
+
+# outline at RTL freeze: the die's bounding box, the notch included, with both levels at 62%
+# utilization; the L outline itself is held to 7 mm2 by the project's own check
+[[goal]]
+figure = "die_area_um2"
+max = 12180000
