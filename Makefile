@@ -24,8 +24,8 @@ orfs_reports = $(BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(1)/base
 PART_RESULTS = $(call orfs_results,trk_part)
 TOP_RESULTS = $(call orfs_results,trk_top)
 
-.PHONY: ci gate-part gate-top all synth-part place-part cts-part route-part abstract-part eqcheck-part early-part \
-        finish-part finish-top synth-top place-top cts-top route-top eqcheck-top early-top check pictures ci-flow \
+.PHONY: ci gate-part gate-top all synth-part place-part cts-part route-part abstract-part equiv-part early-part \
+        finish-part finish-top synth-top place-top cts-top route-top equiv-top early-top check pictures ci-flow \
         gds lef lib netlist spef sdc clean FORCE \
         flat-timing flat-clock flat-cases scan-part scan-top \
         hold-area utilization ir-sum reset-x own-cases signoff
@@ -144,11 +144,11 @@ early-top: $(BUILD)/trk_top/place.done
 define prove_level
 	$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl NETLIST_STAGE=1_synth > $(BUILD)/$(1)/netlist.log 2>&1
 	$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl NETLIST_STAGE=$(LAST_STAGE) >> $(BUILD)/$(1)/netlist.log 2>&1
-	$(call equivalence,$(1),$(realpath $(BUILD))/$(1)/eqcheck,$(call orfs_results,$(1))/$(LAST_STAGE).eqlayout.v,$(2),$(addprefix $(CURDIR)/,$(RTL_FILES)),$(BUILD)/$(1)/synth/hints,$(call orfs_results,$(1))/1_synth.eq.v,$(call orfs_results,$(1))/1_synth.eqlayout.v)
+	$(call equivalence,$(1),$(realpath $(BUILD))/$(1)/equivalence,$(call orfs_results,$(1))/$(LAST_STAGE).eqlayout.v,$(2),$(addprefix $(CURDIR)/,$(RTL_FILES)),$(BUILD)/$(1)/synth/hints,$(call orfs_results,$(1))/1_synth.eq.v,$(call orfs_results,$(1))/1_synth.eqlayout.v)
 endef
-eqcheck-part: $(BUILD)/trk_part/place.done
+equiv-part: $(BUILD)/trk_part/place.done
 	$(call prove_level,trk_part,)
-eqcheck-top: $(BUILD)/trk_top/place.done
+equiv-top: $(BUILD)/trk_top/place.done
 	$(call prove_level,trk_top,trk_part)
 LAST_STAGE ?= 3_place
 
@@ -184,7 +184,7 @@ gate-top: $(BUILD)/trk_top/route.done
 	$(call gate_level,trk_top)
 
 # what CI runs of the flow
-ci-flow: check early-part early-top eqcheck-part eqcheck-top route-part route-top gate-part gate-top
+ci-flow: check early-part early-top equiv-part equiv-top route-part route-top gate-part gate-top
 
 # the test command
 ci:

@@ -4,7 +4,7 @@ Equivalence of both levels with the RTL
 The equivalence check of the partition's synthesized netlist against its RTL ended three times
 with no answer after 28 to 34 minutes, and found no difference. The top's proof against its RTL
 had not been run. Both now pass, each in under 15 seconds of proof, with ``make THREADS=4
-eqcheck-part eqcheck-top`` at RTL ``a0c6eba``.
+equiv-part equiv-top`` at RTL ``a0c6eba``.
 
 Cause
 -----
@@ -47,6 +47,6 @@ Not checked
 
 The scan chains in shift are not proved, because ``scan_en`` is held at 0 and ``scan_out`` is
 not compared. The memory macros are compared at their pins, and glitches on clocks and resets
-are not looked for. The routed proofs ran through ``make eqcheck-part eqcheck-top
+are not looked for. The routed proofs ran through ``make equiv-part equiv-top
 LAST_STAGE=5_route`` on layouts routed from the same netlists, and are not part of CI's
 placement run.

@@ -59,8 +59,8 @@ step layout make THREADS=8 route-part route-top
 step gate make THREADS=8 gate-part gate-top
 step floorplan make THREADS=8 check
 step early make early-part early-top
-step equivalence_part make THREADS=4 LAST_STAGE=5_route eqcheck-part
-step equivalence_top make THREADS=4 LAST_STAGE=5_route eqcheck-top
+step equivalence_part make THREADS=4 LAST_STAGE=5_route equiv-part
+step equivalence_top make THREADS=4 LAST_STAGE=5_route equiv-top
 
 wait $function_pid
 while read -r name; do
