@@ -89,9 +89,11 @@ cts-top: $(BUILD)/trk_top/cts.done
 
 # partition views for the top: a LEF and one Liberty per corner, each corner in a session of
 # its own, from the SDC without its port drivers, after the partition's clock tree so that its
-# clock pin carries the tree's root and its arcs the tree's latency
+# clock pin carries the tree's root and its arcs the tree's latency. The LEF's antenna values
+# are read from the routed partition, so the views wait for its routing.
 PART_VIEWS = $(BUILD)/trk_part/views
-$(BUILD)/trk_part/views.done: $(BUILD)/trk_part/cts.done flow/write_views.tcl
+$(BUILD)/trk_part/views.done: $(BUILD)/trk_part/cts.done $(BUILD)/trk_part/route.done \
+                              flow/write_views.tcl flow/pin_antennas.tcl
 	rm -rf $(PART_VIEWS) && mkdir -p $(PART_VIEWS)
 	for corner in slow fast typ; do \
 		$(call layout_flow,trk_part) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl VIEW_STAGE=4_cts \
@@ -99,6 +101,9 @@ $(BUILD)/trk_part/views.done: $(BUILD)/trk_part/cts.done flow/write_views.tcl
 			|| { tail -20 $(PART_VIEWS)/$$corner.log; exit 1; }; \
 		test -s $(PART_VIEWS)/trk_part_$$corner.lib || { tail -20 $(PART_VIEWS)/$$corner.log; exit 1; }; \
 	done
+	$(call layout_flow,trk_part) run RUN_SCRIPT=$(CURDIR)/flow/pin_antennas.tcl VIEW_STAGE=5_route \
+		VIEW_DIR=$(abspath $(PART_VIEWS)) > $(PART_VIEWS)/antennas.log 2>&1 \
+		|| { tail -20 $(PART_VIEWS)/antennas.log; exit 1; }
 	touch $@
 abstract-part: $(BUILD)/trk_part/views.done
 

@@ -1,6 +1,7 @@
 # partition views for the top at one corner: Liberty from the SDC without port drivers
 # (TRK_VIEW), so that the top's own drivers are not counted twice; LEF with the layers it
-# occupies closed
+# occupies closed, which holds no antenna values until pin_antennas.tcl adds them from the
+# routed partition
 set corner $::env(VIEW_CORNER)
 set stage $::env(VIEW_STAGE)
 set dir $::env(VIEW_DIR)
