@@ -26,7 +26,7 @@ TOP_RESULTS = $(call orfs_results,trk_top)
 
 .PHONY: ci gate-part gate-top all synth-part place-part cts-part route-part abstract-part eqcheck-part early-part \
         finish-part finish-top synth-top place-top cts-top route-top eqcheck-top early-top check pictures ci-flow \
-        gds lef lib netlist spef sdc clean FORCE \
+        handoff clean FORCE \
         flat-timing flat-clock flat-cases scan-part scan-top \
         hold-area utilization ir-sum reset-x own-cases signoff
 all: place-top
@@ -267,24 +267,31 @@ $(BUILD)/trk_top/final.done: $(BUILD)/trk_top/route.done $(BUILD)/trk_part/final
 finish-part: $(BUILD)/trk_part/final.done
 finish-top: $(BUILD)/trk_top/final.done
 
-# hand-off views, as far as the flow has gone
+# hand-off views of both levels from the final layouts, each read back once by the tool that
+# takes it; the partition's LEF and Liberty are those of its views step
 HANDOFF = $(BUILD)/handoff
-gds: $(BUILD)/trk_part/final.done $(BUILD)/trk_top/final.done
-	mkdir -p $(HANDOFF)
-	cp $(BUILD)/trk_part/results/6_final.gds $(HANDOFF)/trk_part.gds
-	cp $(BUILD)/trk_top/results/6_final.gds $(HANDOFF)/trk_top.gds
-lef lib: $(BUILD)/trk_part/views.done
-	mkdir -p $(HANDOFF) && cp $(PART_VIEWS)/trk_part.lef $(PART_VIEWS)/*.lib $(HANDOFF)/
-netlist: $(BUILD)/trk_part/final.done $(BUILD)/trk_top/final.done
-	mkdir -p $(HANDOFF)
-	cp $(BUILD)/trk_part/results/6_final.v $(HANDOFF)/trk_part.v
-	cp $(BUILD)/trk_top/results/6_final.v $(HANDOFF)/trk_top.v
-spef: $(BUILD)/trk_part/final.done $(BUILD)/trk_top/final.done
-	mkdir -p $(HANDOFF)
-	cp $(BUILD)/trk_part/results/6_final.spef $(HANDOFF)/trk_part.spef
-	cp $(BUILD)/trk_top/results/6_final.spef $(HANDOFF)/trk_top.spef
-sdc:
-	mkdir -p $(HANDOFF) && cp constraints/*.sdc $(HANDOFF)/
+HANDOFF_LOGS = $(BUILD)/handoff_logs
+# $(call handoff_level,LEVEL)
+define handoff_level
+	cp $(BUILD)/$(1)/results/6_final.odb $(HANDOFF)/$(1).odb
+	cp $(BUILD)/$(1)/results/6_final.gds $(HANDOFF)/$(1).gds
+	$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/handoff_views.tcl HANDOFF_DIR=$(abspath $(HANDOFF)) \
+		HANDOFF_ODB=$(abspath $(BUILD))/$(1)/results/6_final.odb > $(HANDOFF_LOGS)/$(1)_views.log 2>&1 \
+		|| { tail -20 $(HANDOFF_LOGS)/$(1)_views.log; exit 1; }
+	for mode in func shift; do \
+		$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl HANDOFF_MODE=$$mode HANDOFF_DIR=$(abspath $(HANDOFF)) \
+			HANDOFF_ODB=$(abspath $(BUILD))/$(1)/results/6_final.odb > $(HANDOFF_LOGS)/$(1)_sdc_$$mode.log 2>&1 \
+			|| { tail -20 $(HANDOFF_LOGS)/$(1)_sdc_$$mode.log; exit 1; }; \
+	done
+endef
+handoff: $(BUILD)/trk_part/final.done $(BUILD)/trk_top/final.done $(BUILD)/trk_part/views.done
+	rm -rf $(HANDOFF) $(HANDOFF_LOGS) && mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
+	cp $(PART_VIEWS)/trk_part.lef $(PART_VIEWS)/trk_part_slow.lib $(PART_VIEWS)/trk_part_typ.lib $(PART_VIEWS)/trk_part_fast.lib $(HANDOFF)/
+	$(call handoff_level,trk_part)
+	$(call handoff_level,trk_top)
+	LAYOUT_SCRIPT='$(layout_script)' KIT_DIR=$(KIT_DIR) SRAM_DIR=$(SRAM_DIR) scripts/handoff_check.sh $(HANDOFF) $(HANDOFF_LOGS)
+	python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_LOGS)/readback.txt > $(HANDOFF_LOGS)/MANIFEST
+	mv $(HANDOFF_LOGS)/MANIFEST $(HANDOFF)/MANIFEST
 
 clean:
-	rm -rf $(BUILD)/trk_part $(BUILD)/trk_top $(BUILD)/stamps $(HANDOFF)
+	rm -rf $(BUILD)/trk_part $(BUILD)/trk_top $(BUILD)/stamps $(HANDOFF) $(HANDOFF_LOGS)

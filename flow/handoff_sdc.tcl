@@ -1,0 +1,30 @@
+# one mode's constraints of a level, as the timer reads them on the final layout with every
+# corner loaded, so that each port budget gets a reference pin that holds at all three
+set level $::env(DESIGN_NAME)
+set mode $::env(HANDOFF_MODE)
+set dir $::env(HANDOFF_DIR)
+
+define_corners slow typ fast
+foreach corner {slow typ fast} libs [list $::env(SLOW_LIB_FILES) $::env(LIB_FILES) $::env(FAST_LIB_FILES)] {
+    foreach lib $libs {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $::env(HANDOFF_ODB)
+foreach corner {slow typ fast} {
+    read_spef -corner $corner $dir/${level}_$corner.spef
+}
+
+cd $::env(TRK_ROOT)
+set ::clock_tree_built 1
+read_sdc constraints/${level}_$mode.sdc
+write_sdc $dir/${level}_$mode.sdc
+
+# The writer ties each port driver to the slow library. The project's constraints name the
+# cell alone, so the library is taken out again, and each corner finds its own buf_4.
+set file [open $dir/${level}_$mode.sdc]
+set text [read $file]
+close $file
+set file [open $dir/${level}_$mode.sdc w]
+puts -nonewline $file [regsub -all -line {^(set_driving_cell) -library \S+} $text {\1}]
+close $file

@@ -1,0 +1,67 @@
+# netlists and parasitics of one level for the hand-off, from its final database
+set level $::env(DESIGN_NAME)
+set dir $::env(HANDOFF_DIR)
+read_db $::env(HANDOFF_ODB)
+
+# netlists: for timing without the filler cells, for layout checks with them and the supplies
+# The antenna diodes stay in the timing netlist because the parasitics name their pins.
+set fillers {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master isBlock]} {
+            continue
+        }
+        set pins [lmap mterm [$master getMTerms] { if {[$mterm getSigType] in {POWER GROUND}} continue; set mterm }]
+        if {[llength $pins] == 0} {
+            lappend fillers [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $fillers $dir/$level.v
+write_verilog -include_pwr_gnd $dir/${level}_pwr.v
+
+# The flow's wire settings leave a tenth of the kit's via resistance in the database, so the
+# cut layers take their resistance from the technology LEF again before extraction.
+set tech [ord::get_db_tech]
+set lef [open $::env(TECH_LEF)]
+set layer ""
+set cut 0
+while {[gets $lef line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
+        set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+        set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+(\S+)\s*;} $line -> ohms]} {
+        [$tech findLayer $layer] setResistance $ohms
+        puts "cut $layer: $ohms ohm"
+    }
+}
+close $lef
+
+# typical extraction
+define_process_corner -ext_model_index 0 typ
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $dir/${level}_typ.spef
+
+# The kit has one calibrated rule set. The slow and fast corners take the typical extraction
+# with its capacitance scaled by 1.12 and 0.88 in the SPEF's unit line, the spread that
+# sign-off's own parasitics carry.
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    set in [open $dir/${level}_typ.spef]
+    set out [open $dir/${level}_$corner.spef w]
+    set scaled 0
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
+            puts $out "*C_UNIT $scale PF"
+            set scaled 1
+            break
+        }
+        puts $out $line
+    }
+    fcopy $in $out
+    close $in
+    close $out
+    if {!$scaled} {
+        error "no *C_UNIT 1 PF line in ${level}_typ.spef"
+    }
+}
