@@ -246,6 +246,8 @@ own-cases: flat-cases $(BUILD)/trk_part/route.done $(BUILD)/trk_top/route.done
 	python3 tests/cases/ir_sum.py $(CHECKS_DIR)/cases/ir
 	for kind in skip cross hold; do SCAN_SHIFT_WORK=$(BUILD)/scan_shift_cases bash tests/cases/scan_shift_broken.sh $$kind || exit 1; done
 	bash tests/cases/reset_x_bad.sh
+	LAYOUT_SCRIPT='$(layout_script)' KIT_DIR=$(KIT_DIR) SRAM_DIR=$(SRAM_DIR) \
+		bash tests/cases/handoff_bad.sh $(HANDOFF) $(CHECKS_DIR)/cases/handoff
 
 # the release check: every level from this checkout to GDS, sign-off and the own checks
 signoff:
