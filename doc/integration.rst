@@ -9,35 +9,150 @@ ADC/AGC macro.
 Hand-off views
 --------------
 
-Each view is built by its own make target from a clean checkout, for both
-levels, and is written into ``build/handoff``.
+``make handoff`` writes the views of both levels into ``build/handoff`` from
+the final layouts, reads each view back in the tool that takes it, and then
+writes ``build/handoff/MANIFEST``. The MANIFEST gives the size and SHA-256 of
+every view, the scripts and settings that built the layout (floorplan, power
+grid, scan, clock tree, routing, views and constraints) with their SHA-256,
+and the figures of the read-back. The target fails, and writes no MANIFEST,
+when a view is missing or empty, when a reader stops with an error or prints
+a warning, or when a read-back check fails.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 68
+   :widths: 16 34 50
 
    * - View
-     - Target
+     - Files
      - Content
+   * - database
+     - ``trk_part.odb``, ``trk_top.odb``
+     - routed database (``6_final.odb``), readable by the layout tool that
+       wrote it
    * - GDS
-     - ``make gds``
-     - final layout, with the partitions and the SRAM macros merged in
+     - ``trk_part.gds``, ``trk_top.gds``
+     - final layout. The top's GDS contains the partition's layout and the
+       SRAM macros.
    * - LEF
-     - ``make lef``
-     - abstract: the L outline, pins, supply pins and obstructions
+     - ``trk_part.lef``
+     - abstract of the partition: outline, signal pins with their antenna
+       areas, the ``VDD`` and ``VSS`` pins on TopMetal1 that the top's grid
+       joins, and obstructions
    * - Liberty
-     - ``make lib``
-     - timing model per corner: slow (1.08 V, 125 C), typical (1.20 V, 25 C)
-       and fast (1.32 V)
+     - ``trk_part_slow.lib``, ``trk_part_typ.lib``, ``trk_part_fast.lib``
+     - timing model of the partition at each corner, for functional timing
+       (``test_mode`` at 0, ``scan_en`` free)
    * - netlist
-     - ``make netlist``
-     - final Verilog netlist
+     - ``trk_part.v``, ``trk_top.v``
+     - final netlist without filler cells. The antenna diodes are kept,
+       because the parasitics name their pins.
+   * - powered netlist
+     - ``trk_part_pwr.v``, ``trk_top_pwr.v``
+     - every cell of the layout, with the ``VDD`` and ``VSS`` connections
    * - SPEF
-     - ``make spef``
-     - extracted parasitics per corner
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - extracted parasitics at each corner
    * - SDC
-     - ``make sdc``
-     - constraints per mode, ``func`` and ``shift``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode
+
+Corners
+~~~~~~~
+
+The views cover the three corners at which sign-off times and extracts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 30 30
+
+   * - Corner
+     - Sign-off name
+     - Cells and SRAMs
+     - SPEF capacitance
+   * - slow
+     - ``slow_1p08V_125C``
+     - 1.08 V, 125 C
+     - 1.12 times typical
+   * - typ
+     - ``typ_1p20V_25C``
+     - 1.20 V, 25 C
+     - typical
+   * - fast
+     - ``fast_1p32V_m40C``
+     - 1.32 V, -40 C (SRAMs -55 C)
+     - 0.88 times typical
+
+The parasitics come from one extraction of the final layout with the kit's
+calibrated rule set, ``IHP_rcx_patterns.rules``, which is also the rule set of
+the flow's platform. The kit has no calibrated rules for the other corners,
+so the slow and fast SPEF files carry the typical values with their
+capacitance unit scaled by 1.12 and 0.88, the spread of sign-off's own
+parasitics. The kit's min, nom and max rule files from its open extractor
+are not used, because they gave 2.7 times the capacitance of the calibrated
+rules on the partition (1,077 pF against 401 pF in total). Via resistances
+are taken from the technology LEF (20 ohm for Via1 to Via4) before the
+extraction, because the flow's wire settings leave a tenth of that in the
+database. On the partition, the typical SPEF has 2% more total capacitance
+than sign-off's extraction (401 pF against 392 pF) and 0.4% less total
+resistance.
+
+Constraints
+~~~~~~~~~~~
+
+Each mode's SDC is written by the timer after it has read
+``constraints/LEVEL_MODE.sdc`` on the final layout, with the three corners
+and their parasitics loaded. The file stands alone. Each port budget refers
+to the register clock pin that the constraints chose near the mean clock
+arrival at all three corners (``-reference_pin``), and the port drivers name
+``sg13g2_buf_4`` without a library, so that each corner takes its own.
+
+Read-back
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 26 40
+
+   * - Check
+     - Views
+     - Reader
+     - Passes when
+   * - abstract
+     - LEF, Liberty
+     - layout tool (``read_lef``, ``read_liberty``)
+     - ``trk_part`` is a BLOCK with a POWER pin ``VDD`` and a GROUND pin
+       ``VSS`` that have shapes, every signal pin has an antenna area, and
+       each corner's Liberty cell has exactly the signal pins of the LEF
+   * - database
+     - database
+     - layout tool (``read_db``)
+     - the block has the level's name and routed nets
+   * - supplies
+     - powered netlist, LEF
+     - layout tool (``read_verilog``, ``link_design``)
+     - every supply pin of every instance, the partitions' own included, is
+       on ``VDD`` or ``VSS``
+   * - timing
+     - netlist, SDC, SPEF, partition Liberty
+     - timer (``read_verilog``, ``link_design``, ``read_sdc``,
+       ``read_spef``, ``report_checks``), one session for each level, mode
+       and corner
+     - every driver with a load has parasitics, and a setup and a hold path
+       are reported
+   * - gds
+     - GDS
+     - KLayout
+     - the only top cell has the level's name, the partition places its
+       three SRAMs and the top its four partitions and four SRAMs, and the
+       partition's outline is the size given in its LEF
+
+A memory output that nothing reads has no wire and no parasitics (four
+``A_DOUT`` bits in each partition), so drivers without a load are not
+counted. ``tests/cases/handoff_bad.sh`` (``make own-cases``) runs the checks
+on copies of the hand-off with a truncated SPEF, LEF, Liberty or netlist, with
+the partition's SPEF in place of the top's, with a SPEF net that the design
+lacks (caught only by the reader's warning), and with an SDC left out. Each
+session must pass on the real views and fail on the bad one.
 
 The ports and their protocols are specified in the Interface chapter.
 
