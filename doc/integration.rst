@@ -36,8 +36,8 @@ a warning, or when a read-back check fails.
    * - LEF
      - ``trk_part.lef``
      - abstract of the partition: outline, signal pins with their antenna
-       areas, the ``VDD`` and ``VSS`` pins on TopMetal1 that the top's grid
-       joins, and obstructions
+       areas (gate or diffusion area on every input), the ``VDD`` and ``VSS``
+       pins on TopMetal1 that the top's grid joins, and obstructions
    * - Liberty
      - ``trk_part_slow.lib``, ``trk_part_typ.lib``, ``trk_part_fast.lib``
      - timing model of the partition at each corner, for functional timing
@@ -121,7 +121,7 @@ Read-back
      - LEF, Liberty
      - layout tool (``read_lef``, ``read_liberty``)
      - ``trk_part`` is a BLOCK with a POWER pin ``VDD`` and a GROUND pin
-       ``VSS`` that have shapes, every signal pin has an antenna area, and
+       ``VSS`` that have shapes, every input pin has an antenna area, and
        each corner's Liberty cell has exactly the signal pins of the LEF
    * - database
      - database

@@ -7,12 +7,12 @@ and t13, with the stages marked as built (``-o`` on each ``final.done`` and on
 passed but one. The partition's LEF has no antenna areas, so the target failed and wrote no
 MANIFEST::
 
-    handoff abstract trk_part: FAIL trk_part.lef: 165 of 165 signal pins have no antenna area (first clk)
+    handoff abstract trk_part: FAIL trk_part.lef: 94 of 94 input pins have no antenna area (first clk)
     handoff supplies trk_top: trk_top_pwr.v: 362126 supply pins on VDD and VSS
     handoff timing trk_top func slow: parasitics: every loaded driver annotated, 16 unloaded without
     handoff gds trk_top: 312 cells, outline 4007.88 x 2929.50 um, 4 x trk_part, 3 x RM_IHPSG13_1P_512x64_c2_bm_bist, 1 x RM_IHPSG13_1P_256x32_c2_bm_bist
 
-With a test copy of the LEF that gives each signal pin a gate area, the read-back passed
+With a test copy of the LEF that gives each input pin a gate area, the read-back passed
 whole and the MANIFEST was written. The bad-input cases (``tests/cases/handoff_bad.sh``)
 failed as they must, the SPEF net that the design lacks only through the reader's warning.
 

@@ -67,4 +67,8 @@ if [ "$failed" -ne 0 ]; then
     echo "handoff: FAIL"
     exit 1
 fi
-echo "handoff: PASS every view read back"
+if [ -n "${HANDOFF_ONLY:-}" ]; then
+    echo "handoff: PASS the sessions that match $HANDOFF_ONLY"
+else
+    echo "handoff: PASS every view read back"
+fi

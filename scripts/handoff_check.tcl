@@ -60,9 +60,12 @@ if {$check eq "abstract"} {
         fail "trk_part.lef: class [$master getType], not BLOCK"
     }
 
-    # supply pins with shapes, and signal pins with antenna areas
+    # supply pins with shapes; an antenna area on every input, since the top's router
+    # judges the wire into an input only by the gate area that the abstract gives
     set signals {}
     set bare {}
+    set outputs 0
+    set protected 0
     foreach mterm [$master getMTerms] {
         set pin [$mterm getName]
         set kind [$mterm getSigType]
@@ -75,7 +78,11 @@ if {$check eq "abstract"} {
         }
         lappend signals $pin
         set gate [expr {[$mterm hasDefaultAntennaModel] ? [[$mterm getDefaultAntennaModel] getGateArea] : {}}]
-        if {[llength $gate] == 0 && [llength [$mterm getDiffArea]] == 0} {
+        set diffusion [$mterm getDiffArea]
+        if {[$mterm getIoType] eq "OUTPUT"} {
+            incr outputs
+            incr protected [expr {[llength $diffusion] > 0}]
+        } elseif {[llength $gate] == 0 && [llength $diffusion] == 0} {
             lappend bare $pin
         }
     }
@@ -84,10 +91,11 @@ if {$check eq "abstract"} {
             fail "trk_part.lef: no $kind pin $pin for the top's grid"
         }
     }
+    set inputs [expr {[llength $signals] - $outputs}]
     if {[llength $bare]} {
-        fail "trk_part.lef: [llength $bare] of [llength $signals] signal pins have no antenna area (first [lindex $bare 0])"
+        fail "trk_part.lef: [llength $bare] of $inputs input pins have no antenna area (first [lindex $bare 0])"
     }
-    note "trk_part.lef: [llength $signals] signal pins with antenna areas, VDD and VSS"
+    note "trk_part.lef: antenna areas on all $inputs inputs and diffusion on $protected of $outputs outputs, VDD and VSS"
 
     # each corner's timing model has the same pins as the abstract
     foreach corner $corners {
