@@ -12,7 +12,8 @@ EXTRA_GDS = $(TRK_BUILD)/trk_part/results/6_final.gds
 include $(TRK_ROOT)/flow/common.mk
 
 # outline: bottom leg from the partitions, upright from the area
-export TOP_CHANNEL = 30
+# channels hold a riser pair of the grid, 16 um, with room to the partitions' edges
+export TOP_CHANNEL = 24
 export TOP_SPINE_HEIGHT = 160
 export TOP_UTILIZATION = 0.62
 export FOOTPRINT_TCL = $(TRK_ROOT)/flow/trk_top/floorplan.tcl
@@ -33,9 +34,13 @@ export SLEW_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0.15
 
 # repair on extracted wires after detailed routing: slew and capacitance, nets longer than
-# 800 um, then setup with a margin for the sign-off's slow-corner wire capacitance (which put
-# the spine's merge 0.48 ns behind the flow's report), then hold
+# 800 um, then setup and hold. Slew and capacitance are repaired again on the new routes,
+# since the first pass sizes its buffers on estimated wires. The wires are extracted and
+# scaled per corner as at sign-off, and the setup margin covers the rest of the difference
+# between the two extraction engines, about 3% of wire capacitance.
 export POST_DETAIL_ROUTE_TCL = $(TRK_ROOT)/flow/trk_top/eco_setup.tcl
-export ECO_SETUP_MARGIN = 0.5
+export ECO_SETUP_MARGIN = 0.1
 export ECO_MAX_WIRE_LENGTH = 800
 export ECO_HOLD_MARGIN = 0.1
+export ECO_SLOW_WIRE_CAP = 1.12
+export ECO_FAST_WIRE_CAP = 0.88

@@ -104,6 +104,11 @@ foreach layer [[ord::get_db_tech] getLayers] {
     }
 }
 
+# The leg's top row under the notch takes no cells: its upper rail lies on the notch's edge,
+# where the grid's straps stop short of the notch's obstruction, and it would be fed only
+# along the rail from the upright.
+odb::dbBlockage_create $block [um $notch_x] [um [expr {$notch_y - $row_h}]] [um $die_w] [um $notch_y]
+
 # the partition row takes no cells: its channels carry supply risers only
 odb::dbBlockage_create $block [um $margin_x] [um $margin_y] [um [expr {$margin_x + $core_w}]] [um $spine_y]
 

@@ -20,32 +20,34 @@ foreach inst [$block getInsts] {
 set parts [lmap item [lsort -integer -index 0 $parts] { lindex $item 1 }]
 set first [[lindex $parts 0] getBBox]
 set second [[lindex $parts 1] getBBox]
-set part_top [expr {([$first yMax] - [$core yMin]) / double($dbu)}]
-set part_pitch [expr {([$second xMin] - [$first xMin]) / double($dbu)}]
 set channel_middle [expr {([$first xMax] + [$second xMin]) / 2.0 / $dbu - [$core xMin] / double($dbu)}]
 set core_h [expr {[$core dy] / double($dbu)}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
-# TopMetal1 over the spine and the upright; over the partitions their own TopMetal1 stands
-add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -spacing 4.0 -pitch 40.0 -offset 8.0
-# risers in the channels join the spine's straps to the bus below the partitions
-add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -spacing 4.0 -pitch $part_pitch \
-    -offset [expr {$part_pitch - ($part_pitch - $channel_middle) - 12.0}] -number_of_straps 6
+# TopMetal1 pairs, 6 um straps 4 um apart, over the spine and the upright, on the pitch
+# nearest 40 um that divides the partition pitch (to 0.01 um). One pair then falls in the middle of every
+# channel, where it is a riser from the bottom bus to the spine. Over the partitions their own
+# TopMetal1 stands. Offsets here give a strap's centre.
+set part_pitch [expr {([$second xMin] - [$first xMin]) / double($dbu)}]
+set pair_pitch [expr {round($part_pitch / round($part_pitch / 40.0) * 100.0) / 100.0}]
+add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -spacing 4.0 -pitch $pair_pitch \
+    -offset [expr {fmod($channel_middle - 5.0, $pair_pitch)}]
 
-# TopMetal2: the bus along the bottom edge under the partitions' south ends, then straps
-# over the spine and the upright only
-add_pdn_stripe -grid core -layer TopMetal2 -width 12.0 -spacing 4.0 -pitch [expr {2 * $core_h}] -offset 0.5 -number_of_straps 2
-# The spine draws most of the top's current along 4 mm, so its straps are wide: TopMetal2
-# carries no signals.
-set above [expr {$part_top + 14.0}]
+# TopMetal2: the bus along the bottom edge under the partitions' south ends, where the taps
+# are, then wide straps on a 40 um pitch over the whole core. Over the partitions they meet
+# every partition strap, so the partitions' 96 TopMetal1 straps a rail and the channel
+# risers feed the spine from the bus along its whole length, not along 4 mm of spine from
+# the upright's tap. TopMetal2 carries no signals.
+add_pdn_stripe -grid core -layer TopMetal2 -width 20.0 -spacing 4.0 -pitch [expr {2 * $core_h}] -offset 10.5 -number_of_straps 2
+set above 60.0
 add_pdn_stripe -grid core -layer TopMetal2 -width 14.0 -spacing 6.0 -pitch 40.0 -offset $above \
     -number_of_straps [expr {2 * int(($core_h - $above) / 40.0)}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
-# partitions: their TopMetal1 straps meet the bus
+# partitions: their TopMetal1 straps meet every TopMetal2 strap over them
 define_pdn_grid -name partitions -macro -cells trk_part -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
