@@ -7,35 +7,116 @@
 set block [ord::get_db_block]
 write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
 
+# Wires are timed as sign-off extracts them: each cut at the technology LEF's resistance (the
+# database holds a tenth of it), and the wire capacitance of the rules scaled to each corner
+# in the SPEF's unit (1.12 at the slow corner, 0.88 at the fast one). Extracted as the flow
+# otherwise extracts them, the spine's merge read 0.5 ns faster than at sign-off.
+set tech [ord::get_db_tech]
+set lef [open $::env(TECH_LEF)]
+set layer ""
+foreach line [split [read $lef] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+        set layer [$tech findLayer $name]
+    } elseif {$layer ne "NULL" && $layer ne "" && [$layer getType] eq "CUT"
+              && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+        $layer setResistance $ohms
+    }
+}
+close $lef
+
+proc extract_wires {} {
+    set base $::env(RESULTS_DIR)/5_2_route_eco
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $base.spef
+    set spef [open $base.spef]
+    set text [read $spef]
+    close $spef
+    foreach {corner scale} [list slow $::env(ECO_SLOW_WIRE_CAP) fast $::env(ECO_FAST_WIRE_CAP)] {
+        set scaled [open $base.$corner.spef w]
+        puts -nonewline $scaled [regsub -line {^\*C_UNIT\s+\S+} $text "*C_UNIT $scale"]
+        close $scaled
+        read_spef -corner $corner $base.$corner.spef
+    }
+}
+
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_wires
 set eco_margin $::env(ECO_SETUP_MARGIN)
 set eco_before [sta::format_time [sta::worst_slack_cmd max] 4]
 utl::info FLW 950 "eco: worst setup slack $eco_before ns on extracted wires"
 
-# cells and places before the repair
-set placed {}
-foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+# cells and places before a repair
+proc placed_cells {} {
+    set placed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $placed
 }
 
+# after a repair: unroute the nets of every cell that was added, resized or moved, and the
+# nets given, then route them again
+proc route_changed {placed nets} {
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
+            continue
+        }
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    utl::info FLW 951 "eco: $changed cells added, resized or moved, [dict size $nets] nets routed again"
+    global_route -end_incremental
+
+    set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
+    if {[info exists ::env(OR_SEED)]} {
+        lappend route_args -or_seed $::env(OR_SEED)
+    }
+    detailed_route {*}$route_args
+    extract_wires
+}
+
+# first pass: long nets, setup and hold
+set placed [placed_cells]
 global_route -start_incremental
 
 # The repair's own wire estimates still let a gate drive 2.7 mm of route at 3.6 ns of slew,
 # and it cuts no routed net for length. Long signal nets lose their routes, so that the
-# repair cuts them into lengths the kit's buffers drive at a clean edge.
+# repair cuts them into lengths the kit's buffers drive at a clean edge. Clock nets keep
+# theirs: scan_clk's wire to the clk mux, buffered by the tree step, was otherwise buffered
+# again as data and put the shift trees 0.9 ns apart.
+set clock_nets {}
+foreach net [sta::find_all_clk_nets] {
+    dict set clock_nets [get_full_name $net] 1
+}
 set max_length [expr {$::env(ECO_MAX_WIRE_LENGTH) * [$block getDbUnitsPerMicron]}]
 set long_nets {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
         continue
     }
+    if {[dict exists $clock_nets [$net getName]]} {
+        continue
+    }
     if {[[$net getWire] getLength] > $max_length} {
         odb::dbWire_destroy [$net getWire]
-        lappend long_nets $net
+        dict set long_nets [$net getName] $net
     }
 }
-utl::info FLW 953 "eco: [llength $long_nets] nets longer than $::env(ECO_MAX_WIRE_LENGTH) um unrouted for repair"
+utl::info FLW 953 "eco: [dict size $long_nets] nets longer than $::env(ECO_MAX_WIRE_LENGTH) um unrouted for repair,\
+    [dict size $clock_nets] clock nets kept"
 
 # Buffers stay and pins keep their nets, so a net is changed only through a cell that was
 # added, resized or moved, or where its route was taken above.
@@ -46,40 +127,17 @@ repair_timing -setup -setup_margin $eco_margin -few_cells -skip_buffer_removal -
 # buffers on long nets make some paths faster, in shift too
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -few_cells
 detailed_placement
+route_changed $placed $long_nets
 
-set changed 0
-set nets {}
-foreach net $long_nets {
-    dict set nets [$net getName] $net
-}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
-        continue
-    }
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets [$net getName] $net
-        }
-    }
-}
-dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-utl::info FLW 951 "eco: $changed cells added, resized or moved, [dict size $nets] nets routed again"
-global_route -end_incremental
+# second pass: the first pass sized its new buffers on estimated wires, and the routes that
+# they got came out up to a quarter heavier, so slew and capacitance are repaired once more
+# on the extracted routes
+set placed [placed_cells]
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -few_cells
+detailed_placement
+route_changed $placed {}
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
-if {[info exists ::env(OR_SEED)]} {
-    lappend route_args -or_seed $::env(OR_SEED)
-}
-detailed_route {*}$route_args
-
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 utl::info FLW 952 "eco: worst setup slack [sta::format_time [sta::worst_slack_cmd max] 4] ns,\
     hold [sta::format_time [sta::worst_slack_cmd min] 4] ns on extracted wires"
