@@ -60,10 +60,6 @@ sources.VSS = [
     ["TopMetal2", 3513.6, 8.06], ["TopMetal2", 6.0, 2392.8],
 ]
 
-# The partitions are black boxes here, and their own runs check the kit's extra rules. On the
-# top's own 2.5 mm2 of upright and spine the extra rules would run for well over an hour.
-[decks]
-extra_rules = false
 
 # APB handshake between pclk and clk
 [[crossing]]
