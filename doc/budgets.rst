@@ -537,6 +537,84 @@ The taps under each partition and the TopMetal2 bus avoid this. Every
 partition is fed from the south, and the channels carry only the spine's 2 to
 3 mA per riser.
 
+Top grid from the measured currents
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first top grid missed its share on VSS (run t13), and the hand model
+above had put the spine's current at a third of what the workload run
+measured. The grid was therefore sized again from the currents of run t13 at
+1.08 V, taken from sign-off's instance powers and sorted by place:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Region
+     - Power
+     - Current
+     - At 1.25 x
+   * - each partition
+     - 38.4 mW
+     - 35.5 mA
+     - 44.4 mA
+   * - spine, spread evenly over its 4 mm
+     - 23.2 mW
+     - 21.5 mA
+     - 26.9 mA
+   * - upright
+     - 25.1 mW
+     - 23.2 mA
+     - 29.0 mA
+   * - whole block
+     - 201.8 mW
+     - 186.9 mA
+     - 233.6 mA
+
+Two faults of that grid set the drop. The spine was fed along its own
+TopMetal2 from the upright's tap, because the channels held one riser of one
+rail each, so the VSS drop grew linearly to 41.5 mV at the right end. The top
+row of the spine under the notch has its upper rail on the notch's edge, where
+the straps stop short of the notch's obstruction, so that rail was fed only
+along 2.7 mm of Metal1.
+
+The grid is now built as follows (flow/trk_top/pdn.tcl).
+
+* **Bus.** Each bottom tap feeds a TopMetal2 bus 20 um wide per rail, which
+  joins the partitions' TopMetal1 straps at their south ends. A partition
+  draws its current evenly along about 450 um to each side of its tap, so the
+  drop at its edge is ``I/2 x 0.0145 x 450 / 20 / 2``. With the spine's share
+  of a partition's width, ``I`` is 40.9 mA and the drop 3.3 mV. This ignores
+  the mesh above, so it is an upper bound.
+* **Mesh.** TopMetal2 straps 14 um wide on a 40 um pitch per rail cover the
+  whole core, the partitions included, since a partition uses no TopMetal2.
+  Over a partition every strap meets each of its 22 to 24 TopMetal1 straps of
+  the same rail through a TopVia2 array, so the partitions' own straps become
+  the risers of the bottom leg. The spine then draws its 5.4 mA per partition
+  width up that partition's straps (3.4 ohm each over 1,600 um, 0.14 ohm for
+  the set), which costs 0.8 mV, not along the spine from the upright's tap.
+* **Channels.** Every channel holds a riser pair, 6 um per rail, 4 um apart.
+  The pair pitch of the top's TopMetal1 is the pitch nearest 40 um that
+  divides the partition pitch, so the pair falls in the middle of every
+  channel. The same straps run over the spine and the upright.
+* **Notch edge.** The spine's top row under the notch takes no cells.
+* **Vias.** The Metal1 rails meet each TopMetal1 strap through single-cut
+  stacks (about 84 ohm). A 40 um length of rail in the spine draws about
+  2.5 uA, so a stack drops about 0.2 mV. No strap between Metal1 and
+  TopMetal1 is needed.
+
+Expected at the workload's current: the partition pins at 1 to 3 mV
+(between the mesh and the bus bound), the spine 0.8 mV above its partition's
+north end, and the upright, fed from its tap and from the spine along its
+whole width, near 3 mV. The top's share is 10.8 mV (1.0%). Sign-off's IR
+check models a partition as one node joined to every via on its pins, so it
+does not see the 0.8 mV of the spine's current in the partitions' straps. That
+term is added by hand to the summed figure (0.07% at 1.25 x).
+
+A scratch analysis of the first build of this grid (run t16, with t13's
+instance powers and the old partition) gave 3.5 mV (0.32%) on VDD, and on VSS
+2.7 mV everywhere except the notch row, at 56.4 mV, which led to the notch
+row change. The sign-off figures of each run are in the run record.
+
 Clock insertion and skew
 ------------------------
 
