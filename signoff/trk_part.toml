@@ -66,8 +66,10 @@ modes = ["func"]
 reason = "reset from the spine, synchronized again inside the partition"
 
 # the top feeds the partition from its bottom bus at the south end of every TopMetal1 strap
-# (flow/trk_part/pdn.tcl: 10 um straps at a 40 um pitch), so the climb to the lanes is
-# counted here and the drop along the bus at the top
+# (flow/trk_part/pdn.tcl: 10 um straps at a 40 um pitch, 22 a rail at 80% utilization), so
+# the climb to the lanes is counted here and the drop along the bus at the top. The top's
+# TopMetal2 also meets the straps along their length, so feeding them at the south ends
+# alone is the worst case.
 [power]
 sources.VDD = [
     ["TopMetal1", 34.8, 2.0], ["TopMetal1", 74.8, 2.0], ["TopMetal1", 114.8, 2.0], ["TopMetal1", 154.8, 2.0],
@@ -75,7 +77,7 @@ sources.VDD = [
     ["TopMetal1", 354.8, 2.0], ["TopMetal1", 394.8, 2.0], ["TopMetal1", 434.8, 2.0], ["TopMetal1", 474.8, 2.0],
     ["TopMetal1", 514.8, 2.0], ["TopMetal1", 554.8, 2.0], ["TopMetal1", 594.8, 2.0], ["TopMetal1", 634.8, 2.0],
     ["TopMetal1", 674.8, 2.0], ["TopMetal1", 714.8, 2.0], ["TopMetal1", 754.8, 2.0], ["TopMetal1", 794.8, 2.0],
-    ["TopMetal1", 834.8, 2.0], ["TopMetal1", 874.8, 2.0], ["TopMetal1", 914.8, 2.0], ["TopMetal1", 954.8, 2.0],
+    ["TopMetal1", 834.8, 2.0], ["TopMetal1", 874.8, 2.0],
 ]
 sources.VSS = [
     ["TopMetal1", 14.8, 2.0], ["TopMetal1", 54.8, 2.0], ["TopMetal1", 94.8, 2.0], ["TopMetal1", 134.8, 2.0],
@@ -83,5 +85,5 @@ sources.VSS = [
     ["TopMetal1", 334.8, 2.0], ["TopMetal1", 374.8, 2.0], ["TopMetal1", 414.8, 2.0], ["TopMetal1", 454.8, 2.0],
     ["TopMetal1", 494.8, 2.0], ["TopMetal1", 534.8, 2.0], ["TopMetal1", 574.8, 2.0], ["TopMetal1", 614.8, 2.0],
     ["TopMetal1", 654.8, 2.0], ["TopMetal1", 694.8, 2.0], ["TopMetal1", 734.8, 2.0], ["TopMetal1", 774.8, 2.0],
-    ["TopMetal1", 814.8, 2.0], ["TopMetal1", 854.8, 2.0], ["TopMetal1", 894.8, 2.0], ["TopMetal1", 934.8, 2.0],
+    ["TopMetal1", 814.8, 2.0], ["TopMetal1", 854.8, 2.0],
 ]
