@@ -284,7 +284,8 @@ module trk_part_ctrl #(
   end
 
   // result buffer: 16 beats including the output register
-  logic [64:0] buffer [16];
+  // With res_valid low the buffer holds one beat at most, so 15 entries are enough.
+  logic [64:0] buffer [15];
   logic [3:0]  write_pointer;
   logic [3:0]  read_pointer;
   logic [4:0]  buffer_count;
@@ -310,8 +311,12 @@ module trk_part_ctrl #(
       buffer_count  <= 5'd0;
       res_valid     <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + 4'(buffer_write);
-      read_pointer  <= read_pointer + 4'(output_load);
+      if (buffer_write) begin
+        write_pointer <= write_pointer == 4'd14 ? 4'd0 : write_pointer + 4'd1;
+      end
+      if (output_load) begin
+        read_pointer <= read_pointer == 4'd14 ? 4'd0 : read_pointer + 4'd1;
+      end
       buffer_count  <= buffer_count + 5'(buffer_write) - 5'(output_load);
       if (output_load) begin
         res_valid <= 1'b1;
