@@ -68,6 +68,14 @@ module trk_loop #(
 
   localparam int SLOTS = LANES * 4;
 
+  // sums in the order of the dump
+  localparam int EARLY_I  = 0;
+  localparam int EARLY_Q  = 1;
+  localparam int PROMPT_I = 2;
+  localparam int PROMPT_Q = 3;
+  localparam int LATE_I   = 4;
+  localparam int LATE_Q   = 5;
+
   localparam logic [3:0] OP_WRITE   = 4'd1;
   localparam logic [3:0] OP_READ    = 4'd2;
   localparam logic [3:0] OP_CORRECT = 4'd3;
@@ -336,21 +344,17 @@ module trk_loop #(
   logic              service_secondary;
   logic              service_complete;
   logic [6:0]        service_count;
-  logic [21:0]       pair_i;
-  logic [21:0]       pair_q;
   logic [21:0]       magnitude_i;
   logic [21:0]       magnitude_q;
   logic [22:0]       envelope_early;
   logic [22:0]       envelope_late;
   logic [31:0]       code_error_new;
-  logic [31:0]       dll_term;
   logic [31:0]       rate_base;
   logic              aided;
   logic [15:0]       aiding_phase;
   logic [23:0]       aiding_accel;
   logic [23:0]       accel_plain;
   logic signed [37:0] product_hold;
-  logic signed [32:0] gain_hold;
   logic [27:0]       rotated_i;
   logic [27:0]       rotated_q;
   logic [27:0]       sum_i_new;
@@ -819,28 +823,28 @@ module trk_loop #(
     mul_next_b = mul_b;
     case (service_step)
       5'd4: begin
-        mul_next_a = 24'(signed'(pair_i));
+        mul_next_a = 24'(signed'(svc_sums[PROMPT_I]));
         mul_next_b = 18'(applied_cos);
       end
       5'd5: begin
-        mul_next_a = 24'(signed'(pair_q));
+        mul_next_a = 24'(signed'(svc_sums[PROMPT_Q]));
         mul_next_b = 18'(applied_sin);
       end
       5'd6: begin
-        mul_next_a = 24'(signed'(pair_q));
+        mul_next_a = 24'(signed'(svc_sums[PROMPT_Q]));
         mul_next_b = 18'(applied_cos);
       end
       5'd7: begin
-        mul_next_a = 24'(signed'(pair_i));
+        mul_next_a = 24'(signed'(svc_sums[PROMPT_I]));
         mul_next_b = 18'(applied_sin);
-      end
-      5'd8: begin
-        mul_next_a = 24'(signed'(svc_track.error_prev));
-        mul_next_b = signed'({2'b00, gain_k1});
       end
       5'd9: begin
         mul_next_a = signed'(code_error_new[31:8]);
         mul_next_b = signed'({2'b00, gain_kd});
+      end
+      5'd19: begin
+        mul_next_a = 24'(signed'(svc_track.error_prev));
+        mul_next_b = signed'({2'b00, gain_k1});
       end
       STEP_CORDIC_END: begin
         mul_next_b = signed'({1'b0, gain_k12});
@@ -859,9 +863,9 @@ module trk_loop #(
   logic signed [23:0] mul_stage_a;
 
   assign mul_stage_a = mul_direct ? 24'(signed'(cordic_z)) : mul_a;
+  assign gain_k12    = {1'b0, gain_k1} + {1'b0, gain_k2};
 
   always_ff @(posedge clk) begin
-    gain_k12   <= {1'b0, gain_k1} + {1'b0, gain_k2};
     mul_direct <= service_active && (service_step == STEP_CORDIC_END || service_step == STEP_GAIN_RATE);
     if (service_active && mul_issue) begin
       mul_a <= mul_next_a;
@@ -883,8 +887,6 @@ module trk_loop #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic [27:0]        sum_q_next;
   logic [15:0]        history_q;
-  logic [21:0]        negated_i;
-  logic [21:0]        negated_q;
   logic               cordic_flip;
   logic [2:0]         cordic_round;
   logic [3:0]         shift_first;
@@ -990,27 +992,21 @@ module trk_loop #(
 
     case (service_step)
       5'd0: begin
-        pair_i            <= svc_sums[0];
-        pair_q            <= svc_sums[1];
+        magnitude_i       <= magnitude22(svc_sums[EARLY_I]);
+        magnitude_q       <= magnitude22(svc_sums[EARLY_Q]);
         service_secondary <= pick1(secondary_bit, service_slot);
         service_count     <= svc_track.count + 7'd1;
         service_complete  <= svc_track.count + 7'd1 == svc_length;
       end
       5'd1: begin
-        pair_i      <= svc_sums[4];
-        pair_q      <= svc_sums[5];
-        magnitude_i <= magnitude22(pair_i);
-        magnitude_q <= magnitude22(pair_q);
-      end
-      5'd2: begin
-        pair_i         <= svc_sums[2];
-        pair_q         <= svc_sums[3];
-        magnitude_i    <= magnitude22(pair_i);
-        magnitude_q    <= magnitude22(pair_q);
+        magnitude_i    <= magnitude22(svc_sums[LATE_I]);
+        magnitude_q    <= magnitude22(svc_sums[LATE_Q]);
         envelope_early <= envelope(magnitude_i, magnitude_q);
       end
-      STEP_CORRECTION: begin
+      5'd2: begin
         envelope_late <= envelope(magnitude_i, magnitude_q);
+      end
+      STEP_CORRECTION: begin
         aided         <= entry_match && corr_rvalid;
         aiding_phase  <= (entry_match && corr_rvalid) ? corr_rdata[43:28] : 16'd0;
         aiding_accel  <= (entry_match && corr_rvalid) ? corr_rdata[27:4] : 24'd0;
@@ -1030,29 +1026,28 @@ module trk_loop #(
       5'd9: begin
         product_hold <= 38'(mul_product);
         sum_i_new    <= service_secondary ? svc_track.sum_i - rotated_i : svc_track.sum_i + rotated_i;
-        negated_i    <= negation_i[27:6];
       end
       5'd10: begin
-        history_i <= saturate16(service_secondary ? negated_i : rotated_i[27:6]);
+        history_i <= saturate16(service_secondary ? negation_i[27:6] : rotated_i[27:6]);
         rotated_q <= 28'((40'(product_hold) - mul_product) >>> 14);
         cordic_x  <= cordic_flip ? -26'(signed'(sum_i_new[27:4])) : 26'(signed'(sum_i_new[27:4]));
         cordic_z  <= cordic_flip ? 16'h8000 : 16'h0000;
       end
       5'd11: begin
-        gain_hold <= 33'(mul_product);
         sum_q_new <= sum_q_next;
-        negated_q <= negation_q[27:6];
       end
       STEP_SUMS_DONE: begin
-        history_q <= saturate16(service_secondary ? negated_q : rotated_q[27:6]);
+        history_q <= saturate16(service_secondary ? negation_q[27:6] : rotated_q[27:6]);
         cordic_y  <= cordic_flip ? -26'(signed'(sum_q_new[27:4])) : 26'(signed'(sum_q_new[27:4]));
-        dll_term  <= mul_product[39:8];
       end
       STEP_CORDIC: begin
-        rate_base <= svc_code_rate + dll_term;
+        rate_base <= svc_code_rate + mul_product[39:8];
+      end
+      5'd22: begin
+        freq_delta <= -mul_product;
       end
       5'd23: begin
-        freq_delta <= mul_product - 40'(gain_hold);
+        freq_delta <= freq_delta + mul_product;
       end
       5'd24: begin
         freq_word     <= freq_sum[47:24];
