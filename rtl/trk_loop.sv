@@ -785,6 +785,8 @@ module trk_loop #(
   logic signed [15:0] applied_cos;
   logic signed [15:0] applied_sin;
 
+  // the read register holds the entry until the next service reads the queue
+  assign aiding_phase   = aided ? corr_rdata[43:28] : 16'd0;
   assign rotation_angle = corr_rdata[43:36];
   assign rotation_fine  = rotation_angle[5:0];
   assign sine_near      = 16'(SINE[rotation_fine]);
@@ -810,6 +812,9 @@ module trk_loop #(
       end
     endcase
   end
+
+  assign applied_cos = aided ? rotation_cos : 16'sd16384;
+  assign applied_sin = aided ? rotation_sin : 16'sd0;
 
   // multiplier operands
 
@@ -1007,11 +1012,8 @@ module trk_loop #(
         envelope_late <= envelope(magnitude_i, magnitude_q);
       end
       STEP_CORRECTION: begin
-        aided         <= entry_match && corr_rvalid;
-        aiding_phase  <= (entry_match && corr_rvalid) ? corr_rdata[43:28] : 16'd0;
-        aiding_accel  <= (entry_match && corr_rvalid) ? corr_rdata[27:4] : 24'd0;
-        applied_cos   <= (entry_match && corr_rvalid) ? rotation_cos : 16'sd16384;
-        applied_sin   <= (entry_match && corr_rvalid) ? rotation_sin : 16'sd0;
+        aided        <= entry_match && corr_rvalid;
+        aiding_accel <= (entry_match && corr_rvalid) ? corr_rdata[27:4] : 24'd0;
       end
       5'd4: begin
         accel_plain    <= svc_accel_int + aiding_accel;
