@@ -442,8 +442,6 @@ module trk_loop #(
   logic [13:0]       seek_code2;
   logic [13:0]       seek_left1;
   logic [13:0]       seek_left2;
-  logic [13:0]       seek_index;
-  logic [13:0]       seek_chip;
   logic [13:0]       start_chip;
   logic [13:0]       start_index;
 
@@ -1117,8 +1115,6 @@ module trk_loop #(
       load_service       <= 1'b0;
       load_target        <= cmd_slot;
       load_config        <= command_load_config;
-      load_enable        <= command_word[0];
-      load_system        <= command_word[1];
       load_freq_set      <= command_freq_set;
       load_freq_add      <= 1'b0;
       load_accel_set     <= command_accel_set;
@@ -1126,15 +1122,19 @@ module trk_loop #(
       load_freq          <= staged_carrier_rate;
       load_accel         <= staged_carrier_accel;
       load_rate          <= command_load_config ? pick32(slot_code_rate, cmd_slot) : command_word[31:0];
-      load_code_fraction <= staged_start_fraction;
-      load_chip          <= seek_chip;
-      load_code1         <= final_code1;
-      load_code2         <= final_code2;
-      load_prev_chip     <= final_prev;
     end
   end
 
-  assign load_slot = load_target[1:0];
+  // The command, the staging registers and the seek stay put until the load lands, so the
+  // lanes take these values without a register of their own.
+  assign load_slot          = load_target[1:0];
+  assign load_enable        = command_word[0];
+  assign load_system        = command_word[1];
+  assign load_code_fraction = staged_start_fraction;
+  assign load_chip          = start_chip;
+  assign load_code1         = final_code1;
+  assign load_code2         = final_code2;
+  assign load_prev_chip     = final_prev;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -1268,11 +1268,11 @@ module trk_loop #(
   // last step of the seek, from the chip before the start to the start
   always_comb begin
     final_prev = code_output(seek_code1[13:12], seek_system) ^ code_output(seek_code2[13:12], seek_system);
-    if (seek_index == LAST_CHIP) begin
+    if (start_index == LAST_CHIP) begin
       final_code1 = seek_system ? 14'h3FFF : 14'h1FFF;
       final_code2 = seek_init;
     end else begin
-      final_code1 = (!seek_system && seek_index == L5_RESTART) ? 14'h1FFF : code_shift(seek_code1, seek_system ? E5A_TAPS1 : L5_TAPS1, seek_system);
+      final_code1 = (!seek_system && start_index == L5_RESTART) ? 14'h1FFF : code_shift(seek_code1, seek_system ? E5A_TAPS1 : L5_TAPS1, seek_system);
       final_code2 = code_shift(seek_code2, seek_system ? E5A_TAPS2 : L5_TAPS2, seek_system);
     end
   end
@@ -1372,8 +1372,6 @@ module trk_loop #(
       seek_code2 <= seek_init;
       seek_left1 <= (!seek_system && start_index >= L5_PERIOD1) ? start_index - L5_PERIOD1 : start_index;
       seek_left2 <= start_index;
-      seek_index <= start_index;
-      seek_chip  <= start_chip;
     end else begin
       if (seek_left1 >= 14'd256) begin
         seek_code1 <= apply_rows(seek_system ? E5A_JUMP256_1 : L5_JUMP256_1, seek_code1);
