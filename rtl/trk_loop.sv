@@ -417,13 +417,10 @@ module trk_loop #(
   logic              hist_write;
   logic [8:0]        hist_address;
   logic              hist_half;
-  logic [31:0]       hist_word;
   logic [1:0]        hist_ready;
   logic [63:0]       hist_rdata [2];
   logic [1:0]        hist_rvalid;
   logic              hist_write_wanted;
-  logic [3:0]        hist_write_slot;
-  logic [6:0]        hist_write_index;
   logic              hist_read_pending;
 
   // command unit
@@ -1065,15 +1062,6 @@ module trk_loop #(
       cordic_x <= cordic_x2;
       cordic_y <= cordic_y2;
       cordic_z <= cordic_z2;
-    end
-  end
-
-  // history word, written when the epoch's load lands
-  always_ff @(posedge clk) begin
-    if (record_start) begin
-      hist_word        <= {history_i, history_q};
-      hist_write_slot  <= record_slot;
-      hist_write_index <= record_epoch[6:0];
     end
   end
 
@@ -1778,6 +1766,9 @@ module trk_loop #(
   );
 
   // prompt history memories, entry index c mod 128 split over the two macros
+  // A write takes its word and address from the history and record registers. The memory
+  // accepts it within four cycles of the load, and the next service changes those registers
+  // nine cycles after the load at the earliest.
 
   logic hist_free;
   logic history_write_start;
@@ -1792,7 +1783,7 @@ module trk_loop #(
       hist_write_wanted <= 1'b0;
     end else begin
       if (history_write_start) begin
-        hist_request <= hist_write_index[0] ? 2'b10 : 2'b01;
+        hist_request <= record_epoch[0] ? 2'b10 : 2'b01;
       end else if (history_read_start) begin
         hist_request <= history_index[0] ? 2'b10 : 2'b01;
       end else if (hist_free) begin
@@ -1809,8 +1800,8 @@ module trk_loop #(
   always_ff @(posedge clk) begin
     if (history_write_start) begin
       hist_write   <= 1'b1;
-      hist_address <= {hist_write_slot, hist_write_index[6:2]};
-      hist_half    <= hist_write_index[1];
+      hist_address <= {record_slot, record_epoch[6:2]};
+      hist_half    <= record_epoch[1];
     end else if (history_read_start) begin
       hist_write   <= 1'b0;
       hist_address <= {cmd_slot, history_index[6:2]};
@@ -1826,7 +1817,7 @@ module trk_loop #(
     .req    (hist_request[0]),
     .write  (hist_write),
     .addr   (hist_address),
-    .wdata  ({hist_word, hist_word}),
+    .wdata  ({history_i, history_q, history_i, history_q}),
     .wmask  ({{32{hist_half}}, {32{!hist_half}}}),
     .ready  (hist_ready[0]),
     .rdata  (hist_rdata[0]),
@@ -1841,7 +1832,7 @@ module trk_loop #(
     .req    (hist_request[1]),
     .write  (hist_write),
     .addr   (hist_address),
-    .wdata  ({hist_word, hist_word}),
+    .wdata  ({history_i, history_q, history_i, history_q}),
     .wmask  ({{32{hist_half}}, {32{!hist_half}}}),
     .ready  (hist_ready[1]),
     .rdata  (hist_rdata[1]),
