@@ -222,6 +222,217 @@ synthesis set ``LANES`` to 1 by cell count, and the routed L at one lane is
 ``runs/2026-12-21-spine-merge-and-gate.rst``), so the latch-array step is
 the next one.
 
+Register budget of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition is hardened once and placed four times, so each of its flops
+counts four times in the outline. The budget below gives every register
+group of ``trk_part`` at ``LANES = 1`` the width that the Tracking arithmetic
+chapter and the Interface chapter call for, and the pipeline registers that
+the service schedule and the 7.64 ns clock need. It is compared with the
+flops of the synthesized netlist, counted by register name, before and after
+the reductions described below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 45 9 11 11 11
+
+   * - Unit
+     - Registers
+     - Per slot
+     - Budget
+     - Before
+     - After
+   * - ``trk_lane``
+     - ring of four stages: channel state 342, pass count 8, previous chip 1
+     - 351
+     - 1,404
+     - 1,404
+     - 1,404
+   * -
+     - dump store: six sums 132, carrier phase, rate and rate-of-rate 104,
+       code phase and rate 64, sample time and its valid flag 17
+     - 317
+     - 1,268
+     - 1,268
+     - 1,268
+   * -
+     - slot enable and system
+     - 2
+     - 8
+     - 8
+     - 8
+   * -
+     - wipe-off stage: ``I'`` and ``Q'`` 14, three chips 3, active and carry
+       flags 4, epoch flag 1
+     -
+     - 22
+     - 22
+     - 22
+   * - ``trk_loop``
+     - per-slot state: configuration 16, ``CODE_INIT`` 14, base code rate
+       32, secondary code 100, tag 4, epoch count 16, coherent sums 56, code
+       error 32, epoch and secondary counts 14, previous error 16, lock 2,
+       loop integrator 24, queue pointers 12, drops 16, epoch flags 3
+     - 357
+     - 1,428
+     - 1,428
+     - 1,428
+   * -
+     - memory wrappers: correction queue 140, two history memories 114 each
+     -
+     - 368
+     - 368
+     - 368
+   * -
+     - epoch queue (4 entries of slot, stamp and flags), pointers, count and
+       stamp counter
+     -
+     - 87
+     - 87
+     - 87
+   * -
+     - service control
+     -
+     - 31
+     - 31
+     - 31
+   * -
+     - service datapath: magnitudes and envelopes 90, code error 32,
+       correction 25, plain acceleration 24, product hold 38, rotated sums 56,
+       new coherent sums 56, history pair 32, CORDIC 71, code-rate base 32,
+       frequency step 40, frequency word 24, integrator 24, code aiding 18
+     -
+     - 562
+     - 780
+     - 562
+   * -
+     - shared multiplier: operands 42, two stages 64, product 40, direct
+       select 1
+     -
+     - 147
+     - 147
+     - 147
+   * -
+     - lane load port: control 11, carrier rate 48, rate-of-rate 24, code
+       rate 32
+     -
+     - 115
+     - 176
+     - 115
+   * -
+     - records to the result buffer
+     -
+     - 178
+     - 178
+     - 178
+   * -
+     - memory request ports: correction queue 12, history 16
+     -
+     - 28
+     - 71
+     - 28
+   * -
+     - command unit: state 3, seek registers and counts 56, start chip and
+       the chip before it 28, seek flag 1
+     -
+     - 88
+     - 116
+     - 88
+   * - ``trk_part_ctrl``
+     - result buffer, 16 beats of 65 bits including the output register
+     -
+     - 1,040
+     - 1,105
+     - 1,040
+   * -
+     - command 72, read response 33, staging 102, gains 64, counters 32,
+       buffer pointers and port state 17
+     -
+     - 320
+     - 320
+     - 320
+   * - ``trk_part``
+     - sample capture and hold 48, sample time of each ring stage 51,
+       reset synchronizer 2
+     -
+     - 96
+     - 96
+     - 96
+   * - **total**
+     -
+     -
+     - **7,190**
+     - **7,605**
+     - **7,190**
+
+No state width in the RTL exceeds the arithmetic, so the first step of the
+recovery above gives nothing. The one register wider than its range is the
+wipe-off result, which holds at most 24 in magnitude and is carried in 7 bits,
+and it was left as it is for 2 flops. The excess of 415 flops was made of
+copies, all of which are removed:
+
+* The early, late and prompt sums are read from the dump store, which holds
+  them for the whole service, instead of a pair register.
+* The negated history terms, the gain sum ``K1 + K2`` and the DLL term are
+  formed in the cycle that uses them.
+* ``K1 * e_prev`` is issued on the multiplier at step 19, so that the
+  frequency step accumulates both filter products in its own register and
+  no product is held across the CORDIC. The service still takes the same
+  number of steps.
+* The counter-rotation's cosine and sine and the reported ``aiding_phase``
+  are taken from the correction queue's read register, which holds the
+  entry until the next service reads the queue.
+* A configuration's load takes the enable, system, start fraction, start
+  chip and code registers from the held command, the staging registers and
+  the finished seek, which stay put until the load lands. The rates and the
+  rate-of-rate keep their load registers, because they come from adders.
+* The history write takes its word from the history pair and its address
+  from the record registers. The memory accepts it within four cycles of the
+  load, and the next service changes those registers nine cycles after the
+  load at the earliest.
+* The result buffer has 15 entries behind the output register. With
+  ``res_valid`` low the buffer holds one beat at most, so a sixteenth entry
+  is never filled.
+
+Synthesis of the partition before and after:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Quantity
+     - Before
+     - After
+     - Change
+   * - cells
+     - 33,342
+     - 32,163
+     - -1,179
+   * - flops
+     - 7,605
+     - 7,190
+     - -415
+   * - cell area with macros
+     - 1,064,004 um2
+     - 1,036,086 um2
+     - -27,918 um2
+   * - standard-cell area
+     - 613,696 um2
+     - 585,779 um2
+     - -4.5%
+   * - slack by the layout estimate
+     - 0.17 ns
+     - 0.13 ns
+     -
+
+The synthesized flops are non-scan cells of 49.0 um2. With the scan flop of
+63.5 um2 the partition's cell area falls by about 34,000 um2, which at 62%
+utilization is 0.055 mm2 of core for each partition and 0.22 mm2 for the
+four. The latest path after the reductions is in the CORDIC, whose logic did
+not change, and the estimate moved between 0.07 and 0.18 ns over the
+intermediate netlists.
+
 Power and static IR drop
 ------------------------
 
