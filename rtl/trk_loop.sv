@@ -68,6 +68,14 @@ module trk_loop #(
 
   localparam int SLOTS = LANES * 4;
 
+  // sums in the order of the dump
+  localparam int EARLY_I  = 0;
+  localparam int EARLY_Q  = 1;
+  localparam int PROMPT_I = 2;
+  localparam int PROMPT_Q = 3;
+  localparam int LATE_I   = 4;
+  localparam int LATE_Q   = 5;
+
   localparam logic [3:0] OP_WRITE   = 4'd1;
   localparam logic [3:0] OP_READ    = 4'd2;
   localparam logic [3:0] OP_CORRECT = 4'd3;
@@ -336,21 +344,17 @@ module trk_loop #(
   logic              service_secondary;
   logic              service_complete;
   logic [6:0]        service_count;
-  logic [21:0]       pair_i;
-  logic [21:0]       pair_q;
   logic [21:0]       magnitude_i;
   logic [21:0]       magnitude_q;
   logic [22:0]       envelope_early;
   logic [22:0]       envelope_late;
   logic [31:0]       code_error_new;
-  logic [31:0]       dll_term;
   logic [31:0]       rate_base;
   logic              aided;
   logic [15:0]       aiding_phase;
   logic [23:0]       aiding_accel;
   logic [23:0]       accel_plain;
   logic signed [37:0] product_hold;
-  logic signed [32:0] gain_hold;
   logic [27:0]       rotated_i;
   logic [27:0]       rotated_q;
   logic [27:0]       sum_i_new;
@@ -413,13 +417,10 @@ module trk_loop #(
   logic              hist_write;
   logic [8:0]        hist_address;
   logic              hist_half;
-  logic [31:0]       hist_word;
   logic [1:0]        hist_ready;
   logic [63:0]       hist_rdata [2];
   logic [1:0]        hist_rvalid;
   logic              hist_write_wanted;
-  logic [3:0]        hist_write_slot;
-  logic [6:0]        hist_write_index;
   logic              hist_read_pending;
 
   // command unit
@@ -438,8 +439,6 @@ module trk_loop #(
   logic [13:0]       seek_code2;
   logic [13:0]       seek_left1;
   logic [13:0]       seek_left2;
-  logic [13:0]       seek_index;
-  logic [13:0]       seek_chip;
   logic [13:0]       start_chip;
   logic [13:0]       start_index;
 
@@ -781,6 +780,8 @@ module trk_loop #(
   logic signed [15:0] applied_cos;
   logic signed [15:0] applied_sin;
 
+  // the read register holds the entry until the next service reads the queue
+  assign aiding_phase   = aided ? corr_rdata[43:28] : 16'd0;
   assign rotation_angle = corr_rdata[43:36];
   assign rotation_fine  = rotation_angle[5:0];
   assign sine_near      = 16'(SINE[rotation_fine]);
@@ -807,6 +808,9 @@ module trk_loop #(
     endcase
   end
 
+  assign applied_cos = aided ? rotation_cos : 16'sd16384;
+  assign applied_sin = aided ? rotation_sin : 16'sd0;
+
   // multiplier operands
 
   logic               mul_issue;
@@ -819,28 +823,28 @@ module trk_loop #(
     mul_next_b = mul_b;
     case (service_step)
       5'd4: begin
-        mul_next_a = 24'(signed'(pair_i));
+        mul_next_a = 24'(signed'(svc_sums[PROMPT_I]));
         mul_next_b = 18'(applied_cos);
       end
       5'd5: begin
-        mul_next_a = 24'(signed'(pair_q));
+        mul_next_a = 24'(signed'(svc_sums[PROMPT_Q]));
         mul_next_b = 18'(applied_sin);
       end
       5'd6: begin
-        mul_next_a = 24'(signed'(pair_q));
+        mul_next_a = 24'(signed'(svc_sums[PROMPT_Q]));
         mul_next_b = 18'(applied_cos);
       end
       5'd7: begin
-        mul_next_a = 24'(signed'(pair_i));
+        mul_next_a = 24'(signed'(svc_sums[PROMPT_I]));
         mul_next_b = 18'(applied_sin);
-      end
-      5'd8: begin
-        mul_next_a = 24'(signed'(svc_track.error_prev));
-        mul_next_b = signed'({2'b00, gain_k1});
       end
       5'd9: begin
         mul_next_a = signed'(code_error_new[31:8]);
         mul_next_b = signed'({2'b00, gain_kd});
+      end
+      5'd19: begin
+        mul_next_a = 24'(signed'(svc_track.error_prev));
+        mul_next_b = signed'({2'b00, gain_k1});
       end
       STEP_CORDIC_END: begin
         mul_next_b = signed'({1'b0, gain_k12});
@@ -859,9 +863,9 @@ module trk_loop #(
   logic signed [23:0] mul_stage_a;
 
   assign mul_stage_a = mul_direct ? 24'(signed'(cordic_z)) : mul_a;
+  assign gain_k12    = {1'b0, gain_k1} + {1'b0, gain_k2};
 
   always_ff @(posedge clk) begin
-    gain_k12   <= {1'b0, gain_k1} + {1'b0, gain_k2};
     mul_direct <= service_active && (service_step == STEP_CORDIC_END || service_step == STEP_GAIN_RATE);
     if (service_active && mul_issue) begin
       mul_a <= mul_next_a;
@@ -883,8 +887,6 @@ module trk_loop #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic [27:0]        sum_q_next;
   logic [15:0]        history_q;
-  logic [21:0]        negated_i;
-  logic [21:0]        negated_q;
   logic               cordic_flip;
   logic [2:0]         cordic_round;
   logic [3:0]         shift_first;
@@ -990,32 +992,23 @@ module trk_loop #(
 
     case (service_step)
       5'd0: begin
-        pair_i            <= svc_sums[0];
-        pair_q            <= svc_sums[1];
+        magnitude_i       <= magnitude22(svc_sums[EARLY_I]);
+        magnitude_q       <= magnitude22(svc_sums[EARLY_Q]);
         service_secondary <= pick1(secondary_bit, service_slot);
         service_count     <= svc_track.count + 7'd1;
         service_complete  <= svc_track.count + 7'd1 == svc_length;
       end
       5'd1: begin
-        pair_i      <= svc_sums[4];
-        pair_q      <= svc_sums[5];
-        magnitude_i <= magnitude22(pair_i);
-        magnitude_q <= magnitude22(pair_q);
-      end
-      5'd2: begin
-        pair_i         <= svc_sums[2];
-        pair_q         <= svc_sums[3];
-        magnitude_i    <= magnitude22(pair_i);
-        magnitude_q    <= magnitude22(pair_q);
+        magnitude_i    <= magnitude22(svc_sums[LATE_I]);
+        magnitude_q    <= magnitude22(svc_sums[LATE_Q]);
         envelope_early <= envelope(magnitude_i, magnitude_q);
       end
-      STEP_CORRECTION: begin
+      5'd2: begin
         envelope_late <= envelope(magnitude_i, magnitude_q);
-        aided         <= entry_match && corr_rvalid;
-        aiding_phase  <= (entry_match && corr_rvalid) ? corr_rdata[43:28] : 16'd0;
-        aiding_accel  <= (entry_match && corr_rvalid) ? corr_rdata[27:4] : 24'd0;
-        applied_cos   <= (entry_match && corr_rvalid) ? rotation_cos : 16'sd16384;
-        applied_sin   <= (entry_match && corr_rvalid) ? rotation_sin : 16'sd0;
+      end
+      STEP_CORRECTION: begin
+        aided        <= entry_match && corr_rvalid;
+        aiding_accel <= (entry_match && corr_rvalid) ? corr_rdata[27:4] : 24'd0;
       end
       5'd4: begin
         accel_plain    <= svc_accel_int + aiding_accel;
@@ -1030,29 +1023,28 @@ module trk_loop #(
       5'd9: begin
         product_hold <= 38'(mul_product);
         sum_i_new    <= service_secondary ? svc_track.sum_i - rotated_i : svc_track.sum_i + rotated_i;
-        negated_i    <= negation_i[27:6];
       end
       5'd10: begin
-        history_i <= saturate16(service_secondary ? negated_i : rotated_i[27:6]);
+        history_i <= saturate16(service_secondary ? negation_i[27:6] : rotated_i[27:6]);
         rotated_q <= 28'((40'(product_hold) - mul_product) >>> 14);
         cordic_x  <= cordic_flip ? -26'(signed'(sum_i_new[27:4])) : 26'(signed'(sum_i_new[27:4]));
         cordic_z  <= cordic_flip ? 16'h8000 : 16'h0000;
       end
       5'd11: begin
-        gain_hold <= 33'(mul_product);
         sum_q_new <= sum_q_next;
-        negated_q <= negation_q[27:6];
       end
       STEP_SUMS_DONE: begin
-        history_q <= saturate16(service_secondary ? negated_q : rotated_q[27:6]);
+        history_q <= saturate16(service_secondary ? negation_q[27:6] : rotated_q[27:6]);
         cordic_y  <= cordic_flip ? -26'(signed'(sum_q_new[27:4])) : 26'(signed'(sum_q_new[27:4]));
-        dll_term  <= mul_product[39:8];
       end
       STEP_CORDIC: begin
-        rate_base <= svc_code_rate + dll_term;
+        rate_base <= svc_code_rate + mul_product[39:8];
+      end
+      5'd22: begin
+        freq_delta <= -mul_product;
       end
       5'd23: begin
-        freq_delta <= mul_product - 40'(gain_hold);
+        freq_delta <= freq_delta + mul_product;
       end
       5'd24: begin
         freq_word     <= freq_sum[47:24];
@@ -1070,15 +1062,6 @@ module trk_loop #(
       cordic_x <= cordic_x2;
       cordic_y <= cordic_y2;
       cordic_z <= cordic_z2;
-    end
-  end
-
-  // history word, written when the epoch's load lands
-  always_ff @(posedge clk) begin
-    if (record_start) begin
-      hist_word        <= {history_i, history_q};
-      hist_write_slot  <= record_slot;
-      hist_write_index <= record_epoch[6:0];
     end
   end
 
@@ -1120,8 +1103,6 @@ module trk_loop #(
       load_service       <= 1'b0;
       load_target        <= cmd_slot;
       load_config        <= command_load_config;
-      load_enable        <= command_word[0];
-      load_system        <= command_word[1];
       load_freq_set      <= command_freq_set;
       load_freq_add      <= 1'b0;
       load_accel_set     <= command_accel_set;
@@ -1129,15 +1110,19 @@ module trk_loop #(
       load_freq          <= staged_carrier_rate;
       load_accel         <= staged_carrier_accel;
       load_rate          <= command_load_config ? pick32(slot_code_rate, cmd_slot) : command_word[31:0];
-      load_code_fraction <= staged_start_fraction;
-      load_chip          <= seek_chip;
-      load_code1         <= final_code1;
-      load_code2         <= final_code2;
-      load_prev_chip     <= final_prev;
     end
   end
 
-  assign load_slot = load_target[1:0];
+  // The command, the staging registers and the seek stay put until the load lands, so the
+  // lanes take these values without a register of their own.
+  assign load_slot          = load_target[1:0];
+  assign load_enable        = command_word[0];
+  assign load_system        = command_word[1];
+  assign load_code_fraction = staged_start_fraction;
+  assign load_chip          = start_chip;
+  assign load_code1         = final_code1;
+  assign load_code2         = final_code2;
+  assign load_prev_chip     = final_prev;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -1271,11 +1256,11 @@ module trk_loop #(
   // last step of the seek, from the chip before the start to the start
   always_comb begin
     final_prev = code_output(seek_code1[13:12], seek_system) ^ code_output(seek_code2[13:12], seek_system);
-    if (seek_index == LAST_CHIP) begin
+    if (start_index == LAST_CHIP) begin
       final_code1 = seek_system ? 14'h3FFF : 14'h1FFF;
       final_code2 = seek_init;
     end else begin
-      final_code1 = (!seek_system && seek_index == L5_RESTART) ? 14'h1FFF : code_shift(seek_code1, seek_system ? E5A_TAPS1 : L5_TAPS1, seek_system);
+      final_code1 = (!seek_system && start_index == L5_RESTART) ? 14'h1FFF : code_shift(seek_code1, seek_system ? E5A_TAPS1 : L5_TAPS1, seek_system);
       final_code2 = code_shift(seek_code2, seek_system ? E5A_TAPS2 : L5_TAPS2, seek_system);
     end
   end
@@ -1375,8 +1360,6 @@ module trk_loop #(
       seek_code2 <= seek_init;
       seek_left1 <= (!seek_system && start_index >= L5_PERIOD1) ? start_index - L5_PERIOD1 : start_index;
       seek_left2 <= start_index;
-      seek_index <= start_index;
-      seek_chip  <= start_chip;
     end else begin
       if (seek_left1 >= 14'd256) begin
         seek_code1 <= apply_rows(seek_system ? E5A_JUMP256_1 : L5_JUMP256_1, seek_code1);
@@ -1783,6 +1766,9 @@ module trk_loop #(
   );
 
   // prompt history memories, entry index c mod 128 split over the two macros
+  // A write takes its word and address from the history and record registers. The memory
+  // accepts it within four cycles of the load, and the next service changes those registers
+  // nine cycles after the load at the earliest.
 
   logic hist_free;
   logic history_write_start;
@@ -1797,7 +1783,7 @@ module trk_loop #(
       hist_write_wanted <= 1'b0;
     end else begin
       if (history_write_start) begin
-        hist_request <= hist_write_index[0] ? 2'b10 : 2'b01;
+        hist_request <= record_epoch[0] ? 2'b10 : 2'b01;
       end else if (history_read_start) begin
         hist_request <= history_index[0] ? 2'b10 : 2'b01;
       end else if (hist_free) begin
@@ -1814,8 +1800,8 @@ module trk_loop #(
   always_ff @(posedge clk) begin
     if (history_write_start) begin
       hist_write   <= 1'b1;
-      hist_address <= {hist_write_slot, hist_write_index[6:2]};
-      hist_half    <= hist_write_index[1];
+      hist_address <= {record_slot, record_epoch[6:2]};
+      hist_half    <= record_epoch[1];
     end else if (history_read_start) begin
       hist_write   <= 1'b0;
       hist_address <= {cmd_slot, history_index[6:2]};
@@ -1831,7 +1817,7 @@ module trk_loop #(
     .req    (hist_request[0]),
     .write  (hist_write),
     .addr   (hist_address),
-    .wdata  ({hist_word, hist_word}),
+    .wdata  ({history_i, history_q, history_i, history_q}),
     .wmask  ({{32{hist_half}}, {32{!hist_half}}}),
     .ready  (hist_ready[0]),
     .rdata  (hist_rdata[0]),
@@ -1846,7 +1832,7 @@ module trk_loop #(
     .req    (hist_request[1]),
     .write  (hist_write),
     .addr   (hist_address),
-    .wdata  ({hist_word, hist_word}),
+    .wdata  ({history_i, history_q, history_i, history_q}),
     .wmask  ({{32{hist_half}}, {32{!hist_half}}}),
     .ready  (hist_ready[1]),
     .rdata  (hist_rdata[1]),
