@@ -16,7 +16,7 @@ export FLOW_HOME PDK_ROOT
 include tools/tools.mk
 
 RTL_FILES = $(filter %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
-FLOW_COMMON = flow/common.mk flow/tracks.tcl flow/tapcell.tcl flow/fastroute.tcl \
+FLOW_COMMON = flow/common.mk flow/tracks.tcl flow/tapcell.tcl flow/fastroute.tcl flow/extract_wires.tcl \
               flow/scan_swap.tcl flow/scan_stitch.tcl flow/post_cts.tcl flow/report_stage.tcl
 
 orfs_results = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base

@@ -6,8 +6,11 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 # no pad ring at either level
 export LOAD_ADDITIONAL_FILES = 0
 
-# corners: slow for setup, fast for hold, each with the memories' views
+# corners: slow for setup, fast for hold, each with the memories' views. Routed wires are
+# extracted once and their capacitance scaled to each corner, as sign-off does.
 export CORNERS = slow fast
+export WIRE_CAP_SLOW = 1.12
+export WIRE_CAP_FAST = 0.88
 SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 export SLOW_LIB_FILES = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) $(EXTRA_SLOW_LIBS)
 export FAST_LIB_FILES = $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) $(EXTRA_FAST_LIBS)

@@ -74,7 +74,8 @@ if {$routed} {
 # slack at the slow corner for setup and at both corners for hold
 if {$routed} {
     set_propagated_clock [all_clocks]
-    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+    source $::env(TRK_ROOT)/flow/extract_wires.tcl
+    extract_wires $::env(RESULTS_DIR)/gate_$::env(GATE_MODE)
 } else {
     estimate_parasitics -placement
 }

@@ -5,7 +5,8 @@ load_design $stage.odb $stage.sdc
 if {[string match 5_* $stage] || [string match 6_* $stage]} {
     # routed: extracted wires and the built clock tree
     set_propagated_clock [all_clocks]
-    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+    source $::env(TRK_ROOT)/flow/extract_wires.tcl
+    extract_wires $::env(RESULTS_DIR)/${stage}_report
 } else {
     estimate_parasitics -placement
 }

@@ -35,12 +35,10 @@ export SETUP_SLACK_MARGIN = 0.15
 
 # repair on extracted wires after detailed routing: slew and capacitance, nets longer than
 # 800 um, then setup and hold. Slew and capacitance are repaired again on the new routes,
-# since the first pass sizes its buffers on estimated wires. The wires are extracted and
-# scaled per corner as at sign-off, and the setup margin covers the rest of the difference
+# since the first pass sizes its buffers on estimated wires. The wires are extracted as at
+# sign-off (flow/extract_wires.tcl), and the setup margin covers the rest of the difference
 # between the two extraction engines, about 3% of wire capacitance.
 export POST_DETAIL_ROUTE_TCL = $(TRK_ROOT)/flow/trk_top/eco_setup.tcl
 export ECO_SETUP_MARGIN = 0.1
 export ECO_MAX_WIRE_LENGTH = 800
 export ECO_HOLD_MARGIN = 0.1
-export ECO_SLOW_WIRE_CAP = 1.12
-export ECO_FAST_WIRE_CAP = 0.88

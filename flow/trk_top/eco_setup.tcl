@@ -7,40 +7,10 @@
 set block [ord::get_db_block]
 write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
 
-# Wires are timed as sign-off extracts them: each cut at the technology LEF's resistance (the
-# database holds a tenth of it), and the wire capacitance of the rules scaled to each corner
-# in the SPEF's unit (1.12 at the slow corner, 0.88 at the fast one). Extracted as the flow
-# otherwise extracts them, the spine's merge read 0.5 ns faster than at sign-off.
-set tech [ord::get_db_tech]
-set lef [open $::env(TECH_LEF)]
-set layer ""
-foreach line [split [read $lef] \n] {
-    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-        set layer [$tech findLayer $name]
-    } elseif {$layer ne "NULL" && $layer ne "" && [$layer getType] eq "CUT"
-              && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-        $layer setResistance $ohms
-    }
-}
-close $lef
-
-proc extract_wires {} {
-    set base $::env(RESULTS_DIR)/5_2_route_eco
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $base.spef
-    set spef [open $base.spef]
-    set text [read $spef]
-    close $spef
-    foreach {corner scale} [list slow $::env(ECO_SLOW_WIRE_CAP) fast $::env(ECO_FAST_WIRE_CAP)] {
-        set scaled [open $base.$corner.spef w]
-        puts -nonewline $scaled [regsub -line {^\*C_UNIT\s+\S+} $text "*C_UNIT $scale"]
-        close $scaled
-        read_spef -corner $corner $base.$corner.spef
-    }
-}
+source $::env(TRK_ROOT)/flow/extract_wires.tcl
 
 set_propagated_clock [all_clocks]
-extract_wires
+extract_wires $::env(RESULTS_DIR)/5_2_route_eco
 set eco_margin $::env(ECO_SETUP_MARGIN)
 set eco_before [sta::format_time [sta::worst_slack_cmd max] 4]
 utl::info FLW 950 "eco: worst setup slack $eco_before ns on extracted wires"
@@ -85,7 +55,7 @@ proc route_changed {placed nets} {
         lappend route_args -or_seed $::env(OR_SEED)
     }
     detailed_route {*}$route_args
-    extract_wires
+    extract_wires $::env(RESULTS_DIR)/5_2_route_eco
 }
 
 # first pass: long nets, setup and hold
