@@ -42,6 +42,12 @@ define layout_picture
 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash
 endef
 
+# a Python script on a sign-off database, one thread. laypnr refuses the schema of the
+# databases that sign-off writes (ORD-0054), so OpenROAD runs these.
+define signoff_db_python
+$(OPENROAD) -python -no_splash -exit -threads 1
+endef
+
 # equivalence of the last netlist with the RTL, in two proofs: the synthesized netlist against
 # the RTL, guided by synthesis's hints, and the layout's netlist against the synthesized one,
 # register by register with scan held off
