@@ -28,7 +28,7 @@ TOP_RESULTS = $(call orfs_results,trk_top)
         finish-part finish-top synth-top place-top cts-top route-top eqcheck-top early-top check pictures ci-flow \
         gds lef lib netlist spef sdc clean FORCE \
         flat-timing flat-clock flat-cases scan-part scan-top \
-        hold-area utilization ir-sum reset-x own-cases signoff
+        hold-area utilization ir-sum ir-report reset-x own-cases signoff
 all: place-top
 
 # input stamps: $(call input_stamp,NAME,FILES,STAGES BEFORE,SETTINGS)
@@ -219,8 +219,10 @@ flat-cases:
 # targets that sign-off does not measure, on the routed levels
 orfs_logs = $(BUILD)/$(1)/orfs/logs/ihp-sg13g2/$(1)/base
 CHECKS_DIR ?= $(BUILD)/checks
-IR_PART_REPORT ?= $(BUILD)/signoff/trk_part/report.json
-IR_TOP_REPORT ?= $(BUILD)/signoff/trk_top/report.json
+IR_PART_RUN ?= $(BUILD)/signoff/trk_part
+IR_TOP_RUN ?= $(BUILD)/signoff/trk_top
+IR_PART_REPORT ?= $(IR_PART_RUN)/report.json
+IR_TOP_REPORT ?= $(IR_TOP_RUN)/report.json
 hold-area: $(BUILD)/trk_part/route.done $(BUILD)/trk_top/route.done
 	status=0; for level in trk_part trk_top; do \
 		HOLD_LEVEL=$$level HOLD_ODB=$(BUILD)/$$level/results/$(GATE_STAGE).odb HOLD_LOGS=$(call orfs_logs,$$level) \
@@ -234,6 +236,25 @@ utilization: $(BUILD)/trk_part/route.done $(BUILD)/trk_top/route.done
 		UTIL_PART_FIGURES=$(CHECKS_DIR)/utilization_trk_part.txt $(layout_script) scripts/utilization.tcl
 ir-sum:
 	python3 scripts/ir_sum.py --part $(IR_PART_REPORT) --top $(IR_TOP_REPORT)
+
+# each level's static IR analysis again at 1.25 x every instance power, with the drop at the
+# partition pins, the whole block's figure and a drop map per rail; the maps need Debian's
+# python3-pil, which the Python on PATH may lack
+IR_REPORT ?= $(BUILD)/ir_report
+IR_PYTHON ?= /usr/bin/python3
+ir-report:
+	rm -rf $(IR_REPORT) && mkdir -p $(IR_REPORT)/rerun/trk_part $(IR_REPORT)/rerun/trk_top
+	for net in VDD VSS; do \
+		for level in trk_part trk_top; do \
+			run=$$([ $$level = trk_part ] && echo $(IR_PART_RUN) || echo $(IR_TOP_RUN)); \
+			$(signoff_db_python) scripts/ir_rerun.py --run $$run --net $$net --scale 1.25 \
+				--out $(IR_REPORT)/rerun/$$level > $(IR_REPORT)/rerun/$$level/$$net.log 2>&1 \
+				|| { tail -20 $(IR_REPORT)/rerun/$$level/$$net.log; exit 1; }; \
+			tail -1 $(IR_REPORT)/rerun/$$level/$$net.log; \
+		done; \
+	done
+	$(IR_PYTHON) scripts/ir_report.py --part $(IR_PART_RUN) --top $(IR_TOP_RUN) --rerun $(IR_REPORT)/rerun \
+		--scale 1.25 --out $(IR_REPORT)
 
 # four-state reset of the top's RTL: no control output unknown after reset
 reset-x:

@@ -12,6 +12,7 @@ LIMITS = {"trk_part": 0.75, "trk_top": 1.25}
 SUM_LIMIT = 2.0
 NUMBER = r"[-+]?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?"
 ITEM = re.compile(rf"^({NUMBER}) % \(at most {NUMBER}\), ({NUMBER}) mV at ")
+PLACE = re.compile(rf" mV at (\S+) \(({NUMBER}), ({NUMBER})\)$")
 
 
 class Unreadable(Exception):
@@ -26,8 +27,9 @@ def figure(figures, name):
     return float(value)
 
 
-def drops(level, path):
-    """{net: (percent of the supply, mV)} from the ir check of one sign-off report."""
+def drops(level, path, places=None):
+    """{net: (percent of the supply, mV)} from the ir check of one sign-off report; places, if
+    given, receives {net: (instance, x, y)} of the worst instance."""
     try:
         with open(path) as stream:
             report = json.load(stream)
@@ -56,6 +58,11 @@ def drops(level, path):
         if not parsed:
             raise Unreadable(f"{level} {name} does not parse: {item.get('text')!r}")
         nets[name[len("drop/"):]] = (float(parsed[1]), float(parsed[2]))
+        if places is not None:
+            place = PLACE.search(item["text"])
+            if not place:
+                raise Unreadable(f"{level} {name} names no worst instance and place: {item.get('text')!r}")
+            places[name[len("drop/"):]] = (place[1], float(place[2]), float(place[3]))
     if not nets:
         raise Unreadable(f"the {level} report {path} has no drop per supply net")
     # the items are printed to 5 figures

@@ -42,6 +42,7 @@ step flat_clock make THREADS=4 flat-clock
 step hold_area make THREADS=4 hold-area
 step utilization make THREADS=4 utilization
 step ir_sum make ir-sum
+step ir_report make ir-report
 step reset_x make reset-x
 
 # the same checks on bad inputs, where each must fail
