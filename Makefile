@@ -265,6 +265,7 @@ own-cases: flat-cases $(BUILD)/trk_part/route.done $(BUILD)/trk_top/route.done
 	LAYOUT_SCRIPT='$(layout_script)' BUILD=$(BUILD) bash tests/cases/hold_area.sh $(CHECKS_DIR)/cases
 	LAYOUT_SCRIPT='$(layout_script)' BUILD=$(BUILD) bash tests/cases/utilization.sh $(CHECKS_DIR)/cases
 	python3 tests/cases/ir_sum.py $(CHECKS_DIR)/cases/ir
+	$(IR_PYTHON) tests/cases/ir_report.py $(CHECKS_DIR)/cases/ir_report
 	for kind in skip cross hold; do SCAN_SHIFT_WORK=$(BUILD)/scan_shift_cases bash tests/cases/scan_shift_broken.sh $$kind || exit 1; done
 	bash tests/cases/reset_x_bad.sh
 
