@@ -378,6 +378,97 @@ Sources: the Liberty files sg13g2_stdcell_slow_1p08V_125C.lib and the SRAM
 datasheets RM_IHPSG13_1P_512x64_c2_bm_bist.txt and
 RM_IHPSG13_1P_256x32_c2_bm_bist.txt of the PDK.
 
+Power-virus workload
+~~~~~~~~~~~~~~~~~~~~
+
+The power virus is the top testbench's run ``test=workload``, which sign-off
+takes for power at both levels. The partition's netlist stands in that run as
+``dut.u_part3`` (``designs/trk_part.json``). All 16 channels (4 per partition at
+``LANES = 1``) track at 5 kHz of Doppler and 100 g on full-scale random
+samples, which arrive on every fourth clk cycle (32.74 MS/s).
+
+An RTL simulation of the same run shows three phases. Reset and the channel
+set-up over APB take the first 49.8 us (6,526 cycles), during which the lanes
+have no samples and their ring registers toggle at about 3% of their later
+rate. Samples then stream until 1,110.4 us (cycle 145,422), and the end-of-run
+drain and checks fill the last 26 us with the rings still running. Sign-off
+runs p10 and t13 (sign-off command 1.6d) average the power over the whole run
+of 1,136.1 us, so the set-up phase dilutes it. The power window covers the
+sample stream instead, with 5 us of margin at each end for differences
+between simulators:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - ``[power]`` of both levels
+     - Value
+     - Reason
+   * - ``from_ns``
+     - 55,000
+     - first sample at 49.8 us
+   * - ``to_ns``
+     - 1,105,000
+     - last sample at 1,110.4 us
+
+The activity of p10 and t13, taken over the whole run, is listed below as
+toggles per clk cycle on the register outputs. Between the first and the last
+sample the RTL simulation gives about 0.41 for the ring stages. The loop unit
+is busy only at epochs, and the workload keeps it far below the 0.05 of the
+estimate above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Registers
+     - Count
+     - Toggles per cycle
+   * - lane ring stages (``u_lane.stage0`` to ``stage3``)
+     - 1,404
+     - 0.393
+   * - other lane registers, dump store included
+     - 1,298
+     - 0.0032
+   * - loop unit (``u_loop``)
+     - 3,382
+     - 0.0012
+   * - partition control (``u_ctrl``)
+     - 1,425
+     - below 0.0001
+   * - spine (``u_spine``)
+     - 3,991
+     - 0.0069
+   * - prediction buffer (``u_pred_buf``)
+     - 1,001
+     - 0.033
+   * - projection (``u_proj``)
+     - 1,583
+     - 0.0004
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Level, run
+     - Power
+     - Clock
+     - Current
+     - At 1.25 x
+   * - ``trk_part``, p10
+     - 38.36 mW
+     - 9.82 mW
+     - 35.5 mA
+     - 44.4 mA
+   * - ``trk_top``, t13, partitions included
+     - 201.77 mW
+     - 14.03 mW
+     - 186.8 mA
+     - 233.5 mA
+
+The top's figure holds each partition at its own 38.36 mW, so the top's own
+cells and macros draw 48.3 mW. Currents are at the 1.08 V of the slow corner.
+
 Grid model
 ~~~~~~~~~~
 
