@@ -242,19 +242,20 @@ ir-sum:
 # python3-pil, which the Python on PATH may lack
 IR_REPORT ?= $(BUILD)/ir_report
 IR_PYTHON ?= /usr/bin/python3
+IR_SCALE := 1.25
 ir-report:
 	rm -rf $(IR_REPORT) && mkdir -p $(IR_REPORT)/rerun/trk_part $(IR_REPORT)/rerun/trk_top
 	for net in VDD VSS; do \
 		for level in trk_part trk_top; do \
 			run=$$([ $$level = trk_part ] && echo $(IR_PART_RUN) || echo $(IR_TOP_RUN)); \
-			$(signoff_db_python) scripts/ir_rerun.py --run $$run --net $$net --scale 1.25 \
+			$(signoff_db_python) scripts/ir_rerun.py --run $$run --net $$net --scale $(IR_SCALE) \
 				--out $(IR_REPORT)/rerun/$$level > $(IR_REPORT)/rerun/$$level/$$net.log 2>&1 \
 				|| { tail -20 $(IR_REPORT)/rerun/$$level/$$net.log; exit 1; }; \
 			tail -1 $(IR_REPORT)/rerun/$$level/$$net.log; \
 		done; \
 	done
 	$(IR_PYTHON) scripts/ir_report.py --part $(IR_PART_RUN) --top $(IR_TOP_RUN) --rerun $(IR_REPORT)/rerun \
-		--scale 1.25 --out $(IR_REPORT)
+		--scale $(IR_SCALE) --out $(IR_REPORT)
 
 # four-state reset of the top's RTL: no control output unknown after reset
 reset-x:
