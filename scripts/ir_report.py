@@ -320,8 +320,10 @@ def main():
                      f"{100 * top / volts:7.4f} {100 * block / volts:8.4f} {100 * (top + part) / volts:8.4f}{mark}")
     lines.append("")
     lines.append(f"Each figure comes from a rerun of the sign-off analysis with every instance power times {scale}. "
-                 f"It is checked against the sign-off report's ir figure times {scale}, and every instance against "
-                 f"{scale} times its drop in the sign-off voltage file, within {100 * args.tolerance:g}%.")
+                 f"The grid is resistive and the instances are fixed current sinks, so every drop scales by "
+                 f"exactly {scale}. The figures are checked against the sign-off report's ir figure times {scale}, "
+                 f"and every instance against {scale} times its drop in the sign-off voltage file, within "
+                 f"{100 * args.tolerance:g}%.")
     for (level, net), item in figures.items():
         lines.append(f"{level} {net}: every instance within {1000 * item['spread']:.3g} mV of {scale} x "
                      f"{item['voltages']}")
