@@ -213,8 +213,8 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     lines, failures = [], []
 
-    def disagree(what, value, reference):
-        if abs(value - reference) > args.tolerance * abs(reference):
+    def disagree(what, value, reference, tolerance=args.tolerance):
+        if abs(value - reference) > tolerance * abs(reference):
             failures.append(f"{what}: {value:.5g} against {reference:.5g} from sign-off")
 
     try:
@@ -245,16 +245,20 @@ def main():
                 figures[level, net] = {"drop": drop, "volts": volts, "name": name, "x": x, "y": y,
                                        "report": report_path, "voltages": runs[level] / "ir" / f"{net}.voltage.csv"}
 
-                # against the sign-off report and voltage file
-                disagree(f"{level} {net} drop at {args.scale} x, mV", 1000 * drop, args.scale * mv)
-                disagree(f"{level} {net} drop at {args.scale} x, %", 100 * drop / volts, args.scale * pct)
+                # against the sign-off report and voltage file; the report gives mV to 3 figures and
+                # percent to 5, so millivolts are compared through the percentage
+                reference = args.scale * pct * volts / 100
+                figures[level, net]["reference"] = reference
+                disagree(f"{level} {net} drop at {args.scale} x, mV", 1000 * drop, 1000 * reference)
+                disagree(f"{level} {net} drop at {args.scale} x, mV against the rounded report", 1000 * drop,
+                         args.scale * mv, max(args.tolerance, 0.05 / mv))
                 disagree(f"{level} {net} scaled sign-off drop, mV", 1000 * args.scale * worst(signed, drawing)[1][0],
-                         args.scale * mv)
+                         1000 * reference)
                 named = places[net][0]
                 if named not in again:
                     failures.append(f"{level} {net}: sign-off's worst instance {named} is not in the rerun")
                 else:
-                    disagree(f"{level} {net} drop at {named}, mV", 1000 * again[named][0], args.scale * mv)
+                    disagree(f"{level} {net} drop at {named}, mV", 1000 * again[named][0], 1000 * reference)
                 spread = max(abs(again[key][0] - args.scale * signed[key][0]) for key in again)
                 figures[level, net]["spread"] = spread
                 if spread > args.tolerance * drop:
@@ -324,9 +328,11 @@ def main():
                  f"exactly {scale}. The figures are checked against the sign-off report's ir figure times {scale}, "
                  f"and every instance against {scale} times its drop in the sign-off voltage file, within "
                  f"{100 * args.tolerance:g}%.")
+    lines.append(f"{'level':9} {'net':4} {'rerun mV':>9} {'sign-off mV':>11} {'difference':>10} {'instances within':>16}")
     for (level, net), item in figures.items():
-        lines.append(f"{level} {net}: every instance within {1000 * item['spread']:.3g} mV of {scale} x "
-                     f"{item['voltages']}")
+        difference = (item["drop"] - item["reference"]) / item["reference"]
+        lines.append(f"{level:9} {net:4} {1000 * item['drop']:9.4f} {1000 * item['reference']:11.4f} "
+                     f"{100 * difference:9.3f}% {1000 * item['spread']:13.3g} mV  {item['voltages']}")
     lines.append("")
     verdict = "FAIL " + "; ".join(failures) if failures else "PASS the rerun agrees with sign-off"
     lines.append(f"ir-report: {verdict}")
