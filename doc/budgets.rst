@@ -412,7 +412,7 @@ between simulators:
      - last sample at 1,110.4 us
 
 The activity of p10 and t13, taken over the whole run, is listed below as
-toggles per clk cycle on the register outputs. Counted over the window
+toggles per clk cycle on the register outputs. Counted from 55 us to 1,110 us
 instead, on the netlist and layout of p10, the ring stages toggle at 0.411 and
 the partition draws 39.14 mW, 2.0% more than over the whole run. The loop unit
 is busy only at epochs, and the workload keeps it far below the 0.05 of the
