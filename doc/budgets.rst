@@ -414,7 +414,9 @@ between simulators:
 The activity of p10 and t13, taken over the whole run, is listed below as
 toggles per clk cycle on the register outputs. Counted from 55 us to 1,110 us
 instead, on the netlist and layout of p10, the ring stages toggle at 0.411 and
-the partition draws 39.14 mW, 2.0% more than over the whole run. The loop unit
+the partition draws 39.14 mW, 2.0% more than over the whole run. The top's own
+cells and macros draw 48.62 mW over that span (t13's layout), 0.6% more, so
+the block with four partitions at 39.14 mW draws 205.2 mW. The loop unit
 is busy only at epochs, and the workload keeps it far below the 0.05 of the
 estimate above.
 
