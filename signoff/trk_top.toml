@@ -48,16 +48,20 @@ modes = ["func"]
 reason = "asynchronous resets, each released through a two-flop synchronizer in its own domain"
 
 # five taps a rail from the chip's core ring: one under the middle of each partition on the
-# bottom TopMetal2 bus, and one on the upright's left edge, on the TopMetal2 strap nearest the
-# middle of its height (flow/trk_top/pdn.tcl)
+# bottom TopMetal2 bus (VDD above VSS), and one on the upright's left edge, on the TopMetal2
+# strap of each rail nearest the middle of its height (flow/trk_top/pdn.tcl)
 [power]
+# the power window: the sample stream, with 5 us to spare at each end, and without the reset
+# and configuration before it (doc/budgets.rst, Power-virus workload)
+from_ns = 55000
+to_ns = 1105000
 sources.VDD = [
-    ["TopMetal2", 493.2, 24.06], ["TopMetal2", 1500.0, 24.06], ["TopMetal2", 2506.8, 24.06],
-    ["TopMetal2", 3513.6, 24.06], ["TopMetal2", 6.0, 2412.8],
+    ["TopMetal2", 446.64, 42.06], ["TopMetal2", 1354.32, 42.06], ["TopMetal2", 2262.0, 42.06],
+    ["TopMetal2", 3169.68, 42.06], ["TopMetal2", 10.8, 2247.56],
 ]
 sources.VSS = [
-    ["TopMetal2", 493.2, 8.06], ["TopMetal2", 1500.0, 8.06], ["TopMetal2", 2506.8, 8.06],
-    ["TopMetal2", 3513.6, 8.06], ["TopMetal2", 6.0, 2392.8],
+    ["TopMetal2", 446.64, 18.06], ["TopMetal2", 1354.32, 18.06], ["TopMetal2", 2262.0, 18.06],
+    ["TopMetal2", 3169.68, 18.06], ["TopMetal2", 10.8, 2267.56],
 ]
 
 
