@@ -184,7 +184,7 @@ module trk_apb #(
   end
 
   // a setup phase met while prst_n is still being released starts its transfer in the access
-  // phase; the synchronizer holds the reset for two edges, so two edges of history are kept
+  // phase. Two edges of history are kept because the synchronizer holds the reset for two edges.
   assign start = apb_psel && !apb_pready && !pending && (!apb_penable || setup_seen || setup_seen_before);
 
   always_ff @(posedge pclk) begin
@@ -443,7 +443,7 @@ module trk_apb #(
   assign bus_addr  = addr_q;
   assign bus_wdata = wdata_q;
 
-  // partition command: channel space from 0x8000, partition registers from 0x0100
+  // partition command (channel space from 0x8000, partition registers from 0x0100)
   assign channel_q        = addr_q[15];
   assign command_part     = channel_q ? addr_q[14:13] : addr_q[6:5];
   assign command_slot     = channel_q ? addr_q[12:9] : 4'd0;

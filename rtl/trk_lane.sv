@@ -138,7 +138,7 @@ module trk_lane (
   assign stage_enable[2] = slot_enable[slot1];
   assign stage_enable[3] = slot_enable[slot2];
 
-  // Reset holds every clock gate open, so that a register behind a gate also takes its
+  // reset holds every clock gate open, so that a register behind a gate also takes its
   // reset at a clock edge. A two-state simulation from a random start needs this where
   // the reset net starts low and never falls.
   logic gates_open;

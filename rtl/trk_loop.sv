@@ -1113,8 +1113,8 @@ module trk_loop #(
     end
   end
 
-  // The command, the staging registers and the seek stay put until the load lands, so the
-  // lanes take these values without a register of their own.
+  // the command, the staging registers and the seek stay put until the load lands, so the
+  // lanes take these values without a register of their own
   assign load_slot          = load_target[1:0];
   assign load_enable        = command_word[0];
   assign load_system        = command_word[1];
@@ -1353,7 +1353,7 @@ module trk_loop #(
     end
   end
 
-  // code seek: jumps of 256, 16 and 1 shifts, each register on its own count
+  // code seek in jumps of 256, 16 and 1 shifts, each register on its own count
   always_ff @(posedge clk) begin
     if (seek_load) begin
       seek_code1 <= seek_system ? 14'h3FFF : 14'h1FFF;
@@ -1424,7 +1424,7 @@ module trk_loop #(
   assign history_data = history_upper ? (hist_rvalid[1] ? hist_rdata[1][63:32] : hist_rdata[0][63:32]) : (hist_rvalid[1] ? hist_rdata[1][31:0] : hist_rdata[0][31:0]);
   assign read_data    = command_state == COMMAND_HISTORY_WAIT ? history_data : register_data;
 
-  // per-slot registers: each group has one shared next value and a clock gate per slot
+  // per-slot registers, each group with one shared next value and a clock gate per slot
 
   logic [3:0]  tag_next;
   logic [15:0] epoch_next;
@@ -1461,7 +1461,7 @@ module trk_loop #(
     end
   end
 
-  // Reset holds every clock gate open, so that a register behind a gate also takes its
+  // reset holds every clock gate open, so that a register behind a gate also takes its
   // reset at a clock edge. A two-state simulation from a random start needs this where
   // the reset net starts low and never falls.
   logic gates_open;
@@ -1766,7 +1766,7 @@ module trk_loop #(
   );
 
   // prompt history memories, entry index c mod 128 split over the two macros
-  // A write takes its word and address from the history and record registers. The memory
+  // a write takes its word and address from the history and record registers. The memory
   // accepts it within four cycles of the load, and the next service changes those registers
   // nine cycles after the load at the earliest.
 

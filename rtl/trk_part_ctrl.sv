@@ -283,8 +283,8 @@ module trk_part_ctrl #(
     end
   end
 
-  // result buffer: 16 beats including the output register
-  // With res_valid low the buffer holds one beat at most, so 15 entries are enough.
+  // result buffer, 16 beats including the output register
+  // with res_valid low the buffer holds one beat at most, so 15 entries are enough
   logic [64:0] buffer [15];
   logic [3:0]  write_pointer;
   logic [3:0]  read_pointer;

@@ -67,8 +67,8 @@ module trk_pred_buf (
   end
 
   // record framing
-  // A beat is written only in its own place, and beat 2 only with pred_last,
-  // so two writes to one memory are always at least two cycles apart.
+  // a beat is written only in its own place, and beat 2 only with pred_last,
+  // so two writes to one memory are always at least two cycles apart
   always_comb begin
     frame_next = frame;
     beat_write = 3'b000;
@@ -100,8 +100,8 @@ module trk_pred_buf (
   assign record_done = beat_write[2];
   assign write_index = rec_newest + 9'd1;
 
-  // Beat 0 of a record lands on the oldest slot once the ring is full, so
-  // that record leaves the count before its first word is overwritten.
+  // beat 0 of a record lands on the oldest slot once the ring is full, so
+  // that record leaves the count before its first word is overwritten
   assign slot_reused = beat_write[0] && (rec_count == 10'd512);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -128,7 +128,7 @@ module trk_pred_buf (
   end
 
   // memory requests
-  // A read holds all three memories for two cycles. Beats that arrive
+  // a read holds all three memories for two cycles. Beats that arrive
   // meanwhile wait in their memory's request register, which is always free
   // again before the next beat for that memory, so the stream never stalls.
   assign rec_ready  = (mem_req == 3'b000) && (beat_write == 3'b000);

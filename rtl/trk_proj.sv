@@ -147,7 +147,7 @@ module trk_proj (
   logic [23:0]  aiding_accel;
 
   // report arrival
-  // Only the low two bits of the upper time half are queued. A report waits
+  // only the low two bits of the upper time half are queued. A report waits
   // far less than 65536 samples, so they select the upper half at the pop.
   assign report_borrow    = epoch_data[15:0] > time_now[15:0];
   assign report_time_high = time_now[17:16] - {1'b0, report_borrow};
@@ -196,8 +196,8 @@ module trk_proj (
   assign search_end = (state == SEARCH) && !search_stop && (search_left == 10'd0) && (reads_out == 3'd0) && !rec_req;
   assign job_skip   = search_end || ((state == SEARCH) && search_stop && !search_found);
 
-  // A slot that the buffer gives up for a new record is always the oldest
-  // unread one, so it comes off the records still to be searched.
+  // a slot that the buffer gives up for a new record is always the oldest
+  // unread one, so it comes off the records still to be searched
   always_comb begin
     search_left_next = search_left;
     if (rec_grant) begin
@@ -295,7 +295,7 @@ module trk_proj (
   end
 
   // line-of-sight port
-  // The projection reads each table word three steps before the step that
+  // the projection reads each table word three steps before the step that
   // uses it, straight from the memory's output register. A bus read issued in
   // between returns after that step, so it can take any cycle the projection
   // leaves free.
@@ -361,8 +361,8 @@ module trk_proj (
   );
 
   // multiplier schedule
-  // An operation issued at step s has its result in the destination
-  // register for step s + 4, which sets the gaps below.
+  // an operation issued at step s has its result in the destination
+  // register for step s + 4, which sets the gaps below
   assign accel_los    = 32'(signed'(accel_sum[32:15]));
   assign velocity_los = 32'(signed'(los_sum[39:15])) - los_rdata;
 
@@ -584,7 +584,7 @@ module trk_proj (
     end
   end
 
-  // Reserved upper halves of the unit vector words are stored as zero. The
+  // reserved upper halves of the unit vector words are stored as zero. The
   // projection only reads the table, so bus data can wait at the memory port.
   always_ff @(posedge clk) begin
     if (bus_req) begin
