@@ -1,4 +1,4 @@
-# settings shared by both levels; TRK_ROOT and TRK_BUILD come from the project's Makefile
+# TRK_ROOT and TRK_BUILD come from the project's Makefile
 export PLATFORM = ihp-sg13g2
 KIT_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -6,8 +6,8 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 # no pad ring at either level
 export LOAD_ADDITIONAL_FILES = 0
 
-# corners: slow for setup, fast for hold, each with the memories' views. Routed wires are
-# extracted once and their capacitance scaled to each corner, as sign-off does.
+# corners, slow for setup and fast for hold
+# routed wires are extracted once and their capacitance scaled to each corner, as sign-off does
 export CORNERS = slow fast
 export WIRE_CAP_SLOW = 1.12
 export WIRE_CAP_FAST = 0.88
@@ -35,7 +35,8 @@ export POST_FLOORPLAN_TCL = $(TRK_ROOT)/flow/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TRK_ROOT)/flow/scan_stitch.tcl
 export PLACE_DENSITY_LB_ADDON = 0.2
 
-# clock tree: port budgets follow the tree, so the SDC is read again before repair
+# clock tree
+# port budgets follow the tree, so the SDC is read again before repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TRK_ROOT)/flow/post_cts.tcl
 export TRK_SDC = $(SDC_FILE)
@@ -47,5 +48,5 @@ export HOLD_SLACK_MARGIN = 0.1
 # the metrics reports trace from test_mode through the clock muxes and never end
 export SKIP_REPORT_METRICS = 1
 
-# fill cells only: decap cells break M1.b
+# fill cells only, because decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

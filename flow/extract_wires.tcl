@@ -1,7 +1,6 @@
-# Routed wires are timed as sign-off extracts them: each cut at the technology LEF's
-# resistance (the database holds a tenth of it), and the rules' wire capacitance scaled to
-# each corner in the SPEF's unit (WIRE_CAP_SLOW, WIRE_CAP_FAST). Extracted for timing alone,
-# the top's spine read 0.5 ns faster than at sign-off.
+# extract routed wires as sign-off does, or the top's spine times 0.5 ns faster than there.
+# Cuts take the technology LEF's resistance again because the database holds a tenth of it,
+# and each corner scales the wire capacitance in the SPEF's unit (WIRE_CAP_SLOW, WIRE_CAP_FAST).
 proc extract_wires {stem} {
     set tech [ord::get_db_tech]
     set lef [open $::env(TECH_LEF)]

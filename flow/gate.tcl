@@ -1,5 +1,4 @@
-# the flow's own gate on a saved stage: constraints, macros, supplies, routing and slack
-# run once for each sign-off mode, since constraints can't be unloaded
+# run once for each sign-off mode because constraints can't be unloaded
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage $::env(GATE_STAGE)

@@ -1,5 +1,4 @@
-# one mode's constraints of a level, as the timer reads them on the final layout with every
-# corner loaded, so that each port budget gets a reference pin that holds at all three
+# every corner is loaded so that each port budget gets a reference pin that holds at all three
 set level $::env(DESIGN_NAME)
 set mode $::env(HANDOFF_MODE)
 set dir $::env(HANDOFF_DIR)
@@ -20,8 +19,8 @@ set ::clock_tree_built 1
 read_sdc constraints/${level}_$mode.sdc
 write_sdc $dir/${level}_$mode.sdc
 
-# The writer ties each port driver to the slow library. The project's constraints name the
-# cell alone, so the library is taken out again, and each corner finds its own buf_4.
+# drop the slow library that the writer adds to each port driver, so that every corner
+# finds its own buf_4 as with the project's constraints
 set file [open $dir/${level}_$mode.sdc]
 set text [read $file]
 close $file

@@ -1,10 +1,9 @@
-# netlists and parasitics of one level for the hand-off, from its final database
 set level $::env(DESIGN_NAME)
 set dir $::env(HANDOFF_DIR)
 read_db $::env(HANDOFF_ODB)
 
-# netlists: for timing without the filler cells, for layout checks with them and the supplies
-# The antenna diodes stay in the timing netlist because the parasitics name their pins.
+# netlists for timing and for layout checks
+# antenna diodes stay in the timing netlist because the parasitics name their pins
 set fillers {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
@@ -20,8 +19,8 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $fillers $dir/$level.v
 write_verilog -include_pwr_gnd $dir/${level}_pwr.v
 
-# The flow's wire settings leave a tenth of the kit's via resistance in the database, so the
-# cut layers take their resistance from the technology LEF again before extraction.
+# restore the cut resistance from the technology LEF before extraction, because the flow's
+# wire settings leave a tenth of the kit's via resistance in the database
 set tech [ord::get_db_tech]
 set lef [open $::env(TECH_LEF)]
 set layer ""
@@ -43,9 +42,8 @@ define_process_corner -ext_model_index 0 typ
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $dir/${level}_typ.spef
 
-# The kit has one calibrated rule set. The slow and fast corners take the typical extraction
-# with its capacitance scaled by 1.12 and 0.88 in the SPEF's unit line, the spread that
-# sign-off's own parasitics carry.
+# the kit has one calibrated rule set. The slow and fast corners scale the typical
+# capacitance by 1.12 and 0.88 in the SPEF's unit line, the spread of sign-off's parasitics.
 foreach {corner scale} {slow 1.12 fast 0.88} {
     set in [open $dir/${level}_typ.spef]
     set out [open $dir/${level}_$corner.spef w]

@@ -1,4 +1,3 @@
-# antenna values on the signal pins of the partition's LEF, from the routed database
 read_db $::env(RESULTS_DIR)/$::env(VIEW_STAGE).odb
 set block [ord::get_db_block]
 set lef $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
@@ -130,7 +129,7 @@ foreach layer [$tech getLayers] {
     }
 }
 
-# Each level from the port's upward is made in turn. At each, the port's metal on that level is
+# each level from the port's upward is made in turn. At each, the port's metal on that level is
 # what joins the port through the levels made so far, and a cell pin counts from the first
 # level at which it joins, since the top's wire is judged against what the port then reaches.
 set lines [dict create]

@@ -1,4 +1,3 @@
-# timing and size of a saved stage, and its DEF for the picture
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(REPORT_STAGE)
 load_design $stage.odb $stage.sdc

@@ -1,5 +1,4 @@
-# a picture of a placed or routed level, from its DEF; supply nets are left out so that cells,
-# memories and pins show
+# supply nets are hidden so that cells, memories and pins show
 foreach lef $::env(IMAGE_LEFS) {
     read_lef $lef
 }

@@ -1,8 +1,3 @@
-# scan chains stitched by place after a first global placement
-# order in a chain: pclk flops, a lockup latch, clk flops; falling-edge clk flops (the memory
-# input registers) start the chains that hold them. A flop whose output feeds only the data
-# input of the next flop of its domain (a synchronizer's first stage, a pipeline) is followed
-# by that flop, so no chain ends on such a stage and no scan path is added to it.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -82,6 +77,9 @@ dict for {name inst} $flops {
 }
 
 # follow-on links inside a domain
+# a flop whose output feeds only the data input of the next flop of its domain (a
+# synchronizer's first stage, a pipeline) is followed by that flop in its chain, so that no
+# chain ends on such a stage and no scan path is added to it
 set next_of {}
 set has_previous {}
 dict for {name inst} $flops {
@@ -215,8 +213,10 @@ foreach part $partitions {
     }
 }
 
-# own chains: pclk first, then falling-edge flops, each class starting a chain of its own,
-# then rising-edge clk flops in place order fill every chain to the same length
+# own chains
+# pclk flops come first, then falling-edge clk flops (the memory input registers), each class
+# starting a chain of its own. Rising-edge clk flops in place order then fill every chain to
+# the same length.
 set total 0
 dict for {name inst} $flops {
     incr total
@@ -327,7 +327,7 @@ foreach item $partition_chains {
     }
     ::scan_connect_input [$first findITerm SCD] $source_net
 
-    # A partition chain may start with falling-edge memory registers, which would take the
+    # a partition chain may start with falling-edge memory registers, which would take the
     # spine flop's new bit in the same clock pulse and leave the chain one bit short. A latch
     # open while the clock is low holds the spine flop's bit until the falling edge.
     set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] scan_lockup_$chain]

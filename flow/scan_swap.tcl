@@ -1,5 +1,4 @@
-# scan flops: every flip-flop becomes its scan twin, with SCE on scan_en and SCD left open
-# until the chains are stitched by place
+# SCD stays open until the chains are stitched after the first global placement
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -37,8 +36,8 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
-# clock gates that synthesis added have their test enable tied low; they must open in shift too.
-# The RTL's own gates keep their test enable, which scan_en already drives through logic.
+# clock gates that synthesis added have their test enable tied low, but they must open in
+# shift too. The RTL's own gates keep their test enable, which scan_en drives through logic.
 proc ::scan_tied {net} {
     if {$net eq "NULL"} {
         return 1
@@ -66,7 +65,8 @@ foreach inst $gates {
         dict set ties [$net getName] $net
     }
 }
-# tie cells left without a load go
+
+# unloaded tie cells
 dict for {name net} $ties {
     if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
         odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]

@@ -3,16 +3,16 @@ export DESIGN_NICKNAME = trk_part
 MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist
 include $(TRK_ROOT)/flow/common.mk
 
-# outline from the area at the target utilization, in the plan's proportion (1600 x 900 um),
-# and no narrower than the three memories with their channels. The plan starts at 62%. The
-# partition routed clean at 70, 76 and 82% (runs p11 to p13), but the global route's overflow
-# doubled from 76 to 82% and setup slack fell to 0.5 ns, so it is packed to 80%.
+# outline from the area at the target utilization, in a 1600 x 900 um proportion, and no
+# narrower than the three memories with their channels. The partition routed clean at 70, 76
+# and 82% (runs p11 to p13), but from 76 to 82% the global route's overflow doubled and setup
+# slack fell to 0.5 ns, so it is packed to 80%.
 export PART_UTILIZATION = 0.80
 export PART_ASPECT = 1.78
 export PART_MIN_CHANNEL = 80
 export FOOTPRINT_TCL = $(TRK_ROOT)/flow/trk_part/floorplan.tcl
 export PDN_TCL = $(TRK_ROOT)/flow/trk_part/pdn.tcl
 
-# routing: Metal1 to Metal5; TopMetal1 carries the grid only
+# routing: signals up to Metal5, TopMetal1 for the grid
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

@@ -1,5 +1,3 @@
-# partition floorplan: outline from the synthesized area, memories along the south edge,
-# pins on the north edge
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site_w 0.48
@@ -32,9 +30,9 @@ set master [[$block findInst [lindex $memories 0]] getMaster]
 set mem_w [expr {[$master getHeight] / double($dbu)}]
 set mem_h [expr {[$master getWidth] / double($dbu)}]
 
-# Each memory's pins face a channel of standard cells to its east, which holds its wrapper
-# registers and carries its signals north. The core keeps the plan's proportion (height over
-# width) unless the memories and channels of at least PART_MIN_CHANNEL need it wider.
+# each memory's pins face a channel of standard cells to its east, which holds its wrapper
+# registers and carries its signals north. The core keeps PART_ASPECT (height over width)
+# unless the memories and channels of at least PART_MIN_CHANNEL need it wider.
 set halo [lindex $::env(MACRO_PLACE_HALO) 0]
 set keepout [expr {(3 * $mem_w + 5 * $halo) * ($mem_h + $halo)}]
 set free_area [expr {$cell_area / $::env(PART_UTILIZATION)}]
@@ -56,9 +54,10 @@ initialize_floorplan -site CoreSite \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_w}] [expr {$margin_y + $core_h}]]
 source $::env(MAKE_TRACKS)
 
-# memories, west to east in name order. Turned by R90, each signal pin is a 0.26 um square of
-# Metal2 at the east edge, which the router reaches only along a Metal2 track through it: the
-# east edge is set 0.13 um past a track (the 0.48 um grid), so every pin has one at its middle.
+# memories, west to east in name order
+# turned by R90, each signal pin is a 0.26 um Metal2 square at the east edge, which the router
+# reaches only along a Metal2 track through it. The east edge is set 0.13 um past a track of
+# the 0.48 um grid so that every pin has a track at its middle.
 set x $margin_x
 foreach name $memories {
     set inst [$block findInst $name]
@@ -69,7 +68,6 @@ foreach name $memories {
 }
 
 # pins on the north edge, grouped by bus, clk in the middle
-# west of clk: scan in, command bus, static controls, sample bus; east: result bus, scan out
 set pin_pitch 3.84
 set group_gap 11.52
 set west_groups {scan_in* {cmd_ready cmd_valid} cmd_data* {part_id* rst_n test_mode scan_en} {smp_mark smp_valid} smp_data*}

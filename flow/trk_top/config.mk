@@ -27,8 +27,9 @@ export POST_CTS_TCL = $(TRK_ROOT)/flow/trk_top/post_cts.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
-# repair margins: sign-off extracts the slow corner with 12% more wire capacitance than the
-# flow's nominal rules, which left a weak gate on a long spine wire 0.1 ns short
+# repair margins
+# sign-off extracts the slow corner with 12% more wire capacitance than the flow's nominal
+# rules, which left a weak gate on a long spine wire 0.1 ns short
 export CAP_MARGIN = 15
 export SLEW_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0.15

@@ -1,9 +1,6 @@
-# slew, capacitance, setup and hold repair on the detailed routes
-# Global routing estimates let the spine's merge logic pass with slack to spare, but the
-# extracted routes miss: that logic is spread along the strip, and weak gates drive routes of
-# a millimetre whose slew the estimates understate. The last violations are repaired here on
-# extracted wires, and only the nets of the cells that changed are routed again. The database
-# before this step is kept.
+# the spine's merge logic passes on global routing estimates but misses on the extracted
+# routes, because it is spread along the strip and weak gates drive routes of a millimetre
+# whose slew the estimates understate. Only the nets of the cells that change are routed again.
 set block [ord::get_db_block]
 write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
 
@@ -62,11 +59,10 @@ proc route_changed {placed nets} {
 set placed [placed_cells]
 global_route -start_incremental
 
-# The repair's own wire estimates still let a gate drive 2.7 mm of route at 3.6 ns of slew,
-# and it cuts no routed net for length. Long signal nets lose their routes, so that the
-# repair cuts them into lengths the kit's buffers drive at a clean edge. Clock nets keep
-# theirs: scan_clk's wire to the clk mux, buffered by the tree step, was otherwise buffered
-# again as data and put the shift trees 0.9 ns apart.
+# unroute long signal nets so that the repair cuts them into lengths the kit's buffers drive
+# at a clean edge. The repair's own estimates let a gate drive 2.7 mm of route at 3.6 ns of slew,
+# and it cuts no routed net for length. Clock nets keep their routes because scan_clk's wire
+# to the clk mux was otherwise buffered again as data and put the shift trees 0.9 ns apart.
 set clock_nets {}
 foreach net [sta::find_all_clk_nets] {
     dict set clock_nets [get_full_name $net] 1
@@ -88,8 +84,8 @@ foreach net [$block getNets] {
 utl::info FLW 953 "eco: [dict size $long_nets] nets longer than $::env(ECO_MAX_WIRE_LENGTH) um unrouted for repair,\
     [dict size $clock_nets] clock nets kept"
 
-# Buffers stay and pins keep their nets, so a net is changed only through a cell that was
-# added, resized or moved, or where its route was taken above.
+# buffers stay and pins keep their nets, so a net changes only through a cell that was
+# added, resized or moved, or where its route was taken above
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
     -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $eco_margin -few_cells -skip_buffer_removal -skip_pin_swap \

@@ -1,7 +1,3 @@
-# top floorplan: an L inside a rectangular die. The bottom leg holds the four partitions in a
-# row under the spine strip; the upright at the left holds the top logic with its memories on
-# its outer edges. The notch at the upper right, where the ADC/AGC sits, is closed to cells
-# and wires.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -56,8 +52,8 @@ set table_long [expr {[$table_master getWidth] / double($dbu)}]
 set table_short [expr {[$table_master getHeight] / double($dbu)}]
 set halo [lindex $::env(MACRO_PLACE_HALO) 0]
 
-# bottom leg: a margin for the TopMetal2 supply bus under the partitions' south ends, the
-# partitions with channels between them, then the spine strip
+# bottom leg, with a margin for the TopMetal2 supply bus under the partitions' south ends,
+# the partitions with channels between them, and the spine strip
 set channel [snap_up $::env(TOP_CHANNEL) $site_w]
 set spine_h [snap_up $::env(TOP_SPINE_HEIGHT) $row_h]
 set margin_x [expr {10 * $site_w}]
@@ -65,8 +61,8 @@ set margin_y [expr {2 * $row_h}]
 set leg_w [expr {4 * $part_w + 3 * $channel}]
 set spine_y [snap_up [expr {$margin_y + $part_h + $halo}] $row_h]
 
-# upright: the 512x64 memory and the 256x32 table side by side along the north edge, pins
-# facing south; one 512x64 down each of the west and east edges below them, pins facing in
+# upright, with a 512x64 memory and the 256x32 table side by side along the north edge, pins
+# facing south, and one 512x64 down each of the west and east edges below them, pins facing in
 set upright_w [snap_up [expr {$buffer_long + $table_long + 3 * $halo}] $site_w]
 set upright_keepout [expr {($buffer_long + $halo) * ($buffer_short + $halo)
     + ($table_long + 2 * $halo) * ($table_short + $halo)
@@ -95,7 +91,7 @@ initialize_floorplan -site CoreSite \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_w}] $core_top]
 source $::env(MAKE_TRACKS)
 
-# the notch: no cells and no wires
+# notch for the ADC/AGC, closed to cells and wires
 set notch [list [um $notch_x] [um $notch_y] [um $die_w] [um $die_h]]
 odb::dbBlockage_create $block {*}$notch
 foreach layer [[ord::get_db_tech] getLayers] {
@@ -104,12 +100,12 @@ foreach layer [[ord::get_db_tech] getLayers] {
     }
 }
 
-# The leg's top row under the notch takes no cells: its upper rail lies on the notch's edge,
-# where the grid's straps stop short of the notch's obstruction, and it would be fed only
-# along the rail from the upright.
+# the leg's top row under the notch takes no cells, because its upper rail lies on the notch's
+# edge where the grid's straps stop short of the obstruction. It would be fed only along the
+# rail from the upright.
 odb::dbBlockage_create $block [um $notch_x] [um [expr {$notch_y - $row_h}]] [um $die_w] [um $notch_y]
 
-# the partition row takes no cells: its channels carry supply risers only
+# the partition row takes no cells, and its channels carry supply risers only
 odb::dbBlockage_create $block [um $margin_x] [um $margin_y] [um [expr {$margin_x + $core_w}]] [um $spine_y]
 
 # partitions, u_part0 at the left

@@ -26,20 +26,20 @@ set core_h [expr {[$core dy] / double($dbu)}]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
-# TopMetal1 pairs, 6 um straps 4 um apart, over the spine and the upright, on the pitch
-# nearest 40 um that divides the partition pitch (to 0.01 um). One pair then falls in the middle of every
-# channel, where it is a riser from the bottom bus to the spine. Over the partitions their own
-# TopMetal1 stands. Offsets here give a strap's centre.
+# TopMetal1 pairs of 6 um straps 4 um apart over the spine and the upright, on the pitch
+# nearest 40 um that divides the partition pitch (to 0.01 um). One pair then falls in the
+# middle of every channel as a riser from the bottom bus to the spine. Over the partitions
+# their own TopMetal1 stands. Offsets here give a strap's centre.
 set part_pitch [expr {([$second xMin] - [$first xMin]) / double($dbu)}]
 set pair_pitch [expr {round($part_pitch / round($part_pitch / 40.0) * 100.0) / 100.0}]
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -spacing 4.0 -pitch $pair_pitch \
     -offset [expr {fmod($channel_middle - 5.0, $pair_pitch)}]
 
-# TopMetal2: the bus along the bottom edge under the partitions' south ends, where the taps
-# are, then wide straps on a 40 um pitch over the whole core. Over the partitions they meet
-# every partition strap, so the partitions' 96 TopMetal1 straps a rail and the channel
-# risers feed the spine from the bus along its whole length, not along 4 mm of spine from
-# the upright's tap. TopMetal2 carries no signals.
+# TopMetal2 bus along the bottom edge under the partitions' south ends, where the taps are,
+# then wide straps on a 40 um pitch over the whole core. These meet every partition strap, so
+# the partitions' 96 TopMetal1 straps a rail and the channel risers feed the spine from the
+# bus along its whole length, not along 4 mm of spine from the upright's tap. TopMetal2
+# carries no signals.
 add_pdn_stripe -grid core -layer TopMetal2 -width 20.0 -spacing 4.0 -pitch [expr {2 * $core_h}] -offset 10.5 -number_of_straps 2
 set above 60.0
 add_pdn_stripe -grid core -layer TopMetal2 -width 14.0 -spacing 6.0 -pitch 40.0 -offset $above \
@@ -47,18 +47,18 @@ add_pdn_stripe -grid core -layer TopMetal2 -width 14.0 -spacing 6.0 -pitch 40.0 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
-# partitions: their TopMetal1 straps meet every TopMetal2 strap over them
+# partition straps meet every TopMetal2 strap over them
 define_pdn_grid -name partitions -macro -cells trk_part -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
-# memories upright (R0, MX): Metal4 supply pins run north to south, crossed by Metal5 straps
+# upright memories (R0, MX), with Metal4 supply pins north to south under Metal5 straps
 define_pdn_grid -name memories_flat -macro -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} \
     -orient {R0 MX MY R180} -voltage_domains CORE
 add_pdn_stripe -grid memories_flat -layer Metal5 -width 2.0 -spacing 2.0 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid memories_flat -layers {Metal4 Metal5}
 add_pdn_connect -grid memories_flat -layers {Metal5 TopMetal1}
 
-# memories turned (R90, R270): their pins run east to west under the TopMetal1 straps
+# turned memories (R90, R270), with pins east to west under the TopMetal1 straps
 define_pdn_grid -name memories_turned -macro -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} \
     -orient {R90 R270 MXR90 MYR90} -voltage_domains CORE
 add_pdn_connect -grid memories_turned -layers {Metal4 TopMetal1}

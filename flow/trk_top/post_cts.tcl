@@ -50,17 +50,17 @@ proc worst_gap {gaps} {
 }
 
 # scan_clk to both muxes
-# scan_clk reaches the clk mux, beside the clk port, over a long wire that placement buffered
-# as data, since the clock is declared only once the trees are built. Buffered as a clock net,
-# its delay follows the trees' delays across corners more closely.
+# scan_clk reaches the clk mux beside the clk port over a long wire that placement buffered
+# as data, because the clock is declared only once the trees are built. Buffered as a clock
+# net, its delay follows the trees' delays across corners more closely.
 repair_clock_nets
 estimate_parasitics -placement
 
 # pclk tree matched to the clk tree in shift
-# The clk tree is balanced to the partitions' internal insertion, so under scan_clk it reaches
-# the top's registers about 2 ns after the pclk tree. Delay cells go into the pclk tree's root
-# net, behind its mux, which is kept as it is, one at a time while they bring the two means
-# closer at every corner.
+# the clk tree is balanced to the partitions' internal insertion, so under scan_clk it reaches
+# the top's registers about 2 ns after the pclk tree. Delay cells go one at a time into the
+# pclk root net behind its kept mux, for as long as they bring the two means closer at every
+# corner.
 set block [ord::get_db_block]
 set root ""
 foreach iterm [[[$block findBTerm pclk] getNet] getITerms] {

@@ -1,8 +1,8 @@
 # clock muxes
-# The clk and pclk trees start at the test-mode mux behind each port, so both muxes are kept
-# as synthesized: left free, the tree builder sized the pclk mux down and copied it. The placer
-# leaves the clk mux near the test inputs on the west edge, so it is first moved beside the clk
-# port, where the tree builder would otherwise have moved it.
+# the clk and pclk trees start at the test-mode mux behind each port, so both muxes are kept
+# as synthesized. Left free, the tree builder sized the pclk mux down and copied it. The clk
+# mux is first moved beside the clk port, because placement leaves it near the test inputs on
+# the west edge and the tree builder would otherwise move it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach port {clk pclk} {
