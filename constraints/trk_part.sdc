@@ -1,6 +1,5 @@
-# modes: func and shift (set by the mode's own file, or SIGNOFF_MODE); flow when neither is set,
-# which leaves test_mode and scan_en free and untimed, so that scan paths are timed and repaired
-# with the functional ones
+# the flow sets no mode, which leaves test_mode and scan_en free and untimed so that scan
+# paths are timed and repaired with the functional ones
 set mode flow
 if {[info exists ::trk_mode]} {
     set mode $::trk_mode
@@ -48,7 +47,7 @@ if {![info exists ::env(TRK_VIEW)]} {
 set_load 0.02 [all_outputs]
 
 # boundary buses
-# Every partition signal is registered here and at a spine register in the strip above the
+# every partition signal is registered here and at a spine register in the strip above the
 # north edge, so the path between them is two register stages and the wire across the edge.
 # The spine side takes 40% of the period and the partition side the rest. In shift mode every
 # port gets a quarter of the shift period.
@@ -63,9 +62,9 @@ set_output_delay {*}$outside -max [expr {$share * $period}] $bus_outputs
 set_output_delay {*}$outside -min 0.0 $bus_outputs
 
 # scan ports
-# Each chain starts at a falling-edge memory input register on the south edge, half a cycle
-# from the north pins, so the scan ports take a quarter of the period in every mode, as at
-# the top.
+# each chain starts at a falling-edge memory input register on the south edge, half a cycle
+# from the north pins, so the scan ports take a quarter of the period in every mode as at the
+# top
 set scan_share 0.25
 set_input_delay {*}$outside -max [expr {$scan_share * $period}] [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
@@ -82,8 +81,8 @@ set_false_path -hold -from [get_ports rst_n]
 if {$mode ne "shift"} {
     set history_macros [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"]
     set history_clocks [get_pins -of_objects $history_macros -filter "direction == input && name == A_CLK"]
-    # The 512x64 wrapper issues at most one access every two cycles and holds address and
-    # enables for both (its assertion checks this), so A_DOUT is captured on the second edge.
+    # the 512x64 wrapper issues at most one access every two cycles and holds address and
+    # enables for both (its assertion checks this), so A_DOUT is captured on the second edge
     set_multicycle_path -setup 2 -from $history_clocks
     # hold stays at the launch edge of the two-cycle read
     set_multicycle_path -hold 1 -from $history_clocks

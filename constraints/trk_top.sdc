@@ -1,6 +1,5 @@
-# modes: func and shift (set by the mode's own file, or SIGNOFF_MODE); flow when neither is set,
-# which leaves test_mode and scan_en free and untimed, so that scan paths are timed and repaired
-# with the functional ones
+# the flow sets no mode, which leaves test_mode and scan_en free and untimed so that scan
+# paths are timed and repaired with the functional ones
 set mode flow
 if {[info exists ::trk_mode]} {
     set mode $::trk_mode
@@ -26,7 +25,7 @@ if {$mode eq "shift"} {
     set main_clock clk
     set apb_clock pclk
     if {$scan_timed} {
-        # Once the trees are built the flow also times scan_clk through both muxes, so that
+        # once the trees are built the flow also times scan_clk through both muxes, so that
         # hold between the pclk and clk trees in shift is repaired with the functional paths.
         # The muxes never pass scan_clk and a functional clock at the same time.
         create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
@@ -108,7 +107,7 @@ if {$mode ne "shift"} {
     # resets
     # rst_n and prst_n are asserted asynchronously and released through a synchronizer in each
     # domain, so each gets a bound within one period of its domain. The bounds name the
-    # functional clocks because in the flow both ports are timed against scan_clk as well.
+    # functional clocks because the flow also times both ports against scan_clk.
     set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks {clk pclk}] $period
     set_false_path -hold -from [get_ports rst_n] -to [get_clocks {clk pclk}]
     set_max_delay -ignore_clock_latency -from [get_ports prst_n] -to [get_clocks {clk pclk}] $apb_period
@@ -117,12 +116,12 @@ if {$mode ne "shift"} {
 
 if {$mode eq "shift" || $scan_timed} {
     # every port a quarter of the shift period
-    # In the flow these budgets stand beside the functional ones, so that port hold in shift
+    # in the flow these budgets stand beside the functional ones, so that port hold in shift
     # is repaired too. The reset synchronizers are bypassed in shift mode and the tester drives
-    # rst_n and prst_n in step with scan_clk like every other port, so both take the same
-    # budget and keep their hold and removal checks. This also times the partitions' rst_n
-    # pins, which their func-mode views check against the partition's clk, and the first stage
-    # of u_apb.u_pclk_live_sync, which the pclk reset bypass feeds from prst_n.
+    # rst_n and prst_n in step with scan_clk, so both take the same budget as every other port
+    # and keep their hold and removal checks. This also times the partitions' rst_n pins, which
+    # their func-mode views check against the partition's clk, and the first stage of
+    # u_apb.u_pclk_live_sync, which the pclk reset bypass feeds from prst_n.
     set shift_inputs [list $sample_inputs $prediction_inputs $measurement_inputs $apb_inputs $scan_inputs $resets]
     set shift_outputs [list $prediction_outputs $measurement_outputs $apb_outputs $scan_outputs]
     set shift_outside $outside
@@ -143,22 +142,22 @@ if {$mode eq "shift" || $scan_timed} {
 if {$mode ne "shift"} {
     # clock domain crossings
     # APB requests, their held address and data, and the reset copy cross from pclk into clk
-    # through the handshake synchronizers; the data must settle within one clk period of the
+    # through the handshake synchronizers. The data must settle within one clk period of the
     # request toggle, which the synchronizer then delays by two clk cycles.
     set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $period
-    # hold across the asynchronous boundary has no meaning; the bound above stays
+    # hold is meaningless across the asynchronous boundary
     set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-    # Read data and acknowledges cross back from clk into pclk the same way, held until the
-    # pclk side has seen the synchronized toggle.
+    # read data and acknowledges cross back from clk into pclk the same way, held until the
+    # pclk side has seen the synchronized toggle
     set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $period
-    # hold across the asynchronous boundary has no meaning; the bound above stays
+    # hold is meaningless across the asynchronous boundary
     set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
     # memories
     set buffer_macros [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"]
     set buffer_clocks [get_pins -of_objects $buffer_macros -filter "direction == input && name == A_CLK"]
-    # The 512x64 wrapper issues at most one access every two cycles and holds address and
-    # enables for both (its assertion checks this), so A_DOUT is captured on the second edge.
+    # the 512x64 wrapper issues at most one access every two cycles and holds address and
+    # enables for both (its assertion checks this), so A_DOUT is captured on the second edge
     set_multicycle_path -setup 2 -from $buffer_clocks
     # hold stays at the launch edge of the two-cycle read
     set_multicycle_path -hold 1 -from $buffer_clocks
