@@ -1,5 +1,4 @@
-# Holds a placed level and its flow settings to the floorplan and scan targets of the plan.
-# Run in the layout tool: CHECK_LEVEL=trk_part CHECK_ODB=... CHECK_CONFIG=... TOOL -exit this
+# run in the layout tool: CHECK_LEVEL=trk_part CHECK_ODB=... CHECK_CONFIG=... TOOL -exit this
 set failures 0
 proc fail {text} {
     global failures

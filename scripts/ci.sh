@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# what every landing must pass: sign-off's function checks at both levels, the flow at full
-# size to its last stage with its gate, equivalence, the early sign-off and the floorplan check
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

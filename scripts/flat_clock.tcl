@@ -47,9 +47,9 @@ proc active_transition {pin} {
     return [dict get $transitions $name]
 }
 
-# Latency of a transition at a pin, early and late, counted from the clock edge that
-# launches it. The falling edge is taken at half the period, because every clock of the
-# top's SDC has the default waveform.
+# latency of a transition at a pin, early and late, from the clock edge that launches it
+# the falling edge is taken at half the period because every clock of the top's SDC has the
+# default waveform
 proc latency {pin clock transition} {
     set period [get_property [get_clocks $clock] period]
     sta::redirect_string_begin

@@ -98,8 +98,8 @@ foreach netlist [list $part_netlist $top_netlist] {
     }
 }
 
-# A mode is loaded by linking afresh, because constraints can't be unloaded, and linking
-# drops the parasitics too, so they are read again each time.
+# a mode is loaded by linking afresh because constraints can't be unloaded. Linking drops
+# the parasitics too, so they are read again each time.
 proc load_mode {mode} {
     global top_spef part_spef parts sdc_files
     if {![dict exists $sdc_files $mode]} {

@@ -1,8 +1,6 @@
 #!/usr/bin/env bash
-# Reads each hand-off view back once, in the tool that takes it, and fails on a missing view,
-# a read error, a failed check or any warning while reading.
-# Usage: LAYOUT_SCRIPT='...' KIT_DIR=... SRAM_DIR=... scripts/handoff_check.sh HANDOFF_DIR LOG_DIR
-# HANDOFF_ONLY, a regular expression, runs only the sessions whose names it matches.
+# usage: LAYOUT_SCRIPT='...' KIT_DIR=... SRAM_DIR=... scripts/handoff_check.sh HANDOFF_DIR LOG_DIR
+# HANDOFF_ONLY, a regular expression, runs only the sessions whose names it matches
 set -uo pipefail
 cd "$(dirname "$0")/.."
 dir=${1:?hand-off folder}

@@ -1,6 +1,5 @@
-# one read-back of the hand-off views, as the tool that takes them reads them
-# HANDOFF_CHECK: abstract, database, supplies or timing; HANDOFF_LEVEL, and HANDOFF_MODE and
-# HANDOFF_CORNER for timing
+# HANDOFF_CHECK is abstract, database, supplies or timing, and a timing check also takes
+# HANDOFF_MODE and HANDOFF_CORNER
 set check $::env(HANDOFF_CHECK)
 set dir $::env(HANDOFF_DIR)
 set level [expr {[info exists ::env(HANDOFF_LEVEL)] ? $::env(HANDOFF_LEVEL) : "trk_part"}]

@@ -1,5 +1,3 @@
-# read-back of one level's GDS in KLayout: one top cell of the level's name, with its
-# partitions and memories as cells of their own, and the partition's outline as in its LEF
 import re
 import sys
 

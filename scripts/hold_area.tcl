@@ -1,6 +1,5 @@
-# Hold-buffer area of one routed level against 2% of its standard-cell area.
-# Run in the layout tool: HOLD_LEVEL=trk_part HOLD_ODB=... HOLD_LOGS=... TOOL -exit this
-# The hold repair names every buffer it inserts hold<N>. HOLD_LOGS is the level's folder of
+# run in the layout tool: HOLD_LEVEL=trk_part HOLD_ODB=... HOLD_LOGS=... TOOL -exit this
+# the hold repair names every buffer it inserts hold<N>. HOLD_LOGS is the level's folder of
 # flow logs, whose repair messages must count as many hold buffers as the database holds.
 set limit_pct 2.0
 

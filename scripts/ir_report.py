@@ -245,8 +245,9 @@ def main():
                 figures[level, net] = {"drop": drop, "volts": volts, "name": name, "x": x, "y": y,
                                        "report": report_path, "voltages": runs[level] / "ir" / f"{net}.voltage.csv"}
 
-                # against the sign-off report and voltage file; the report gives mV to 3 figures and
-                # percent to 5, so millivolts are compared through the percentage
+                # against the sign-off report and voltage file
+                # the report gives mV to 3 figures and percent to 5, so millivolts are compared
+                # through the percentage
                 reference = args.scale * pct * volts / 100
                 figures[level, net]["reference"] = reference
                 disagree(f"{level} {net} drop at {args.scale} x, mV", 1000 * drop, 1000 * reference)

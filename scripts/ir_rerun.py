@@ -1,6 +1,5 @@
-# The static IR analysis of one supply net of a signed-off level, again with every instance
-# power times --scale. The sign-off run's ir/NET.tcl is read as data, never run.
-#   TOOL -python -exit ir_rerun.py --run build/signoff/trk_top --net VDD --scale 1.25 --out DIR
+# usage: TOOL -python -exit ir_rerun.py --run build/signoff/trk_top --net VDD --scale 1.25 --out DIR
+# the sign-off run's ir/NET.tcl is read as data, never run
 import argparse
 import math
 import pathlib
@@ -173,8 +172,8 @@ def main():
         print(f"{verdict}: FAIL {len(watts) - powered} of the {len(watts)} powered instances are not in the database")
         return 1
 
-    # The net's block pins become plain wires and the feed points its only pin, so that the
-    # solver feeds the grid at the sources alone, as sign-off does.
+    # the net's block pins become plain wires and the feed points its only pin, so that the
+    # solver feeds the grid at the sources alone as sign-off does
     net = block.findNet(args.net)
     if net is None:
         print(f"{verdict}: FAIL no net {args.net}")

@@ -1,6 +1,5 @@
 #!/bin/bash
-# Resets trk_top in a four-state simulation and fails if a control output is unknown.
-# RESET_X_TOP replaces rtl/trk_top.sv, and RESET_X_SEED sets the seed.
+# RESET_X_TOP replaces rtl/trk_top.sv, and RESET_X_SEED sets the seed
 set -euo pipefail
 root="$(cd "$(dirname "$0")/.." && pwd)"
 work="$root/build/reset_x"

@@ -1,7 +1,4 @@
 #!/bin/bash
-# Shifts a marker and random data through every scan chain of a level's routed netlist, and
-# fails unless each chain carries them from scan_in[k] to scan_out[k] unchanged in exactly the
-# number of cycles that the netlist's own chain gives. LEVEL is trk_part or trk_top.
 # SCAN_SHIFT_PART and SCAN_SHIFT_TOP replace the two routed netlists, SCAN_SHIFT_WORK the work
 # folder, SCAN_SHIFT_SEED the seed and SCAN_SHIFT_TIMEOUT the simulation's limit in seconds.
 # SCAN_SHIFT_PLUSARGS goes to the testbench (+quiet_clocks holds clk and pclk at the top).
@@ -78,9 +75,9 @@ longest=$(awk -F'\t' '$2 ~ /^[0-9]+$/ && $2 > max { max = $2 } END { print max +
 [ "$longest" -gt 0 ] || longest=4096
 limit=$((longest + longest / 4 + 16))
 
-# flop outputs 0.1 ns after the clock. The cells switch in zero time, so a flop whose clock
-# passes more tree buffers than its neighbour's could take the neighbour's new bit in the same
-# time step; the delay keeps every capture ahead of the change it shifts.
+# flop outputs 0.1 ns after the clock, to keep every capture ahead of the change it shifts.
+# The cells switch in zero time, so a flop whose clock passes more tree buffers than its
+# neighbour's could otherwise take the neighbour's new bit in the same time step.
 sdf="$work/flop_delay.sdf"
 {
   echo "(DELAYFILE"

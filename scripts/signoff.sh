@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
-# make signoff: every level rebuilt from this checkout to GDS, the sign-off command on the
-# partition and then the top, and the project's own checks of the targets that it does not
-# measure. Each step runs whatever the others gave; the summary lists what failed.
+# each step runs on whatever the others gave, and the summary lists what failed
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

@@ -1,5 +1,4 @@
-# Utilization of one routed level and the outline that the plan's 62% would give.
-# Run in the layout tool, the partition first, since the whole outline needs its figures:
+# run in the layout tool, the partition first, since the whole outline needs its figures:
 #   UTIL_LEVEL=trk_part UTIL_ODB=... UTIL_CONFIG=flow/trk_part/config.mk UTIL_FIGURES=FILE TOOL -exit this
 #   UTIL_LEVEL=trk_top UTIL_ODB=... UTIL_CONFIG=flow/trk_top/config.mk UTIL_PART_FIGURES=FILE TOOL -exit this
 set plan 0.62
@@ -126,8 +125,8 @@ for {set i 0} {$i < [llength $xs] - 1} {incr i} {
     }
 }
 
-# outline at the plan's utilization: macros, halos, channels and margins stay as they are,
-# and only the free core grows or shrinks
+# outline at the 62% target, with macros, halos, channels and margins as they are and only
+# the free core grown or shrunk
 set core_area [area $core]
 set free [expr {$core_area - $keepout}]
 set die_area [area $die]
@@ -205,7 +204,7 @@ if {abs($view_area - [dict get $part die_area]) > 1.0} {
     stop [format "the top places %s at %.0f um2, and its database has a die of %.0f um2" [dict get $part block] $view_area [dict get $part die_area]]
 }
 
-# each partition that shrinks or grows to the plan takes the top's outline with it
+# each partition that shrinks or grows to the target takes the top's outline with it
 set whole $outline
 set whole_planned [expr {$planned + $copies * ([dict get $part planned] - [dict get $part die_area])}]
 
