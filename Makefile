@@ -1,12 +1,10 @@
-# Forsythia-TRK build: synthesis, layout to placement and beyond, checks and hand-off views.
-# A stage runs again when the content of its inputs changes (sha256 in build/stamps), not
-# their dates, since a checkout lays every file anew while build/ is kept.
-# THREADS: 8 for one run; use 4 for each level when both run side by side (make -j2 THREADS=4).
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
 BUILD := build
+
+# use 4 threads for each level when both run side by side (make -j2 THREADS=4)
 THREADS ?= 8
 RTL_DIR ?= rtl
 FLOW_HOME ?= /opt/orfs/flow
@@ -31,8 +29,11 @@ TOP_RESULTS = $(call orfs_results,trk_top)
         hold-area utilization ir-sum ir-report reset-x own-cases signoff
 all: place-top
 
-# input stamps: $(call input_stamp,NAME,FILES,STAGES BEFORE,SETTINGS)
-# the settings are the tools' own options for the stage, from tools/tools.mk
+# input stamps
+# a stage runs again when the content of its inputs changes (sha256 in build/stamps), not
+# their dates, because a checkout lays every file anew while build/ is kept. The settings are
+# the tools' own options for the stage, from tools/tools.mk.
+# $(call input_stamp,NAME,FILES,STAGES BEFORE,SETTINGS)
 define input_stamp
 $(BUILD)/stamps/$(1).sha: $(3) FORCE
 	@mkdir -p $$(@D)
@@ -53,7 +54,7 @@ $(BUILD)/trk_top/synth.done: $(BUILD)/stamps/synth-top.sha
 	touch $@
 synth-top: $(BUILD)/trk_top/synth.done
 
-# floorplan and placement; each stage leaves its database (2_floorplan.odb, 3_place.odb)
+# floorplan and placement, leaving 2_floorplan.odb and 3_place.odb
 # $(call place_level,LEVEL)
 define place_level
 	rm -rf $(BUILD)/$(1)/orfs
@@ -75,7 +76,7 @@ $(BUILD)/trk_part/place.done: $(BUILD)/stamps/place-part.sha
 	touch $@
 place-part: $(BUILD)/trk_part/place.done
 
-# clock tree; its database (4_cts.odb) also gives the partition's views
+# clock tree, whose 4_cts.odb also gives the partition's views
 $(BUILD)/trk_part/cts.done: $(BUILD)/trk_part/place.done
 	$(call layout_flow,trk_part) do-cts > $(BUILD)/trk_part/cts.log 2>&1 || { tail -40 $(BUILD)/trk_part/cts.log; exit 1; }
 	cp $(PART_RESULTS)/4_cts.odb $(BUILD)/trk_part/results/
@@ -87,10 +88,10 @@ $(BUILD)/trk_top/cts.done: $(BUILD)/trk_top/place.done
 cts-part: $(BUILD)/trk_part/cts.done
 cts-top: $(BUILD)/trk_top/cts.done
 
-# partition views for the top: a LEF and one Liberty per corner, each corner in a session of
-# its own, from the SDC without its port drivers, after the partition's clock tree so that its
-# clock pin carries the tree's root and its arcs the tree's latency. The LEF's antenna values
-# are read from the routed partition, so the views wait for its routing.
+# partition views for the top, one Liberty per corner in a session of its own
+# the views are written after the partition's clock tree so that its clock pin carries the
+# tree's root and its arcs the tree's latency. They also wait for its routing because the
+# LEF's antenna values are read from the routed partition.
 PART_VIEWS = $(BUILD)/trk_part/views
 $(BUILD)/trk_part/views.done: $(BUILD)/trk_part/cts.done $(BUILD)/trk_part/route.done \
                               flow/write_views.tcl flow/pin_antennas.tcl
@@ -113,7 +114,7 @@ $(BUILD)/trk_top/place.done: $(BUILD)/stamps/place-top.sha
 	touch $@
 place-top: $(BUILD)/trk_top/place.done
 
-# clock tree and routing
+# routing
 # $(call route_level,LEVEL)
 define route_level
 	$(call layout_flow,$(1)) do-route > $(BUILD)/$(1)/route.log 2>&1 || { tail -40 $(BUILD)/$(1)/route.log; exit 1; }
@@ -242,9 +243,8 @@ utilization: $(BUILD)/trk_part/route.done $(BUILD)/trk_top/route.done
 ir-sum:
 	python3 scripts/ir_sum.py --part $(IR_PART_REPORT) --top $(IR_TOP_REPORT)
 
-# each level's static IR analysis again at 1.25 x every instance power, with the drop at the
-# partition pins, the whole block's figure and a drop map per rail; the maps need Debian's
-# python3-pil, which the Python on PATH may lack
+# static IR analysis of each level again at 1.25 times every instance power
+# the drop maps need Debian's python3-pil, which the Python on PATH may lack
 IR_REPORT ?= $(BUILD)/ir_report
 IR_PYTHON ?= /usr/bin/python3
 IR_SCALE := 1.25
@@ -297,8 +297,8 @@ $(BUILD)/trk_top/final.done: $(BUILD)/trk_top/route.done $(BUILD)/trk_part/final
 finish-part: $(BUILD)/trk_part/final.done
 finish-top: $(BUILD)/trk_top/final.done
 
-# hand-off views of both levels from the final layouts, each read back once by the tool that
-# takes it; the partition's LEF and Liberty are those of its views step
+# hand-off views of both levels from the final layouts, each read back once
+# the partition's LEF and Liberty are those of its views step
 HANDOFF = $(BUILD)/handoff
 HANDOFF_LOGS = $(BUILD)/handoff_logs
 # $(call handoff_level,LEVEL)
