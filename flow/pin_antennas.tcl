@@ -21,7 +21,7 @@ proc box_of {object} {
     list [$object xMin] [$object yMin] [$object xMax] [$object yMax]
 }
 
-# wire shapes as {low high box}: a segment lies on one routing level, a via joins two
+# wire shapes as {low high box}, where a segment lies on one routing level and a via joins two
 proc wire_items {net} {
     set items {}
     set wire [$net getWire]

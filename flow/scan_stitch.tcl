@@ -2,7 +2,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# first placement, only for the chains' order; global placement proper starts afresh
+# a first placement orders the chains, and global placement proper starts afresh
 set unplaced 0
 foreach inst [$block getInsts] {
     if {![$inst isPlaced]} {
@@ -119,7 +119,7 @@ dict for {name inst} $flops {
     }
 }
 
-# partitions at the top: each of their chains passes a spine flop on the way in and out
+# partitions at the top, whose chains each pass a spine flop on the way in and out
 set partitions {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [$inst findITerm scan_in\[0\]] ne "NULL"} {
@@ -293,8 +293,8 @@ foreach chain $chains {
     foreach item $chain {
         lassign $item class inst
         if {$previous_class eq "pclk" && $class ne "pclk"} {
-            # the chain leaves pclk for clk: a latch open while pclk is low holds the last pclk
-            # flop's bit through the next rising edge, whatever the skew between the trees
+            # where the chain leaves pclk for clk, a latch open while pclk is low holds the last
+            # pclk flop's bit through the next rising edge, whatever the skew between the trees
             set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] scan_lockup_$index]
             [$latch findITerm D] connect $source_net
             [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]

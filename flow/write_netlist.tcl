@@ -12,8 +12,9 @@ foreach bterm [$block getBTerms] {
 }
 write_verilog $::env(RESULTS_DIR)/$stage.eq.v
 
-# for comparing layout with synthesis: a hardened block's scan inputs join the chains in the
-# layout and are tied in the synthesized netlist, so both copies leave them open
+# copy for comparing layout with synthesis
+# a hardened block's scan inputs join the chains in the layout and are tied in the
+# synthesized netlist, so both copies leave them open
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         foreach iterm [$inst getITerms] {

@@ -26,7 +26,7 @@ if {[llength $memories] != 3} {
     utl::error FLW 901 "expected three memories in the partition, found [llength $memories]"
 }
 set master [[$block findInst [lindex $memories 0]] getMaster]
-# turned by R90: the long edge is upright and the pins face east
+# turned by R90, with the long edge upright and the pins facing east
 set mem_w [expr {[$master getHeight] / double($dbu)}]
 set mem_h [expr {[$master getWidth] / double($dbu)}]
 

@@ -21,7 +21,7 @@ proc placed_cells {} {
     return $placed
 }
 
-# after a repair: unroute the nets of every cell that was added, resized or moved, and the
+# after a repair, unroute the nets of every cell that was added, resized or moved, and the
 # nets given, then route them again
 proc route_changed {placed nets} {
     set changed 0
@@ -95,9 +95,10 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -few_cells
 detailed_placement
 route_changed $placed $long_nets
 
-# second pass: the first pass sized its new buffers on estimated wires, and the routes that
-# they got came out up to a quarter heavier, so slew and capacitance are repaired once more
-# on the extracted routes
+# second pass
+# the first pass sized its new buffers on estimated wires, and the routes that they got came
+# out up to a quarter heavier, so slew and capacitance are repaired once more on the extracted
+# routes
 set placed [placed_cells]
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)

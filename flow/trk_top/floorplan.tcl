@@ -11,7 +11,7 @@ proc um {value} {
     expr {int(round($value * [[ord::get_db_block] getDbUnitsPerMicron]))}
 }
 
-# cells, with flip-flops at the size of their scan twins; partitions and memories
+# cell area with flip-flops at the size of their scan twins, and the partitions and memories
 set cell_area 0.0
 set partitions {}
 set buffers {}
