@@ -61,7 +61,7 @@ switch -- $corner {
     }
 }
 
-# inputs; OUT folders as the full sign-off run leaves them
+# inputs, from the OUT folders as the full sign-off run leaves them
 set part_out [setting FLAT_PART_OUT $root/build/signoff/trk_part]
 set top_out [setting FLAT_TOP_OUT $root/build/signoff/trk_top]
 set part_netlist [setting FLAT_PART_NETLIST $part_out/layout/final.v]

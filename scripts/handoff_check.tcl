@@ -59,7 +59,7 @@ if {$check eq "abstract"} {
         fail "trk_part.lef: class [$master getType], not BLOCK"
     }
 
-    # supply pins with shapes; an antenna area on every input, since the top's router
+    # supply pins with shapes, and an antenna area on every input because the top's router
     # judges the wire into an input only by the gate area that the abstract gives
     set signals {}
     set bare {}
@@ -183,7 +183,7 @@ if {$check eq "abstract"} {
     read_sdc [view ${level}_$mode.sdc]
     read_spef [view ${level}_$corner.spef]
 
-    # every driver with a load annotated; a memory output that nothing reads has no wire
+    # every driver with a load annotated, since a memory output that nothing reads has no wire
     with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
     if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found (\d+) partially unannotated drivers} $annotation -> count listed partial]} {
         puts $annotation

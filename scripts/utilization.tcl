@@ -62,7 +62,7 @@ proc area {box} {
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# standard cells without fill, decap, tap and antenna cells; macros with their halos
+# standard cells without fill, decap, tap and antenna cells, and macros with their halos
 set cell_area 0.0
 set boxes {}
 set hx [expr {round([lindex $halo 0] * $dbu)}]
