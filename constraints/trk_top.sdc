@@ -147,6 +147,7 @@ if {$mode ne "shift"} {
     set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $period
     # hold is meaningless across the asynchronous boundary
     set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
     # read data and acknowledges cross back from clk into pclk the same way, held until the
     # pclk side has seen the synchronized toggle
     set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $period
