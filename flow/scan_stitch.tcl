@@ -38,6 +38,7 @@ foreach inst [$block getInsts] {
         dict set flops [$inst getName] $inst
     }
 }
+
 # a flop's domain: the port its clock pin comes from (through buffers, inverters, clock gates
 # and the clock muxes' functional input), and whether the clock is inverted on the way
 proc ::scan_domain {inst} {

@@ -151,6 +151,7 @@ proc place_row {groups x y dx dy layer} {
         set y [expr {$y + 3 * $dy}]
     }
 }
+
 # the pins lie just below the edge, clear of the notch's routing obstructions
 set middle [snap_up [expr {$margin_x + $leg_w / 2.0}] $site_w]
 set pin_y [expr {$notch_y - 2.0}]
