@@ -127,6 +127,7 @@ foreach blockage [$block getBlockages] {
         lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
+
 # area of the union, clipped to the core, on a 1 um raster of the boxes' edges
 set xs [list [$core xMin] [$core xMax]]
 set ys [list [$core yMin] [$core yMax]]
@@ -221,6 +222,7 @@ if {$level eq "trk_part"} {
             default { fail "[$inst getName] at [$inst getOrient], pins not facing the logic" }
         }
     }
+
     # the notch: a hard blockage and routing obstructions to the upper right corner
     set notch 0
     foreach blockage [$block getBlockages] {
@@ -286,6 +288,7 @@ if {$level eq "trk_part"} {
     set third [expr {($row_right - $row_left) / 3}]
     need {$clk_x > $row_left + $third && $clk_x < $row_right - $third} "clk above the middle of the partition row"
 }
+
 # buses: the bits of each bus lie next to each other, in order
 foreach bus {cmd_data res_data smp_data pred_data meas_data apb_paddr apb_pwdata apb_prdata scan_in scan_out} {
     set bits [lsort -integer [lmap name [dict keys $where] { if {[regexp "^${bus}\\\[(\[0-9\]+)\\\]\$" $name -> bit]} { set bit } else { continue } }]]
