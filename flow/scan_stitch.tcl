@@ -1,13 +1,8 @@
-# scan chains stitched by place after a first global placement
-# order in a chain: pclk flops, a lockup latch, clk flops; falling-edge clk flops (the memory
-# input registers) start the chains that hold them. A flop whose output feeds only the data
-# input of the next flop of its domain (a synchronizer's first stage, a pipeline) is followed
-# by that flop, so no chain ends on such a stage and no scan path is added to it.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# first placement, only for the chains' order; global placement proper starts afresh
+# a first placement orders the chains, and global placement proper starts afresh
 set unplaced 0
 foreach inst [$block getInsts] {
     if {![$inst isPlaced]} {
@@ -43,6 +38,7 @@ foreach inst [$block getInsts] {
         dict set flops [$inst getName] $inst
     }
 }
+
 # a flop's domain: the port its clock pin comes from (through buffers, inverters, clock gates
 # and the clock muxes' functional input), and whether the clock is inverted on the way
 proc ::scan_domain {inst} {
@@ -82,6 +78,9 @@ dict for {name inst} $flops {
 }
 
 # follow-on links inside a domain
+# a flop whose output feeds only the data input of the next flop of its domain (a
+# synchronizer's first stage, a pipeline) is followed by that flop in its chain, so that no
+# chain ends on such a stage and no scan path is added to it
 set next_of {}
 set has_previous {}
 dict for {name inst} $flops {
@@ -121,7 +120,7 @@ dict for {name inst} $flops {
     }
 }
 
-# partitions at the top: each of their chains passes a spine flop on the way in and out
+# partitions at the top, whose chains each pass a spine flop on the way in and out
 set partitions {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [$inst findITerm scan_in\[0\]] ne "NULL"} {
@@ -215,8 +214,10 @@ foreach part $partitions {
     }
 }
 
-# own chains: pclk first, then falling-edge flops, each class starting a chain of its own,
-# then rising-edge clk flops in place order fill every chain to the same length
+# own chains
+# pclk flops come first, then falling-edge clk flops (the memory input registers), each class
+# starting a chain of its own. Rising-edge clk flops in place order then fill every chain to
+# the same length.
 set total 0
 dict for {name inst} $flops {
     incr total
@@ -293,8 +294,8 @@ foreach chain $chains {
     foreach item $chain {
         lassign $item class inst
         if {$previous_class eq "pclk" && $class ne "pclk"} {
-            # the chain leaves pclk for clk: a latch open while pclk is low holds the last pclk
-            # flop's bit through the next rising edge, whatever the skew between the trees
+            # where the chain leaves pclk for clk, a latch open while pclk is low holds the last
+            # pclk flop's bit through the next rising edge, whatever the skew between the trees
             set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] scan_lockup_$index]
             [$latch findITerm D] connect $source_net
             [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
@@ -327,7 +328,7 @@ foreach item $partition_chains {
     }
     ::scan_connect_input [$first findITerm SCD] $source_net
 
-    # A partition chain may start with falling-edge memory registers, which would take the
+    # a partition chain may start with falling-edge memory registers, which would take the
     # spine flop's new bit in the same clock pulse and leave the chain one bit short. A latch
     # open while the clock is low holds the spine flop's bit until the falling edge.
     set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] scan_lockup_$chain]

@@ -61,7 +61,7 @@ switch -- $corner {
     }
 }
 
-# inputs; OUT folders as the full sign-off run leaves them
+# inputs, from the OUT folders as the full sign-off run leaves them
 set part_out [setting FLAT_PART_OUT $root/build/signoff/trk_part]
 set top_out [setting FLAT_TOP_OUT $root/build/signoff/trk_top]
 set part_netlist [setting FLAT_PART_NETLIST $part_out/layout/final.v]
@@ -98,8 +98,8 @@ foreach netlist [list $part_netlist $top_netlist] {
     }
 }
 
-# A mode is loaded by linking afresh, because constraints can't be unloaded, and linking
-# drops the parasitics too, so they are read again each time.
+# a mode is loaded by linking afresh because constraints can't be unloaded. Linking drops
+# the parasitics too, so they are read again each time.
 proc load_mode {mode} {
     global top_spef part_spef parts sdc_files
     if {![dict exists $sdc_files $mode]} {
