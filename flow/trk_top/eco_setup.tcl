@@ -84,14 +84,20 @@ foreach net [$block getNets] {
 utl::info FLW 953 "eco: [dict size $long_nets] nets longer than $::env(ECO_MAX_WIRE_LENGTH) um unrouted for repair,\
     [dict size $clock_nets] clock nets kept"
 
+# the layout tool's own options for a repair on a routed database, from tools/tools.mk
+set repair_options {}
+if {[info exists ::env(ECO_REPAIR_OPTIONS)]} {
+    set repair_options $::env(ECO_REPAIR_OPTIONS)
+}
+
 # buffers stay and pins keep their nets, so a net changes only through a cell that was
 # added, resized or moved, or where its route was taken above
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
     -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)
-repair_timing -setup -setup_margin $eco_margin -few_cells -skip_buffer_removal -skip_pin_swap \
+repair_timing -setup -setup_margin $eco_margin {*}$repair_options -skip_buffer_removal -skip_pin_swap \
     -skip_gate_cloning
 # buffers on long nets make some paths faster, in shift too
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -few_cells
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$repair_options
 detailed_placement
 route_changed $placed $long_nets
 
@@ -102,7 +108,7 @@ route_changed $placed $long_nets
 set placed [placed_cells]
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -few_cells
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$repair_options
 detailed_placement
 route_changed $placed {}
 
