@@ -25,7 +25,8 @@ endef
 
 # layout: the stock flow of OpenROAD-flow-scripts, run on laypnr
 # $(call layout_flow,LEVEL) followed by the flow's targets
-LAYOUT_TOOL_OPTIONS := OPENROAD_EXE=$(LAYPNR) PNR_TOOL=laypnr
+# ECO_REPAIR_OPTIONS: laypnr's repair on a routed database changes a few cells at a time
+LAYOUT_TOOL_OPTIONS := OPENROAD_EXE=$(LAYPNR) PNR_TOOL=laypnr ECO_REPAIR_OPTIONS=-few_cells
 define layout_flow
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(abspath $(BUILD))/$(1)/orfs \
