@@ -47,21 +47,22 @@ from = ["rst_n", "prst_n"]
 modes = ["func"]
 reason = "asynchronous resets, each released through a two-flop synchronizer in its own domain"
 
-# five taps a rail from the chip's core ring: one under the middle of each partition on the
-# bottom TopMetal2 bus (VDD above VSS), and one on the upright's left edge, on the TopMetal2
-# strap of each rail nearest the middle of its height (flow/trk_top/pdn.tcl)
+# five taps a rail from the chip's core ring: under the middle of each partition VDD at the
+# foot of its finger on the die's edge and VSS on the bottom bus beside it, and one on the
+# upright's left edge, on the TopMetal2 strap of each rail nearest the middle of its height
+# (flow/trk_top/pdn.tcl, flow/trk_top/pdn_taps.tcl)
 [power]
 # the power window: the sample stream, with 5 us to spare at each end, and without the reset
 # and configuration before it (doc/budgets.rst, Power-virus workload)
 from_ns = 55000
 to_ns = 1105000
 sources.VDD = [
-    ["TopMetal2", 446.64, 42.06], ["TopMetal2", 1354.32, 42.06], ["TopMetal2", 2262.0, 42.06],
-    ["TopMetal2", 3169.68, 42.06], ["TopMetal2", 10.8, 2247.56],
+    ["TopMetal2", 439.6, 6.0], ["TopMetal2", 1347.28, 6.0], ["TopMetal2", 2254.96, 6.0],
+    ["TopMetal2", 3162.64, 6.0], ["TopMetal2", 10.8, 2247.56],
 ]
 sources.VSS = [
-    ["TopMetal2", 446.64, 18.06], ["TopMetal2", 1354.32, 18.06], ["TopMetal2", 2262.0, 18.06],
-    ["TopMetal2", 3169.68, 18.06], ["TopMetal2", 10.8, 2267.56],
+    ["TopMetal2", 469.6, 18.06], ["TopMetal2", 1377.28, 18.06], ["TopMetal2", 2284.96, 18.06],
+    ["TopMetal2", 3192.64, 18.06], ["TopMetal2", 10.8, 2267.56],
 ]
 
 

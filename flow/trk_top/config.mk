@@ -18,6 +18,7 @@ export TOP_SPINE_HEIGHT = 160
 export TOP_UTILIZATION = 0.62
 export FOOTPRINT_TCL = $(TRK_ROOT)/flow/trk_top/floorplan.tcl
 export PDN_TCL = $(TRK_ROOT)/flow/trk_top/pdn.tcl
+export POST_PDN_TCL = $(TRK_ROOT)/flow/trk_top/pdn_taps.tcl
 
 # clock tree: muxes kept, and the pclk tree matched to the clk tree for shift before repair
 export PRE_CTS_TCL = $(TRK_ROOT)/flow/trk_top/pre_cts.tcl
