@@ -88,6 +88,7 @@ class Block:
         self.pins = []
         self.components = []
         self.intrusions = defaultdict(list)
+        self.clearance = {"lower": (float("inf"), None), "inner": (float("inf"), None)}
         self.notch = None
 
 
@@ -99,6 +100,19 @@ def inside(rect, notch):
         return nx0 < x0 < nx1 and ny0 < y0 < ny1
     return x1 > nx0 and x0 < nx1 and y1 > ny0 and y0 < ny1 and (x1 > x0 or nx0 < x0 < nx1) \
         and (y1 > y0 or ny0 < y0 < ny1)
+
+
+def judge(block, rect, kind, what, name):
+    """List a shape that lies in the notch, and keep the nearest one below it and beside it."""
+    if inside(rect, block.notch):
+        block.intrusions[(kind, what)].append(name)
+        return
+    x0, y0, x1, y1 = rect
+    nx0, ny0, nx1, ny1 = block.notch
+    if x1 > nx0 and x0 < nx1 and y1 <= ny0:
+        block.clearance["lower"] = min(block.clearance["lower"], (ny0 - y1, f"{name} on {what}"))
+    if y1 > ny0 and y0 < ny1 and x1 <= nx0:
+        block.clearance["inner"] = min(block.clearance["inner"], (nx0 - x1, f"{name} on {what}"))
 
 
 def wires(block, tokens, special, widths):
@@ -131,15 +145,13 @@ def wires(block, tokens, special, widths):
                 across_y = half if last[1] == here[1] else along
                 rect = (min(last[0], here[0]) - across_x, min(last[1], here[1]) - across_y,
                         max(last[0], here[0]) + across_x, max(last[1], here[1]) + across_y)
-            if inside(tuple(value / scale for value in rect), block.notch):
-                block.intrusions[("net", layer)].append(name)
+            judge(block, tuple(value / scale for value in rect), "net", layer, name)
             last = here
         elif token == "RECT" and index + 1 < len(tokens) and tokens[index + 1] == "(" and last is not None:
             end = tokens.index(")", index + 1)
             dx0, dy0, dx1, dy1 = (float(value) for value in tokens[index + 2:end])
             rect = (last[0] + dx0, last[1] + dy0, last[0] + dx1, last[1] + dy1)
-            if inside(tuple(value / scale for value in rect), block.notch):
-                block.intrusions[("net", layer)].append(name)
+            judge(block, tuple(value / scale for value in rect), "net", layer, name)
             index = end + 1
         elif token in ("RECT", "POLYGON") and index + 1 < len(tokens) and tokens[index + 1] != "(":
             shape_layer = tokens[index + 1]
@@ -150,8 +162,7 @@ def wires(block, tokens, special, widths):
                 corners.append(here)
             xs = [corner[0] / scale for corner in corners]
             ys = [corner[1] / scale for corner in corners]
-            if inside((min(xs), min(ys), max(xs), max(ys)), block.notch):
-                block.intrusions[("net", shape_layer)].append(name)
+            judge(block, (min(xs), min(ys), max(xs), max(ys)), "net", shape_layer, name)
         elif token == "VIRTUAL":
             last, index = point(tokens, index + 1, last)
         else:
@@ -240,8 +251,7 @@ def read_def(path, sizes, widths):
         width, height = sizes[master]
         if orientation in ("E", "W", "FE", "FW"):
             width, height = height, width
-        if inside((x, y, x + width, y + height), block.notch):
-            block.intrusions[("component", master)].append(name)
+        judge(block, (x, y, x + width, y + height), "component", master, name)
     return block
 
 
@@ -413,6 +423,10 @@ def report(block, checked):
                 print(f"in the notch: {len(names)} {kind} shapes on {what}, first {names[0]}")
         else:
             print("in the notch: no component body, wire or via")
+        for edge in ("lower", "inner"):
+            distance, name = block.clearance[edge]
+            if name is not None:
+                print(f"nearest shape to the notch's {edge} edge: {distance:.2f} um, {name}")
     else:
         print("in the notch: not checked, no LEF given")
 
