@@ -86,6 +86,7 @@ def read_def(path, master):
 
 
 def place(x, y, partitions, width):
+    # the bottom bus lies over the partitions' south ends, within 60 um of their edge
     for name, left, bottom in partitions:
         if left <= x <= left + width and y < bottom + 60.0:
             offset = x - (left + width / 2)
