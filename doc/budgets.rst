@@ -222,6 +222,74 @@ synthesis set ``LANES`` to 1 by cell count, and the routed L at one lane is
 ``runs/2026-12-21-spine-merge-and-gate.rst``), so the latch-array step is
 the next one.
 
+Result queue depths
+-------------------
+
+Each partition's results wait in a queue of the spine, above the partition,
+and the merge takes one beat per cycle from one queue for ``trk_proj``,
+``trk_apb`` and ``trk_meas_out``. A queue's oldest beat is held in a head
+register, so that the merge's 4:1 multiplexer reads registers only and no
+cycle runs from a queue's storage across the strip to the merge output. The
+head register is one of the queue's entries and adds no cycle.
+
+``part_res_ready`` is a spine register, set while the queue holds
+``RESULT_DEPTH - 3`` beats or fewer, because three beats can then still be on
+their way: one transferred at the partition, one in the capture register and
+one being written. The depth for one beat per cycle is set by the round trip
+of that signal. A queue served from full reaches the threshold after three
+pops, ``res_ready`` rises in the next cycle, and the beat then sent is counted
+two cycles later, so six beats leave before a new one arrives. The merge
+chooses a queue a cycle ahead and takes a beat only while another stands
+behind it, which needs one beat more. The depth is therefore 7, and a queue
+of 6 leaves gaps in the merge's output when several partitions have records
+waiting.
+
+The worst burst comes when every channel of every partition reaches its
+epoch in the same cycle. The loop unit serves one epoch at a time, in at
+least 27 cycles (Design specification, section Pipelines and fixed
+latencies), and writes the EPOCH and MEAS records of each, 7 beats, at the
+end of its service. Each partition then sends at most 7 beats in 27 cycles,
+and the four together 28, against the merge's 27. The backlog grows by at
+most one beat per round of services, which is 16 beats over all four
+partitions at ``LANES = 4`` and 4 at ``LANES = 1``. One partition's peak is
+its own 7 beats of the round and its share of that backlog, 11 beats at
+most, against the queue's 7 and the partition's result buffer of 16. The
+buffer keeps 12 beats free, and a MEAS record needs 6, so no record is
+dropped. A ``READ`` record adds one beat, and only one read is in flight at a
+time.
+
+The measurement buffer in ``trk_meas_out`` always accepts, so no round trip
+applies. Its depth is the Interface chapter's promise of 4 records while
+``meas_ready`` is 0, which the testbench checks by the drop count over a hold,
+and it cannot go down without changing the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 20 12 12 12
+
+   * - Queue
+     - Worst burst
+     - Round trip
+     - Depth
+     - Flops before
+     - Flops after
+   * - spine result queue, one per partition
+     - 7 beats per 27 cycles from each partition, 28 from all four
+     - 6 cycles from a pop to the next beat counted
+     - 7 beats
+     - 3,120 (4 x 12 x 65)
+     - 1,820 (4 x 7 x 65)
+   * - measurement buffer
+     - 4 records held while ``meas_ready`` is 0
+     - none
+     - 4 x 6 beats
+     - 1,536
+     - 1,536
+
+At trial synthesis the top went from 38,362 cells (8,508 registers, 1.185
+mm2 with its macros) to 32,510 cells (7,196 registers, 1.080 mm2), and the
+spine's registers from 3,991 to 2,679.
+
 Power and static IR drop
 ------------------------
 
