@@ -42,6 +42,7 @@ step utilization make THREADS=4 utilization
 step ir_sum make ir-sum
 step ir_report make ir-report
 step reset_x make reset-x
+step handoff make THREADS=4 handoff
 
 # the same checks on bad inputs, where each must fail
 step own_cases make THREADS=4 own-cases
