@@ -22,3 +22,13 @@ t11,trk_top,sign-off (matched trees; setup repair after routing),-0.522,-4.007,0
 p10,trk_part,sign-off PASS (partition bench),0.484,0.000,0.074,,0,1.691
 t12,trk_top,sign-off stopped after ir (slew repair; 14 um TopMetal2; slack met),,,,,0,8.922
 t13,trk_top,sign-off (long nets buffered; hold repair after routing),-0.004,-0.004,0.114,,0,8.922
+p11,trk_part,detailed routing (70% utilization),0.664,0.000,0.096,1811,0,1.555
+p12,trk_part,detailed routing (76% utilization),0.793,0.000,0.088,2134,0,1.472
+p13,trk_part,detailed routing (82% utilization),0.496,0.000,0.090,4020,0,1.403
+p14,trk_part,GDS (80% utilization),0.339,0.000,0.097,,0,1.424
+p15,trk_part,GDS (register budget; 80%),0.374,0.000,0.077,1201,0,1.383
+t14,trk_top,detailed routing and ECO (channel pairs; TopMetal2 collectors; flow's extraction),-0.082,-0.082,0.107,,0,8.886
+t15,trk_top,detailed routing and ECO (TopMetal2 over the whole core; sign-off's extraction),-0.872,,0.101,,0,8.886
+t16,trk_top,detailed routing and ECO (bus and pair offsets mended),-0.263,-1.44,0.106,22648,0,8.886
+t17,trk_top,detailed routing and ECO (partition at 80%; notch row empty),0.202,0.000,0.102,12525,0,7.754
+t18,trk_top,GDS (partition's register budget),0.299,0.000,0.147,12157,0,7.572

@@ -1,0 +1,236 @@
+Closure: timing correlation, top grid and outline
+=================================================
+
+Runs t13 and p10 left the top failing setup by 0.004 ns, capacitance on three
+pins and static IR drop on both rails, with the outline at 8.922 mm2. These
+runs take each miss to its cause. Runs p11 to p15 and t14 to t18 were judged
+at routing on the full design. The sign-off runs of the resulting layouts are
+recorded at the end.
+
+Timing correlation
+------------------
+
+After routing, the flow's repair read the spine's merge about 0.5 ns faster
+than sign-off. The same routed database of t13 was timed four ways, with the
+same constraints (``constraints/trk_top_func.sdc``) at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Wires
+     - Slack at ``u_spine.result_data[34]``
+     - Worst slack
+   * - the flow's extraction for timing (as in the repair of t13)
+     - +0.509 ns
+     - 0.00 ns (met)
+   * - the same, with the technology LEF's cut resistances
+     - +0.490 ns
+     - met
+   * - the same, with wire capacitance scaled by 1.12 (``flow/extract_wires.tcl``)
+     - -0.02 ns
+     - -0.02 ns
+   * - sign-off's own SPEF of the slow corner
+     - -0.005 ns
+     - -0.004 ns
+
+Sign-off extracts once with the kit's rules and writes each corner's SPEF with
+its capacitance unit scaled, 1.12 pF at the slow corner and 0.88 pF at the
+fast one. It also sets each cut to the technology LEF's resistance (20 ohm for
+Via1 to Via4), where the database holds 2 ohm. The flow had neither. A
+coupling-aware extraction written and read back as SPEF gave the same +0.509
+ns, so coupling is not the cause. The routed stages now extract as sign-off
+does, at both levels, in the repair after routing, in the stage reports and in
+the flow's gate. The remaining 0.015 ns is the difference between the two
+extraction engines (about 3% of wire capacitance), which the repair's 0.1 ns
+setup margin covers. The margin of 0.5 ns that stood in for the gap is gone.
+
+The repair after routing now also leaves clock nets alone (1,353 to 1,794 of
+them in these runs). In t13 it had cut scan_clk's route to the clk mux as a
+long data net, which put the shift trees 0.93 ns apart. It repairs slew and
+capacitance a second time on the extracted routes of its own buffers, since
+those had been sized on estimated wires (the three pins over 300 fF in t13).
+
+Top grid
+--------
+
+The sign-off IR check of t13 put VSS at 41.5 mV (3.84%) at the right end of
+the spine. Sorting its instance powers by place showed the spine drawing 23.2
+mW, evenly along its 4 mm, fed only along its own TopMetal2 from the upright's
+tap, because the channels held one riser of one rail each. The grid was sized
+again from those currents (doc/budgets.rst, Top grid from the measured
+currents): a riser pair in every channel, a 20 um bus per rail, and 14 um
+TopMetal2 straps on a 40 um pitch over the whole core, which meet every
+partition strap, so the partitions' own straps carry the spine's current up
+from the bus.
+
+The first layout of that grid (t16) was analysed in a scratch session with
+t13's instance powers. VDD fell to 3.5 mV. VSS stayed at 56.4 mV, on one row:
+the spine's top row under the notch, whose upper rail lies on the notch's edge,
+where the straps stop short of the notch's obstruction. That row now takes no
+cells (t17).
+
+.. list-table:: Worst drop at the workload's current
+   :header-rows: 1
+   :widths: 34 14 13 13 13 13
+
+   * - Change
+     - Commit
+     - Top VDD
+     - Top VSS
+     - Partition VDD
+     - Partition VSS
+   * - 6 um TopMetal2 over the spine (t11, sign-off)
+     - 410e50a
+     - 2.02%
+     - 5.08%
+     - 0.28%
+     - 0.29%
+   * - 14 um TopMetal2 over the spine (t13, sign-off)
+     - 57d0a33
+     - 1.00%
+     - 3.84%
+     - 0.28%
+     - 0.32%
+   * - mesh over the whole core, riser pairs (t16, scratch)
+     - a63bc5f
+     - 0.32%
+     - 5.22%
+     -
+     -
+   * - top row under the notch left empty, partition at 80% (t17, scratch)
+     - a63bc5f
+     - 0.32%
+     - 0.30%
+     -
+     -
+
+The scratch figures come from OpenROAD's IR analysis of the routed DEF with
+t13's instance powers, the kit's resistances and the sign-off sources moved to
+the new bus, outside the project. They are not sign-off figures. The summed
+figures at 1.25 times the workload's current are in the sign-off table below.
+
+Outline
+-------
+
+The partition was packed harder, on the same netlist, judged through detailed
+routing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 22 18 16 16
+
+   * - Run
+     - Utilization
+     - Die (um)
+     - Global route overflow
+     - Router DRC
+     - Setup (ns)
+   * - p10
+     - 62%
+     - 976.8 x 1731.2
+     - 820 tracks
+     - 0
+     - +0.682
+   * - p11
+     - 70%
+     - 937.0 x 1659.4
+     - 1,811
+     - 0
+     - +0.664
+   * - p12
+     - 76%
+     - 912.0 x 1614.1
+     - 2,134
+     - 0
+     - +0.793
+   * - p13
+     - 82%
+     - 889.9 x 1576.3
+     - 4,020
+     - 0
+     - +0.496
+   * - p14
+     - 80%
+     - 897.1 x 1587.6
+     -
+     - 0
+     - +0.339
+
+The overflow doubled from 76 to 82%, so the partition is set at 80%. The
+register budget of the partition (doc/budgets.rst) then removed 415 flops
+(7,605 to 7,190) that neither the arithmetic nor timing needs, with the bench,
+coverage and mutants unchanged. At 80% that gives 883.7 x 1564.9 um (p15),
+1,382,900 um2 against 1,691,100 um2 at the start.
+
+The upright did not shrink with its utilization. At 62% and at 70% (t18) it
+stays at 1,231 x 1,017 um, the least that holds its four memories, so its
+cells are not what sets it. The spine strip stays at 160 um. Its busiest cut
+(x = 1,200 um in t17) crosses 629 horizontal wires on Metal3 and Metal5, which
+need 132 um of the 0.42 um tracks at full use, and the strip holds them at 83%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Run
+     - Partition die
+     - L outline
+     - Set by
+   * - t13
+     - 976.8 x 1731.2 um
+     - 8.922 mm2
+     - 62% at both levels
+   * - t17
+     - 897.1 x 1587.6 um
+     - 7.754 mm2
+     - partition at 80%
+   * - t18
+     - 883.7 x 1564.9 um
+     - 7.572 mm2
+     - register budget
+
+Result queues and the spine's merge
+-----------------------------------
+
+The spine's result queues were 12 beats deep for each partition, 3,120 flops.
+Their depth now follows from the ready round trip and the worst burst (doc/
+budgets.rst, Result queue depths): 7 beats. Each queue's oldest beat is held
+in a head register of its own, so the merge's 4:1 mux reads only registers
+and no cycle runs from a queue's storage across the strip to the merge. The
+top went from 38,362 to 32,510 cells at synthesis (8,508 to 7,196
+registers), with the top bench, coverage and mutants passing. The
+measurement buffer stays at 4 records, which the Interface chapter promises
+while ``meas_ready`` is low.
+
+In a trial build of this RTL (THREADS=4, not the release run) the repair
+after routing started at +0.734 ns on sign-off's extraction, against -1.33
+to +0.20 ns for the earlier spine, and ended at +0.717 ns.
+
+Sign-off of p15 and t18
+-----------------------
+
+Before the release run, the sign-off command was run on the layouts of p15
+and t18 (partition register budget, top grid, ECO and extraction changes,
+the spine of 12 beats). The top ran beside the partition with p10's report
+as its partition report, so its lvs could not take the partition as clean
+(an error of that arrangement, not of the layout). Files of the project
+changed during these runs (comments of the constraints, the spine's RTL), so
+the exceptions check, which matches exceptions by file and line, found four
+partition and six top exceptions unmatched. Both were run again in the
+release run.
+
+::
+
+    trk_part  PASS  ir           2 of 2 items passed (VDD 0.28%, VSS 0.29%; limit 0.6%)
+              PASS  mutants      2 of 2 items passed
+    trk_top   PASS  slack        48 of 48 items passed
+              PASS  electrical   19 of 19 items passed
+              PASS  antenna      1 of 1 items passed
+              PASS  ir           2 of 2 items passed (VDD 0.26%, VSS 0.26%; limit 1.0%)
+
+``make flat-clock`` on t18: insertion 2.650 ns and skew 0.242 ns on clk, the
+partition's share 1.731 ns and 0.164 ns, port registers 0.057 ns from their
+mean, and 0.408 ns between the pclk and clk trees under scan_clk (0.93 ns in
+t13). ``make flat-timing``: slow corner func setup +0.388 ns, shift setup
++0.209 ns, hold +0.309 ns; fast corner hold +0.079 ns.
