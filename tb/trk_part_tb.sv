@@ -433,6 +433,131 @@ module trk_part_tb;
     for (int s = 0; s < 3; s++) begin
       expect_register(4'(s), REG_STATUS, {10'd0, 1'b0, 1'b1, slot_tag[s], 16'd1}, "STATUS");
     end
+    pair_rounds();
+  endtask
+
+  // Slot a ends an epoch and slot b, the slot before it in the lane ring, ends its own some
+  // samples later. A slot dumps only when the lane visits it, so with a sample every four
+  // cycles b's dump follows a's by either 4 * delta - 1 or 4 * delta + 3 cycles. Where both
+  // fall inside a's time from dump to load, b must be reported queued, and where neither does
+  // it must not be.
+  int must_rounds;
+
+  task automatic pair_round(input int a, input int spacing, input int push_at, output int latency);
+    logic [63:0] record [$];
+    logic [63:0] epoch_beat [SLOTS];
+    logic [63:0] meas_beat [SLOTS];
+    int          epoch_seen [SLOTS];
+    int          meas_seen [SLOTS];
+    logic [64:0] beat;
+    int          b;
+    int          other;
+    int          slot;
+    int          delta;
+    int          early;
+    int          late;
+
+    b = (a + SLOTS - 1) % SLOTS;
+    other = (a + 1) % SLOTS;
+    latency = 0;
+    beats.delete();
+    write_register(4'(a), REG_CODE_START, 32'd10220);
+    configure(a);
+    write_register(4'(b), REG_CODE_START, {spacing[0] ? 16'h8000 : 16'h0000, 2'b00, 14'(10220 - (spacing + 1) / 2)});
+    configure(b);
+
+    // a's epoch reads an entry that it keeps for a later epoch
+    send(OP_CORRECT, 4'(a), {slot_tag[a], 16'd5, 16'h0333, 24'd0, 4'd0});
+
+    // the last command is done, so both slots take the first sample, which starts in the
+    // same lane phase in every round
+    tick();
+    while (!cmd_ready || cycle % 4 != 0) tick();
+
+    // a's last sample is number 19; a correction for another slot, written push_at cycles
+    // after it, can hold up a's read of its queue
+    for (int c = 0; c < 4 * (44 + spacing); c++) begin
+      smp_valid = c % 4 == 0;
+      smp_data  = 8'($urandom);
+      if (c == 76 + push_at) begin
+        if (!cmd_ready) fail("cmd_ready is 0 where a correction is due");
+        cmd_valid = 1'b1;
+        cmd_data  = {OP_CORRECT, 4'(other), slot_tag[other], 16'd1000, 16'h0111, 24'd0, 4'd0};
+      end else begin
+        cmd_valid = 1'b0;
+      end
+      tick();
+    end
+    smp_valid = 1'b0;
+    cmd_valid = 1'b0;
+    repeat (100) tick();
+
+    for (int s = 0; s < SLOTS; s++) begin
+      epoch_seen[s] = 0;
+      meas_seen[s]  = 0;
+    end
+    while (beats.size() != 0) begin
+      record.delete();
+      do begin
+        beat = beats.pop_front();
+        record.push_back(beat[63:0]);
+      end while (!beat[64] && beats.size() != 0);
+      slot = int'(record[0][51:50]);
+      if (record[0][63:56] == TYPE_EPOCH && record.size() == 1 && (slot == a || slot == b)) begin
+        epoch_seen[slot]++;
+        epoch_beat[slot] = record[0];
+      end else if (record[0][63:56] == TYPE_MEAS && record.size() == 6 && (slot == a || slot == b)) begin
+        meas_seen[slot]++;
+        meas_beat[slot] = record[0];
+      end else begin
+        fail($sformatf("slot pair %0d and %0d: unexpected record of %0d beats, first %h", a, b, record.size(), record[0]));
+      end
+    end
+    if (epoch_seen[a] != 1 || meas_seen[a] != 1 || epoch_seen[b] != 1 || meas_seen[b] != 1) begin
+      fail($sformatf("slot pair %0d and %0d: %0d and %0d EPOCH, %0d and %0d MEAS records, expected one of each",
+                     a, b, epoch_seen[a], epoch_seen[b], meas_seen[a], meas_seen[b]));
+      return;
+    end
+
+    latency = int'(meas_beat[a][23:16]);
+    delta   = int'(signed'(epoch_beat[b][15:0] - epoch_beat[a][15:0]));
+    early   = 4 * delta + (b - a + SLOTS) % 4 - 4;
+    late    = early + 4;
+    if (delta != spacing) begin
+      fail($sformatf("slot %0d ends its epoch %0d samples after slot %0d, expected %0d", b, delta, a, spacing));
+    end
+    if (meas_beat[a][27] || latency > 40) begin
+      fail($sformatf("slot %0d alone: queued %b, load_latency %0d (bound 40)", a, meas_beat[a][27], latency));
+    end
+    if (early > 0 && late < latency) begin
+      must_rounds++;
+      if (!meas_beat[b][27]) begin
+        fail($sformatf("slot %0d dumped %0d or %0d cycles after slot %0d, whose load came after %0d, but is not queued",
+                       b, early, late, a, latency));
+      end
+    end else if (late < 0 || early > latency) begin
+      if (meas_beat[b][27]) begin
+        fail($sformatf("slot %0d dumped %0d or %0d cycles after slot %0d, whose load came after %0d, but is queued",
+                       b, early, late, a, latency));
+      end
+    end
+  endtask
+
+  // The loop unit's latency is taken from a lone epoch. A correction written for another slot
+  // around a's dump can delay a's read of its own queue by a cycle or two, which moves the end
+  // of a's service against the lane ring, so the write is swept across the dump.
+  task automatic pair_rounds();
+    int latency;
+    int unused;
+    must_rounds = 0;
+    pair_round(0, 40, -1000, latency);
+    for (int push_at = -4; push_at < 12; push_at++) begin
+      for (int a = 0; a < SLOTS; a++) begin
+        for (int k = 0; k < 2; k++) pair_round(a, latency / 4 - 1 + k, push_at, unused);
+      end
+    end
+    if (must_rounds == 0) fail("no slot pair dumped inside the other's pending time");
+    $display("[epochs] %0d slot pairs dumped inside the other's pending time", must_rounds);
   endtask
 
   initial begin
@@ -443,7 +568,7 @@ module trk_part_tb;
         test_resets();
       end
       "epochs": begin
-        cycle_limit = 20000;
+        cycle_limit = 120000;
         test_epochs();
       end
       "queue": begin
