@@ -1456,6 +1456,10 @@ package trk_bench_pkg;
       end
       stream_start(8184, 65472 + 12000, 0);
       start_samples(1);
+
+      // the power window opens with the first sample, which every channel takes
+      while (samples_sent == 0) clk_wait(1);
+      virus_start_ns = $realtime;
       while (samples_sent + 3000 < 3 * 11367 + 14 * 4 * slots + 400) begin
         read_channel_state(channel_at(int'(rand_range(0, 3)), int'(rand_range(0, slots - 1))));
         wait_samples(3000);
@@ -1463,6 +1467,66 @@ package trk_bench_pkg;
       wait_sample_time(3 * 11367 + 14 * 4 * slots + 400);
       close_run(3000);
       sample_rate_figure();
+      virus_window_check();
+    endtask
+
+    // Every epoch report in the power window must come back as a correction for the epoch two
+    // ahead, so that the projection runs back to back through each burst of reports. The count
+    // of reports is taken from the records at the port, one for each epoch of each channel.
+    real virus_start_ns = -1.0;
+
+    task virus_window_check();
+      apb_result_t result;
+      int last_epoch[64];
+      int reports;
+      int aided[$];
+      int unaided[$];
+      int first_unaided;
+      int rounds;
+      $display("FIGURE virus_start_ns %0d", longint'(virus_start_ns));
+
+      for (int ch = 0; ch < 64; ch++) last_epoch[ch] = -1;
+      first_unaided = -1;
+      foreach (seen[i]) begin
+        if (seen[i].epoch > last_epoch[seen[i].channel]) last_epoch[seen[i].channel] = seen[i].epoch;
+        if (seen[i].epoch < 2) continue;
+        while (aided.size() <= seen[i].epoch - 2) begin
+          aided.push_back(0);
+          unaided.push_back(0);
+        end
+        if (seen[i].aided) aided[seen[i].epoch - 2]++;
+        else begin
+          unaided[seen[i].epoch - 2]++;
+          if (first_unaided < 0) first_unaided = i;
+        end
+      end
+      reports = 0;
+      rounds = 1000;
+      for (int ch = 0; ch < 64; ch++) begin
+        if (!slot_built(ch)) continue;
+        if (!model.channel_state(ch).enable) fail($sformatf("power window: channel %0d is not enabled at the end of the run", ch));
+        reports += last_epoch[ch] + 1;
+        if (last_epoch[ch] + 1 < rounds) rounds = last_epoch[ch] + 1;
+      end
+      if (rounds < 3) fail($sformatf("power window: a channel completed only %0d epochs, too few to show its aiding", rounds));
+
+      apb_access(1'b0, REG_CORR_SKIPPED, 32'h0, result);
+      if (result.error || result.data !== 32'h0) begin
+        fail($sformatf("power window: CORR_SKIPPED reads %0d (pslverr %0b), so the projection left epoch reports without a correction",
+                       result.data, result.error));
+      end
+      apb_access(1'b0, REG_CORR_SENT, 32'h0, result);
+      if (result.error || result.data !== 32'(reports)) begin
+        fail($sformatf("power window: CORR_SENT reads %0d (pslverr %0b) after %0d epoch reports, expected one correction for each",
+                       result.data, result.error, reports));
+      end
+      foreach (aided[e]) begin
+        $display("power window: epoch %0d aided on %0d channels, not aided on %0d", e + 2, aided[e], unaided[e]);
+      end
+      if (first_unaided >= 0) begin
+        fail($sformatf("power window: channel %0d epoch %0d was not aided, so the projection did not keep up with the reports",
+                       seen[first_unaided].channel, seen[first_unaided].epoch));
+      end
     endtask
 
     // rst_n alone with records queued, a prediction half sent and a read in flight,
