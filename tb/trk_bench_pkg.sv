@@ -1450,6 +1450,10 @@ package trk_bench_pkg;
           if (p >= 2) c.start_chip = CODE_LENGTH - 1 - 12 * (p + 1);
           if (p < 3 && k == slots - 1) c.start_chip = over_range[p];
           configure(ch, c);
+
+          // odd slots of partition 3 are configured twice, so that the records of one burst
+          // carry different config tags
+          if (p == 3 && k % 2 == 1) configure(ch, c);
           reg_write(channel_reg(ch, CH_CARR_ACCEL), {8'h0, c.carrier_accel[23:0]});
           index++;
         end
@@ -2453,7 +2457,8 @@ package trk_bench_pkg;
       if (slots > 1) begin
         configure(channel_at(0, 1), on_satellite(1, 0.0, 1));
         configure(channel_at(1, 1), on_satellite(1, -2.0, 1));
-        random_los(channel_at(1, 1));
+        set_los(channel_at(1, 1), 0, 0, 0, 0);
+        locked_channels.push_back(channel_at(1, 1));
         configure(channel_at(3, 1), on_satellite(0, 1.5, 1));
         random_los(channel_at(3, 1));
       end
@@ -2478,6 +2483,9 @@ package trk_bench_pkg;
       read_channel_state(channel_at(1, 1));
       wait_sample_time(25300);
       read_channel_state(y_channel);
+      for (int ch = 0; ch < 64; ch++) begin
+        if (slot_built(ch) && ch != y_channel) read_channel_state(ch);
+      end
       close_run(2000);
       aiding_reached();
 
