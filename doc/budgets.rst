@@ -258,8 +258,12 @@ Power estimate
 ~~~~~~~~~~~~~~
 
 The power-virus workload keeps every channel tracking at the maximum Doppler
-rate on full-scale random samples, with back-to-back projections. Static
-drop follows the average current. This is an estimate at ``LANES = 3`` from
+rate on full-scale random samples, with back-to-back projections. Its power
+window opens with the first sample of the workload run, which the run prints
+as the figure ``virus_start_ns``, and lasts to the end of the run. The run
+fails unless every epoch report in the window gets a correction and every
+measurement from epoch 2 on is aided. Static drop follows the average
+current. This is an estimate at ``LANES = 3`` from
 the Liberty data of the slow corner. It is replaced by the power figure of
 the workload run at each level.
 
