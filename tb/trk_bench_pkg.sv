@@ -1450,10 +1450,6 @@ package trk_bench_pkg;
           if (p >= 2) c.start_chip = CODE_LENGTH - 1 - 12 * (p + 1);
           if (p < 3 && k == slots - 1) c.start_chip = over_range[p];
           configure(ch, c);
-
-          // odd slots of partition 3 are configured twice, so that the records of one burst
-          // carry different config tags
-          if (p == 3 && k % 2 == 1) configure(ch, c);
           reg_write(channel_reg(ch, CH_CARR_ACCEL), {8'h0, c.carrier_accel[23:0]});
           index++;
         end
@@ -2046,6 +2042,10 @@ package trk_bench_pkg;
         c.carrier_accel = 0;
         c.carrier_rate = (longint'(3) << 40) | (longint'((partition_reads + 1 + i) & 255) << 32) | longint'(rand64() & 32'hffff_ffff);
         configure(hold_channels[i], c);
+
+        // partition 3's middle channel is configured twice, so that the records of its queued
+        // epochs carry different config tags
+        if (hold_channels[i] / 16 == 3 && hold_channels[i] % 2 == 1) configure(hold_channels[i], c);
       end
       stream_start(8184, 65472 + 12000, 0);
       meas_mode = 1;
