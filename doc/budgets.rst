@@ -676,9 +676,10 @@ have no samples and their ring registers toggle at about 3% of their later
 rate. Samples then stream until 1,110.4 us (cycle 145,422), and the end-of-run
 drain and checks fill the last 26 us with the rings still running. Sign-off
 runs p10 and t13 (sign-off command 1.6d) average the power over the whole run
-of 1,136.1 us, so the set-up phase dilutes it. The power window covers the
-sample stream instead, with 5 us of margin at each end for differences
-between simulators:
+of 1,136.1 us, so the set-up phase dilutes it. The power window now opens at
+the first sample, which the run prints as the figure ``virus_start_ns``
+(50.1 us in the bench's own run), and lasts to the end of the run, since the
+rings keep running through the drain:
 
 .. list-table::
    :header-rows: 1
@@ -688,11 +689,11 @@ between simulators:
      - Value
      - Reason
    * - ``from_ns``
-     - 55,000
-     - first sample at 49.8 us
+     - ``"virus_start_ns"``
+     - first sample, every channel enabled
    * - ``to_ns``
-     - 1,105,000
-     - last sample at 1,110.4 us
+     - not set
+     - the end of the run
 
 The activity of p10 and t13, taken over the whole run, is listed below as
 toggles per clk cycle on the register outputs. Counted from 55 us to 1,110 us

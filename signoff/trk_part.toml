@@ -71,10 +71,10 @@ reason = "reset from the spine, synchronized again inside the partition"
 # TopMetal2 also meets the straps along their length, so feeding them at the south ends
 # alone is the worst case.
 [power]
-# the power window: the sample stream, with 5 us to spare at each end, and without the reset
-# and configuration before it (doc/budgets.rst, Power-virus workload)
-from_ns = 55000
-to_ns = 1105000
+# the power window: from the first sample of the workload, with every channel enabled, to the
+# end of the run, without the reset and configuration before it (doc/budgets.rst, Power-virus
+# workload)
+from_ns = "virus_start_ns"
 sources.VDD = [
     ["TopMetal1", 34.8, 2.0], ["TopMetal1", 74.8, 2.0], ["TopMetal1", 114.8, 2.0], ["TopMetal1", 154.8, 2.0],
     ["TopMetal1", 194.8, 2.0], ["TopMetal1", 234.8, 2.0], ["TopMetal1", 274.8, 2.0], ["TopMetal1", 314.8, 2.0],

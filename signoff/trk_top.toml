@@ -52,10 +52,10 @@ reason = "asynchronous resets, each released through a two-flop synchronizer in 
 # upright's left edge, on the TopMetal2 strap of each rail nearest the middle of its height
 # (flow/trk_top/pdn.tcl, flow/trk_top/pdn_taps.tcl)
 [power]
-# the power window: the sample stream, with 5 us to spare at each end, and without the reset
-# and configuration before it (doc/budgets.rst, Power-virus workload)
-from_ns = 55000
-to_ns = 1105000
+# the power window: from the first sample of the workload, with every channel enabled, to the
+# end of the run, without the reset and configuration before it (doc/budgets.rst, Power-virus
+# workload)
+from_ns = "virus_start_ns"
 sources.VDD = [
     ["TopMetal2", 439.6, 6.0], ["TopMetal2", 1347.28, 6.0], ["TopMetal2", 2254.96, 6.0],
     ["TopMetal2", 3162.64, 6.0], ["TopMetal2", 10.8, 2247.56],
