@@ -438,10 +438,14 @@ Result queue depths
 
 Each partition's results wait in a queue of the spine, above the partition,
 and the merge takes one beat per cycle from one queue for ``trk_proj``,
-``trk_apb`` and ``trk_meas_out``. A queue's oldest beat is held in a head
-register, so that the merge's 4:1 multiplexer reads registers only and no
-cycle runs from a queue's storage across the strip to the merge output. The
-head register is one of the queue's entries and adds no cycle.
+``trk_apb`` and ``trk_meas_out``. The queues are 12 beats deep. The
+derivation below shows that 7 beats, with the oldest beat in a head register
+near its partition, would serve. That version was built and passed the
+bench, coverage and mutants, but the top's RTL proof after synthesis did not
+conclude within its 900 s budget, and it does not move the outline, which
+the upright's memories set. The queues therefore stay at 12 beats, and the
+spine's merge, which crosses the strip in one cycle, closes at sign-off (run
+record of 2026-12-22, Result queues and the spine's merge).
 
 ``part_res_ready`` is a spine register, set while the queue holds
 ``RESULT_DEPTH - 3`` beats or fewer, because three beats can then still be on
@@ -487,9 +491,9 @@ and it cannot go down without changing the interface.
    * - spine result queue, one per partition
      - 7 beats per 27 cycles from each partition, 28 from all four
      - 6 cycles from a pop to the next beat counted
-     - 7 beats
+     - 7 beats needed, 12 kept
      - 3,120 (4 x 12 x 65)
-     - 1,820 (4 x 7 x 65)
+     - 3,120 (1,820 at 7 beats)
    * - measurement buffer
      - 4 records held while ``meas_ready`` is 0
      - none
@@ -497,9 +501,9 @@ and it cannot go down without changing the interface.
      - 1,536
      - 1,536
 
-At trial synthesis the top went from 38,362 cells (8,508 registers, 1.185
-mm2 with its macros) to 32,510 cells (7,196 registers, 1.080 mm2), and the
-spine's registers from 3,991 to 2,679.
+At trial synthesis the 7-beat version took the top from 38,362 cells (8,508
+registers, 1.185 mm2 with its macros) to 32,510 cells (7,196 registers,
+1.080 mm2), and the spine's registers from 3,991 to 2,679.
 
 Power and static IR drop
 ------------------------

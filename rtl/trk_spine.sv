@@ -1,5 +1,5 @@
 module trk_spine #(
-  parameter int RESULT_DEPTH = 7
+  parameter int RESULT_DEPTH = 12
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -46,8 +46,7 @@ module trk_spine #(
   localparam logic [7:0] TYPE_MEAS  = 8'd2;
   localparam logic [7:0] TYPE_READ  = 8'd3;
 
-  localparam int BODY_DEPTH   = RESULT_DEPTH - 1;
-  localparam int POINTER_BITS = $clog2(BODY_DEPTH);
+  localparam int POINTER_BITS = $clog2(RESULT_DEPTH);
   localparam int COUNT_BITS   = $clog2(RESULT_DEPTH + 1);
 
   // samples
@@ -86,20 +85,15 @@ module trk_spine #(
   logic [3:0]                   res_valid_q;
   logic [3:0]                   ready_d;
   logic [3:0]                   beat_in;
-  logic [64:0]                  body [4][BODY_DEPTH];
+  logic [64:0]                  fifo [4][RESULT_DEPTH];
   logic [3:0][POINTER_BITS-1:0] write_pointer;
   logic [3:0][POINTER_BITS-1:0] read_pointer;
   logic [3:0][COUNT_BITS-1:0]   count;
-  logic [3:0]                   body_empty;
-  logic [3:0]                   head_load;
-  logic [3:0]                   bypass;
-  logic [3:0]                   body_write;
-  logic [3:0]                   body_read;
-  logic [3:0][64:0]             queue_head;
   logic [3:0]                   crowded;
   logic [3:0]                   waiting;
   logic [3:0]                   candidates;
   logic [3:0]                   pop;
+  logic [3:0][64:0]             fifo_head;
   logic                         go;
   logic [1:0]                   current;
   logic                         in_record;
@@ -266,26 +260,11 @@ module trk_spine #(
 
   assign beat_in = res_valid_q & ready_d;
 
-  // result queues, each a head register and a body behind it
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      body_empty[p] = count[p] <= COUNT_BITS'(1);
-      head_load[p]  = pop[p] || count[p] == '0;
-      bypass[p]     = beat_in[p] && head_load[p] && body_empty[p];
-      body_write[p] = beat_in[p] && !bypass[p];
-      body_read[p]  = head_load[p] && !body_empty[p];
-    end
-  end
-
+  // result queues
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      if (body_write[p]) begin
-        body[p][write_pointer[p]] <= {res_last_q[p], res_data_q[p]};
-      end
-      if (body_read[p]) begin
-        queue_head[p] <= body[p][read_pointer[p]];
-      end else if (bypass[p]) begin
-        queue_head[p] <= {res_last_q[p], res_data_q[p]};
+      if (beat_in[p]) begin
+        fifo[p][write_pointer[p]] <= {res_last_q[p], res_data_q[p]};
       end
     end
   end
@@ -297,27 +276,38 @@ module trk_spine #(
       count         <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        if (body_write[p]) begin
-          write_pointer[p] <= write_pointer[p] == POINTER_BITS'(BODY_DEPTH - 1) ? '0 : write_pointer[p] + 1'b1;
+        if (beat_in[p]) begin
+          write_pointer[p] <= write_pointer[p] == POINTER_BITS'(RESULT_DEPTH - 1) ? '0 : write_pointer[p] + 1'b1;
         end
-        if (body_read[p]) begin
-          read_pointer[p] <= read_pointer[p] == POINTER_BITS'(BODY_DEPTH - 1) ? '0 : read_pointer[p] + 1'b1;
+        if (pop[p]) begin
+          read_pointer[p] <= read_pointer[p] == POINTER_BITS'(RESULT_DEPTH - 1) ? '0 : read_pointer[p] + 1'b1;
         end
         count[p] <= count[p] + COUNT_BITS'(beat_in[p]) - COUNT_BITS'(pop[p]);
       end
     end
   end
 
-  // merge, with the queue chosen a cycle ahead. A beat leaves a head register
-  // near its partition and passes only a 4:1 mux on its way along the spine.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      fifo_head[p] = '0;
+      for (int entry = 0; entry < RESULT_DEPTH; entry++) begin
+        if (read_pointer[p] == POINTER_BITS'(entry)) begin
+          fifo_head[p] = fifo[p][entry];
+        end
+      end
+    end
+  end
+
+  // merge, with the queue chosen a cycle ahead so that a beat only passes
+  // a 4:1 mux on its way along the spine
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       pop[p] = go && current == 2'(p);
     end
   end
 
-  assign head_data  = queue_head[current][63:0];
-  assign head_last  = queue_head[current][64];
+  assign head_data  = fifo_head[current][63:0];
+  assign head_last  = fifo_head[current][64];
   assign head_type  = head_data[63:56];
   assign head_epoch = !in_record && head_type == TYPE_EPOCH;
   assign head_meas  = !in_record && head_type == TYPE_MEAS;
