@@ -104,3 +104,55 @@ foreach tap $taps {
     utl::info FLW 962 [format "VDD tap at x %.2f um, VSS bus open from %.2f to %.2f um" \
         [expr {($finger_left + $finger_right) / 2.0 / $dbu}] [expr {$left / double($dbu)}] [expr {$right / double($dbu)}]]
 }
+
+# pins follow the wires: the VSS pin on the bus is cut at the same gaps, and each finger's foot
+# on the die's edge becomes a VDD pin
+foreach bterm [$vss getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        set boxes {}
+        set cut 0
+        foreach box [$bpin getBoxes] {
+            set pieces [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+            if {[$box getTechLayer] eq $metal} {
+                foreach tap $taps {
+                    lassign $tap left right
+                    set kept {}
+                    foreach piece $pieces {
+                        lassign $piece x0 y0 x1 y1
+                        if {$x1 <= $left || $x0 >= $right || $y1 <= $vss_low || $y0 >= $vss_high} {
+                            lappend kept $piece
+                            continue
+                        }
+                        set cut 1
+                        if {$x0 < $left} {
+                            lappend kept [list $x0 $y0 $left $y1]
+                        }
+                        if {$x1 > $right} {
+                            lappend kept [list $right $y0 $x1 $y1]
+                        }
+                    }
+                    set pieces $kept
+                }
+            }
+            foreach piece $pieces {
+                lappend boxes [list [$box getTechLayer] {*}$piece]
+            }
+        }
+        if {!$cut} {
+            continue
+        }
+        odb::dbBPin_destroy $bpin
+        foreach box $boxes {
+            set pin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $pin {*}$box
+            $pin setPlacementStatus FIRM
+        }
+    }
+}
+set vdd_port [lindex [$vdd getBTerms] 0]
+foreach tap $taps {
+    lassign $tap left right finger_left finger_right
+    set pin [odb::dbBPin_create $vdd_port]
+    odb::dbBox_create $pin $metal $finger_left 0 $finger_right $vss_low
+    $pin setPlacementStatus FIRM
+}
