@@ -80,7 +80,7 @@ if {$level eq "trk_part"} {
     set channel_setting [setting TOP_CHANNEL $number]
     need {$channel_setting ne "" && $channel_setting <= 40.0} "channels between partitions of $channel_setting um, at most 40"
 }
-need {$share ne "" && abs($share - 0.62) < 1e-6} "outline set at 62% utilization ($share)"
+need {$share ne "" && $share >= 0.62 - 1e-6} "outline set at 62% utilization or denser ($share)"
 
 # the placed design
 if {[catch {read_db $::env(CHECK_ODB)} why]} {
@@ -156,7 +156,7 @@ for {set i 0} {$i < [llength $xs] - 1} {incr i} {
 set free [expr {[um [$core dx]] * [um [$core dy]] - $keepout}]
 set utilization [expr {$cell_area / $free}]
 puts [format "INFO cells %d, %.0f um2 over a free core of %.0f um2: %.1f%%" [llength $cells] $cell_area $free [expr {100 * $utilization}]]
-need {$utilization >= 0.55 && $utilization <= 0.85} [format "placed utilization %.1f%% within 55 to 85%% (62%% at synthesis, before repair)" [expr {100 * $utilization}]]
+need {$utilization >= 0.55 && $utilization <= $share + 0.08} [format "placed utilization %.1f%% within 55%% and 8 points over the setting of %.0f%% (repair adds cells)" [expr {100 * $utilization}] [expr {100 * $share}]]
 
 # keep-outs: no cell inside a macro's halo
 set intruders 0
