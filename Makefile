@@ -298,13 +298,15 @@ finish-part: $(BUILD)/trk_part/final.done
 finish-top: $(BUILD)/trk_top/final.done
 
 # hand-off views of both levels from the final layouts, each read back once
-# the partition's LEF and Liberty are those of its views step
+# the partition's LEF and Liberty are those of its views step, and the top's timing models
+# are written one corner to a session as the partition's are
 HANDOFF = $(BUILD)/handoff
 HANDOFF_LOGS = $(BUILD)/handoff_logs
 # $(call handoff_level,LEVEL)
 define handoff_level
 	cp $(BUILD)/$(1)/results/6_final.odb $(HANDOFF)/$(1).odb
 	cp $(BUILD)/$(1)/results/6_final.gds $(HANDOFF)/$(1).gds
+	cp $(BUILD)/$(1)/results/6_final.def $(HANDOFF)/$(1).def
 	$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/handoff_views.tcl HANDOFF_DIR=$(abspath $(HANDOFF)) \
 		HANDOFF_ODB=$(abspath $(BUILD))/$(1)/results/6_final.odb > $(HANDOFF_LOGS)/$(1)_views.log 2>&1 \
 		|| { tail -20 $(HANDOFF_LOGS)/$(1)_views.log; exit 1; }
@@ -319,6 +321,12 @@ handoff: $(BUILD)/trk_part/final.done $(BUILD)/trk_top/final.done $(BUILD)/trk_p
 	cp $(PART_VIEWS)/trk_part.lef $(PART_VIEWS)/trk_part_slow.lib $(PART_VIEWS)/trk_part_typ.lib $(PART_VIEWS)/trk_part_fast.lib $(HANDOFF)/
 	$(call handoff_level,trk_part)
 	$(call handoff_level,trk_top)
+	for corner in slow typ fast; do \
+		$(call layout_flow,trk_top) run RUN_SCRIPT=$(CURDIR)/flow/handoff_model.tcl HANDOFF_CORNER=$$corner HANDOFF_DIR=$(abspath $(HANDOFF)) \
+			HANDOFF_ODB=$(abspath $(BUILD))/trk_top/results/6_final.odb > $(HANDOFF_LOGS)/trk_top_model_$$corner.log 2>&1 \
+			|| { tail -20 $(HANDOFF_LOGS)/trk_top_model_$$corner.log; exit 1; }; \
+		test -s $(HANDOFF)/trk_top_$$corner.lib || { tail -20 $(HANDOFF_LOGS)/trk_top_model_$$corner.log; exit 1; }; \
+	done
 	LAYOUT_SCRIPT='$(layout_script)' KIT_DIR=$(KIT_DIR) SRAM_DIR=$(SRAM_DIR) scripts/handoff_check.sh $(HANDOFF) $(HANDOFF_LOGS)
 	python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_LOGS)/readback.txt > $(HANDOFF_LOGS)/MANIFEST
 	mv $(HANDOFF_LOGS)/MANIFEST $(HANDOFF)/MANIFEST

@@ -63,3 +63,38 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
         error "no *C_UNIT 1 PF line in ${level}_typ.spef"
     }
 }
+
+# abstract of the top
+# the notch is the die beyond the placement blockage that holds its upper right corner
+if {$level eq "trk_top"} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set notch ""
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+            set notch $box
+        }
+    }
+    if {$notch eq ""} {
+        error "no placement blockage at the upper right corner of the die"
+    }
+
+    # the notch's routing obstructions only keep the block's own router out. The abstract
+    # would pass them on as OBS and close the notch to the chip, so they are removed here
+    # and the database on disk keeps them.
+    set removed 0
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box xMin] >= [$notch xMin] && [$box yMin] >= [$notch yMin]
+                && [$box xMax] <= [$notch xMax] && [$box yMax] <= [$notch yMax]} {
+            odb::dbObstruction_destroy $obstruction
+            incr removed
+        }
+    }
+    puts "notch ([expr {[$notch xMin] / 1000.0}], [expr {[$notch yMin] / 1000.0}]) to the upper right corner, $removed obstructions left out of the abstract"
+
+    # a bloat of 30 merges the shapes over the block into a few hundred rectangles and still
+    # stops at the notch edge. The file is then mostly pins.
+    write_abstract_lef -bloat_factor 30 $dir/$level.lef
+}

@@ -12,9 +12,12 @@ CAPACITANCE = {"slow": "1.12", "typ": "1", "fast": "0.88"}
 
 VIEWS = {
     "{level}.odb": "routed database (6_final.odb)",
+    "{level}.def": "placed and routed design (6_final.def), for tools that cannot read the database",
     "{level}.gds": "final layout with the SRAM macros merged in, and at the top the partitions",
     "trk_part.lef": "abstract of the partition, with antenna areas and the VDD and VSS pins",
+    "trk_top.lef": "abstract of the top, with antenna areas and the VDD and VSS pins, the notch open",
     "trk_part_{corner}.lib": "timing model of the partition at {corner_name}",
+    "trk_top_{corner}.lib": "timing model of the top at {corner_name}, functional mode",
     "{level}.v": "netlist without filler cells",
     "{level}_pwr.v": "netlist with every cell and the VDD and VSS connections",
     "{level}_{corner}.spef": "parasitics at {corner_name}, capacitance x {scale} of IHP_rcx_patterns.rules",
@@ -29,7 +32,8 @@ SCRIPTS = [
     ("scan", ["flow/scan_swap.tcl", "flow/scan_stitch.tcl"]),
     ("clock tree", ["flow/post_cts.tcl", "flow/trk_top/pre_cts.tcl", "flow/trk_top/post_cts.tcl"]),
     ("routing", ["flow/fastroute.tcl", "flow/trk_top/eco_setup.tcl"]),
-    ("views", ["flow/write_views.tcl", "flow/handoff_views.tcl", "flow/handoff_sdc.tcl"]),
+    ("views", ["flow/write_views.tcl", "flow/handoff_views.tcl", "flow/handoff_sdc.tcl",
+               "flow/handoff_model.tcl"]),
     ("constraints", ["constraints/trk_part.sdc", "constraints/trk_part_func.sdc",
                      "constraints/trk_part_shift.sdc", "constraints/trk_top.sdc",
                      "constraints/trk_top_func.sdc", "constraints/trk_top_shift.sdc"]),
