@@ -38,8 +38,8 @@ session() {
 }
 
 # every view present
-for view in trk_part.lef trk_part_{slow,typ,fast}.lib \
-            trk_{part,top}.{odb,gds,v} trk_{part,top}_pwr.v \
+for view in trk_{part,top}.lef trk_{part,top}_{slow,typ,fast}.lib \
+            trk_{part,top}.{odb,def,gds,v} trk_{part,top}_pwr.v \
             trk_{part,top}_{slow,typ,fast}.spef trk_{part,top}_{func,shift}.sdc; do
     if [ ! -s "$dir/$view" ]; then
         echo "handoff views: FAIL $view is missing or empty" | tee -a "$summary"
@@ -47,8 +47,9 @@ for view in trk_part.lef trk_part_{slow,typ,fast}.lib \
     fi
 done
 
-HANDOFF_CHECK=abstract session abstract $LAYOUT_SCRIPT scripts/handoff_check.tcl
 for level in trk_part trk_top; do
+    HANDOFF_CHECK=abstract HANDOFF_LEVEL=$level session abstract_$level $LAYOUT_SCRIPT scripts/handoff_check.tcl
+    HANDOFF_CHECK=def HANDOFF_LEVEL=$level session def_$level $LAYOUT_SCRIPT scripts/handoff_check.tcl
     HANDOFF_CHECK=database HANDOFF_LEVEL=$level session database_$level $LAYOUT_SCRIPT scripts/handoff_check.tcl
     HANDOFF_CHECK=supplies HANDOFF_LEVEL=$level session supplies_$level $LAYOUT_SCRIPT scripts/handoff_check.tcl
     for mode in func shift; do

@@ -1,4 +1,4 @@
-# HANDOFF_CHECK is abstract, database, supplies or timing, and a timing check also takes
+# HANDOFF_CHECK is abstract, def, database, supplies or timing, and a timing check also takes
 # HANDOFF_MODE and HANDOFF_CORNER
 set check $::env(HANDOFF_CHECK)
 set dir $::env(HANDOFF_DIR)
@@ -50,16 +50,19 @@ if {$check eq "abstract"} {
     foreach lef $lefs {
         read_lef $lef
     }
-    read_lef [view trk_part.lef]
-    set master [[ord::get_db] findMaster trk_part]
+    if {$level eq "trk_top"} {
+        read_lef [view trk_part.lef]
+    }
+    read_lef [view $level.lef]
+    set master [[ord::get_db] findMaster $level]
     if {$master eq "NULL"} {
-        fail "trk_part.lef has no macro trk_part"
+        fail "$level.lef has no macro $level"
     }
     if {[$master getType] ne "BLOCK"} {
-        fail "trk_part.lef: class [$master getType], not BLOCK"
+        fail "$level.lef: class [$master getType], not BLOCK"
     }
 
-    # supply pins with shapes, and an antenna area on every input because the top's router
+    # supply pins with shapes, and an antenna area on every input because the router above
     # judges the wire into an input only by the gate area that the abstract gives
     set signals {}
     set bare {}
@@ -70,7 +73,7 @@ if {$check eq "abstract"} {
         set kind [$mterm getSigType]
         if {$kind in {POWER GROUND}} {
             if {[llength [$mterm getMPins]] == 0} {
-                fail "trk_part.lef: supply pin $pin has no shape"
+                fail "$level.lef: supply pin $pin has no shape"
             }
             dict set supplies $kind $pin
             continue
@@ -87,28 +90,180 @@ if {$check eq "abstract"} {
     }
     foreach {kind pin} {POWER VDD GROUND VSS} {
         if {![info exists supplies] || ![dict exists $supplies $kind] || [dict get $supplies $kind] ne $pin} {
-            fail "trk_part.lef: no $kind pin $pin for the top's grid"
+            fail "$level.lef: no $kind pin $pin for the chip's grid"
         }
     }
     set inputs [expr {[llength $signals] - $outputs}]
     if {[llength $bare]} {
-        fail "trk_part.lef: [llength $bare] of $inputs input pins have no antenna area (first [lindex $bare 0])"
+        fail "$level.lef: [llength $bare] of $inputs input pins have no antenna area (first [lindex $bare 0])"
     }
-    note "trk_part.lef: antenna areas on all $inputs inputs and diffusion on $protected of $outputs outputs, VDD and VSS"
+    note "$level.lef: antenna areas on all $inputs inputs and diffusion on $protected of $outputs outputs, VDD and VSS"
+
+    # the abstract's signal pins are the netlist's ports
+    foreach corner $corners {
+        foreach lib [dict get $kit_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+        if {$level eq "trk_top"} {
+            read_liberty -corner $corner [view trk_part_$corner.lib]
+        }
+    }
+    read_verilog [view $level.v]
+    link_design $level
+    set ports [lmap port [get_ports *] { get_property $port name }]
+    set missing [lmap pin $ports { if {$pin in $signals} continue; set pin }]
+    set extra [lmap pin $signals { if {$pin in $ports} continue; set pin }]
+    if {[llength $missing] || [llength $extra]} {
+        fail "$level.lef: pins differ from the ports of $level.v ([llength $missing] missing, [llength $extra] extra, first [lindex [concat $missing $extra] 0])"
+    }
+    note "$level.lef: [llength $signals] signal pins, the ports of $level.v"
 
     # each corner's timing model has the same pins as the abstract
     foreach corner $corners {
-        read_liberty -corner $corner [view trk_part_$corner.lib]
-        if {[llength [get_lib_cells -quiet trk_part_$corner/trk_part]] != 1} {
-            fail "trk_part_$corner.lib has no cell trk_part in a library trk_part_$corner"
+        read_liberty -corner $corner [view ${level}_$corner.lib]
+        if {[llength [get_lib_cells -quiet ${level}_$corner/$level]] != 1} {
+            fail "${level}_$corner.lib has no cell $level in a library ${level}_$corner"
         }
-        set ports [lmap pin [get_lib_pins trk_part_$corner/trk_part/*] { get_property $pin name }]
+        set ports [lmap pin [get_lib_pins ${level}_$corner/$level/*] { get_property $pin name }]
         set missing [lmap pin $signals { if {$pin in $ports} continue; set pin }]
         set extra [lmap pin $ports { if {$pin in $signals} continue; set pin }]
         if {[llength $missing] || [llength $extra]} {
-            fail "trk_part_$corner.lib: pins differ from the LEF ([llength $missing] missing, [llength $extra] extra, first [lindex [concat $missing $extra] 0])"
+            fail "${level}_$corner.lib: pins differ from the LEF ([llength $missing] missing, [llength $extra] extra, first [lindex [concat $missing $extra] 0])"
         }
-        note "trk_part_$corner.lib: [llength $ports] pins as in the LEF"
+        note "${level}_$corner.lib: [llength $ports] pins as in the LEF"
+    }
+} elseif {$check eq "def"} {
+    foreach lef $lefs {
+        read_lef $lef
+    }
+    read_lef [view trk_part.lef]
+    if {$level eq "trk_top"} {
+        read_lef [view trk_top.lef]
+    }
+    read_def [view $level.def]
+    set block [ord::get_db_block]
+    if {[$block getName] ne $level} {
+        fail "$level.def holds [$block getName]"
+    }
+
+    # outline and pins as in the level's abstract
+    set master [[ord::get_db] findMaster $level]
+    set die [$block getDieArea]
+    if {[$die xMin] != 0 || [$die yMin] != 0 || [$die xMax] != [$master getWidth] || [$die yMax] != [$master getHeight]} {
+        fail "$level.def: die [$die xMin] [$die yMin] [$die xMax] [$die yMax] is not the size of $level.lef"
+    }
+    set pins [lmap bterm [$block getBTerms] { $bterm getName }]
+    set terms [lmap mterm [$master getMTerms] { $mterm getName }]
+    set missing [lmap pin $terms { if {$pin in $pins} continue; set pin }]
+    set extra [lmap pin $pins { if {$pin in $terms} continue; set pin }]
+    if {[llength $missing] || [llength $extra]} {
+        fail "$level.def: pins differ from $level.lef ([llength $missing] missing, [llength $extra] extra, first [lindex [concat $missing $extra] 0])"
+    }
+    set unplaced 0
+    foreach inst [$block getInsts] {
+        incr unplaced [expr {![$inst isPlaced]}]
+    }
+    set wired 0
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            incr wired
+        }
+    }
+    if {$unplaced || $wired == 0} {
+        fail "$level.def: $unplaced instances unplaced, $wired routed nets"
+    }
+    set units [$block getDbUnitsPerMicron]
+    note "$level.def: die [expr {[$die xMax] / double($units)}] x [expr {[$die yMax] / double($units)}] um as in $level.lef, [llength $pins] pins, [llength [$block getInsts]] instances placed, $wired routed nets"
+
+    if {$level eq "trk_top"} {
+        # the notch is the die beyond the placement blockage that holds its upper right corner
+        set notch ""
+        foreach blockage [$block getBlockages] {
+            set box [$blockage getBBox]
+            if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+                set notch [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        if {$notch eq ""} {
+            fail "$level.def: no placement blockage at the upper right corner of the die"
+        }
+        lassign $notch left bottom right top
+
+        # no shape of the abstract overlaps the notch, edges excepted
+        set shapes {}
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    lappend shapes "pin [$mterm getName]" $box
+                }
+            }
+        }
+        foreach box [$master getObstructions] {
+            lappend shapes OBS $box
+        }
+        set inside {}
+        foreach {owner box} $shapes {
+            if {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top} {
+                lappend inside "$owner [[$box getTechLayer] getName] ([expr {[$box xMin] / double($units)}], [expr {[$box yMin] / double($units)}])"
+            }
+        }
+        if {[llength $inside]} {
+            fail "$level.lef: [llength $inside] shapes in the notch (first [lindex $inside 0])"
+        }
+        note "$level.lef: notch ([expr {$left / double($units)}], [expr {$bottom / double($units)}]) to ([expr {$right / double($units)}], [expr {$top / double($units)}]) free of all [expr {[llength $shapes] / 2}] pin and OBS shapes"
+
+        # supply taps of the sign-off settings on a pin of their rail. A tap off its pin is
+        # reported, not failed, because the chip can still join that rail at the others.
+        set sources {}
+        set rail ""
+        set file [open signoff/trk_top.toml]
+        while {[gets $file line] >= 0} {
+            if {[regexp {^sources\.(\w+) = \[} $line -> rail]} {
+                dict set sources $rail ""
+            } elseif {[regexp {^\]} $line]} {
+                set rail ""
+            }
+            if {$rail ne ""} {
+                dict append sources $rail $line
+            }
+        }
+        close $file
+        foreach rail {VDD VSS} {
+            if {![dict exists $sources $rail]} {
+                fail "signoff/trk_top.toml: no sources.$rail"
+            }
+            set list [dict get $sources $rail]
+            set rects {}
+            foreach mpin [[$master findMTerm $rail] getMPins] {
+                foreach box [$mpin getGeometry] {
+                    lappend rects [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                }
+            }
+            set taps 0
+            set off {}
+            foreach {- layer x y} [regexp -all -inline {\["(\w+)",\s*([-\d.]+),\s*([-\d.]+)\]} $list] {
+                incr taps
+                set px [expr {round($x * $units)}]
+                set py [expr {round($y * $units)}]
+                set found 0
+                foreach {shape_layer x0 y0 x1 y1} $rects {
+                    if {$shape_layer eq $layer && $px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1} {
+                        set found 1
+                    }
+                }
+                if {!$found} {
+                    lappend off "($x, $y)"
+                }
+            }
+            if {$taps == 0} {
+                fail "signoff/trk_top.toml: no tap in sources.$rail"
+            }
+            if {[llength $off]} {
+                note "$level.lef: [expr {$taps - [llength $off]}] of $taps $rail taps on a $rail pin, none at [join $off {, }]"
+            } else {
+                note "$level.lef: all $taps $rail taps on a $rail pin"
+            }
+        }
     }
 } elseif {$check eq "database"} {
     read_db [view $level.odb]
