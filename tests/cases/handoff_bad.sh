@@ -10,7 +10,8 @@ rm -rf "$out"
 mkdir -p "$out"
 missed=0
 
-for view in trk_part.lef trk_part_typ.lib trk_part_typ.spef trk_top_slow.spef trk_top.v trk_top_func.sdc; do
+for view in trk_part.lef trk_part_typ.lib trk_part_typ.spef trk_top_slow.spef trk_top.v trk_top_func.sdc \
+            trk_top.lef trk_top_fast.lib; do
     if [ ! -s "$handoff/$view" ]; then
         echo "handoff cases: FAIL $handoff/$view is missing; run make handoff first"
         exit 1
@@ -85,6 +86,21 @@ copy truncated_netlist
 rm "$out/truncated_netlist/trk_top.v"
 head -n -40 "$handoff/trk_top.v" > "$out/truncated_netlist/trk_top.v"
 expect_fail truncated_netlist timing_trk_top_shift_fast 'timing trk_top shift fast: FAIL|timing_trk_top_shift_fast: FAIL'
+
+# an obstruction in the upper right corner of the top's abstract, which lies in the notch
+copy notch_obstruction
+rm "$out/notch_obstruction/trk_top.lef"
+awk '/^  SIZE / { width = $2; height = $4 }
+     { print }
+     /^  OBS/ { printf "    LAYER Metal3 ;\n      RECT %.2f %.2f %.2f %.2f ;\n", width - 10, height - 10, width, height }' \
+    "$handoff/trk_top.lef" > "$out/notch_obstruction/trk_top.lef"
+expect_fail notch_obstruction def_trk_top 'def trk_top: FAIL trk_top.lef: 1 shapes in the notch'
+
+# the top's fast timing model cut off in its pin list
+copy truncated_top_lib
+rm "$out/truncated_top_lib/trk_top_fast.lib"
+head -c $(( $(stat -c %s "$handoff/trk_top_fast.lib") / 3 )) "$handoff/trk_top_fast.lib" > "$out/truncated_top_lib/trk_top_fast.lib"
+expect_fail truncated_top_lib abstract_trk_top 'abstract trk_top: FAIL|abstract_trk_top: FAIL'
 
 if [ "$missed" -ne 0 ]; then
     echo "handoff cases: FAIL"
