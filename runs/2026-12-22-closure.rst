@@ -207,6 +207,19 @@ In a trial build of this RTL (THREADS=4, not the release run) the repair
 after routing started at +0.734 ns on sign-off's extraction, against -1.33
 to +0.20 ns for the earlier spine, and ended at +0.717 ns.
 
+The change was taken back before the release. In CI on commit aa30ebc the
+top's RTL proof after synthesis (``make equiv-top``) ended inconclusive at its
+900 s budget, with 260 compare points unpaired around ``u_spine.queue_head``
+and no counterexample found::
+
+    [eqcheck] Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search reached
+    the end of its wall budget; no-proof no relation between the registers was found
+
+The 7-beat queues do not move the outline, since the upright's memories set
+it, and the 12-beat spine closes at sign-off now that the flow's timing is
+correlated (t18: slack 48 of 48 items). The queues therefore stay at 12
+beats, and the derivation of 7 stays in the Budgets chapter.
+
 Sign-off of p15 and t18
 -----------------------
 
@@ -234,3 +247,19 @@ partition's share 1.731 ns and 0.164 ns, port registers 0.057 ns from their
 mean, and 0.408 ns between the pclk and clk trees under scan_clk (0.93 ns in
 t13). ``make flat-timing``: slow corner func setup +0.388 ns, shift setup
 +0.209 ns, hold +0.309 ns; fast corner hold +0.079 ns.
+
+First release attempt
+---------------------
+
+``make signoff`` and CI were started on a clean checkout of commit aa30ebc.
+CI failed three steps, and the release run was stopped after the partition's
+checks up to mutants had passed:
+
+* The router's check of the top found 5 markers: the VSS bus's pin, which the
+  grid generator lays over the whole bus, stayed whole when the bus was cut
+  for the VDD fingers, so it overlapped each finger (``Short`` between VDD and
+  VSS on TopMetal2, and ``Port Not Drawn`` on VSS). The pin is now cut with its
+  bus, and each finger's foot is a VDD pin (commit c3637fc).
+* The floorplan check held the outline's utilization to exactly 62%, the
+  plan's starting value. It now takes 62% or denser.
+* The top's RTL proof, as above.
