@@ -102,8 +102,10 @@ results are those of the four runs at the commit named in the README.
        Budgets chapter confirms the case.
      - first synthesis and the one-lane run (``runs/2026-12-21-first-
        synthesis.rst``, ``runs/2026-12-21-one-lane.rst``)
-     - open: 8.92 mm2 as laid out and 9.36 mm2 at 62% utilization
-       (``make utilization``, run t13)
+     - open: 7.586 mm2 as laid out (run t19), from 8.922 mm2 (t13), with
+       the partition at 80% utilization and 415 fewer flops. The partition
+       row, the spine and the upright's memories set it
+       (``runs/2026-12-22-closure.rst``)
    * - R8
      - ``u_part3`` fed up a channel TopMetal1 strap (1.8 ohm over 1,600 um)
        drops about 20 mV, twice the top's 10.8 mV share, and the spine has no
@@ -116,8 +118,10 @@ results are those of the four runs at the commit named in the README.
        levels comes first.
      - IR runs at both levels, with the worst drop before and after every
        strap, via or clock-buffer change
-     - open: the partition drops 0.32% (p10, limit 0.6%), the top 1.00% and
-       3.84% (t13, limit 1.0%), with one riser a rail in the channels
+     - closed: the partition drops 0.28% and 0.29% (p16, limit 0.6%), the top
+       0.48% and 0.33% (t19, limit 1.0%), after the top's grid was sized
+       again from its measured currents, with the worst drop before and after
+       each change in ``runs/2026-12-22-closure.rst``
    * - R9
      - Hold into SRAM inputs (1.05 ns on ``A_DIN``, 0.85 ns on ``A_ADDR`` at
        the slow corner). Launched from rising-edge pin registers, each input
@@ -154,9 +158,9 @@ results are those of the four runs at the commit named in the README.
        0.6 ns.
      - sign-off timing after the clock tree at both levels, with the
        ``clocks`` items clean in both modes
-     - open: the ``clocks`` items pass in both modes at both levels (p10,
-       t13), but the top's own check reads 0.93 ns between the shift trees'
-       means against 0.6 ns (``make flat-clock``)
+     - closed: the ``clocks`` items pass in both modes at both levels (p16,
+       t19), port registers lie 0.057 ns from their mean, and the shift trees
+       are 0.408 ns apart (``make flat-clock``)
    * - S1
      - A correction computed for a slot's old configuration is still in
        flight when the slot is reconfigured for another satellite. It arrives

@@ -263,3 +263,75 @@ checks up to mutants had passed:
 * The floorplan check held the outline's utilization to exactly 62%, the
   plan's starting value. It now takes 62% or denser.
 * The top's RTL proof, as above.
+
+Release run
+-----------
+
+``make signoff`` ran on a clean checkout of commit 6838cdb (layouts p16 and
+t19, built in 6 minutes), and ``make ci`` on another clean checkout of the
+same commit passed its 8 steps in 19 minutes.
+
+.. image:: trk_top_final.png
+   :width: 500
+
+::
+
+    SIGNOFF PASS trk_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    trk_top  PASS  slack        48 of 49 items passed (the 49th: a pending row that nothing fails under)
+             FAIL  electrical   fail pending/capacitance/func/slow_1p08V_125C: nothing fails under
+                                the pending row ...: remove the row
+             FAIL  ir           fail pending/drop/VDD: nothing fails under the pending row ...
+             PASS  lvs, routing, antenna, rtl, gatesim, mutants, equiv, clocks, power
+
+The top's only failures were the five rows of ``signoff/pending`` that the
+new layout had cleared. They were removed (commit 0c93695), and the top's
+sign-off was run again on the same layout, with the partition's report of the
+release run. Its checks up to lvs and mutants passed as in the release run,
+and its DRC with the kit's extra rules, which takes over an hour on the top's
+GDS, was still running when this record was written.
+
+.. list-table:: Release figures
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``trk_part`` (p16)
+     - ``trk_top`` (t19)
+   * - setup, worst over modes and corners
+     - +0.382 ns
+     - +0.414 ns
+   * - hold, worst
+     - +0.072 ns
+     - +0.145 ns
+   * - static drop, VDD and VSS, workload's current
+     - 0.28%, 0.29% (limit 0.6%)
+     - 0.48%, 0.33% (limit 1.0%)
+   * - top's drop at the partition pins
+     -
+     - 0.27%, 0.08%
+   * - mutants, coverage
+     - 27 of 30 and 20 of 20; 99.3% lines, 96.8% branches
+     - pass
+   * - die
+     - 883.7 x 1,564.9 um
+     - 3,616.3 x 2,774.5 um, L 7.586 mm2
+
+Own checks on the release layouts: ``flat-timing`` pass (slow func setup
++0.388 ns, shift +0.209 ns, fast hold +0.079 ns), ``flat-clock`` pass
+(insertion 2.650 ns, skew 0.242 ns, shift trees 0.408 ns apart),
+``scan-part`` and ``scan-top`` pass on every chain, ``reset-x`` pass,
+``hold-area`` 0.247% and 1.459% (passing at commit 82df40c, see below),
+``utilization`` fail (7.586 mm2 against 7 mm2, listed in
+``signoff/pending``). Summed over the levels at 1.25 times the workload's
+current, through the partition pins, the drop is 0.69% on VDD and 0.47% on
+VSS (limit 2%), and the top alone 0.60% and 0.41% (limit 1.25%).
+
+The release run's ``hold-area`` failed its own consistency test: the flow's
+logs counted 12 more hold buffers than the database holds. The floorplan
+stage's repair inserts them and its ``remove_buffers`` takes them out again.
+The check now stops counting earlier insertions at each removal, and it still
+fails on its bad input (``tests/cases/hold_area.sh``).
+
+Not run or not judged: the kit's stricter antenna deck on the top's GDS, and
+the IR report and hand-off steps of the release run, which come after the
+top's sign-off in ``make signoff`` and had not run when this was written.
