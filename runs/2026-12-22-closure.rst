@@ -282,6 +282,8 @@ same commit passed its 8 steps in 19 minutes.
                                 the pending row ...: remove the row
              FAIL  ir           fail pending/drop/VDD: nothing fails under the pending row ...
              PASS  lvs, routing, antenna, rtl, gatesim, mutants, equiv, clocks, power
+             drc          front, back and wells decks: no marker; extra decks 1 to 5: 0 errors;
+                          extra deck 0 still running after 90 minutes
 
 The top's only failures were the five rows of ``signoff/pending`` that the
 new layout had cleared. They were removed (commit 0c93695), and the top's
