@@ -1,20 +1,21 @@
 name,figure,value
 trk_part,bench_nco_load_cycles,28
 trk_part,bench_sample_rate_msps,32.7362
-trk_part,cell_area_um2,782378
-trk_part,core_area_um2,1.66714e+06
-trk_part,die_area_um2,1.69108e+06
+trk_part,bench_virus_start_ns,50134
+trk_part,cell_area_um2,748995
+trk_part,core_area_um2,1.36126e+06
+trk_part,die_area_um2,1.38289e+06
 trk_part,excepted_endpoints,3896
 trk_part,exceptions,8
-trk_part,hold_slack_ns,0.074052
+trk_part,hold_slack_ns,0.071819
 trk_part,max_delays_ns,47.6368
 trk_part,multicycles,3
 trk_part,period_ns,7.6368
-trk_part,power_mw,38.36
-trk_part,setup_slack_ns,0.483808
-trk_part,synth_cells,33339
-trk_part,timed_endpoints,34948
-trk_part,wire_length_um,2.47568e+06
+trk_part,power_mw,37.264
+trk_part,setup_slack_ns,0.381704
+trk_part,synth_cells,32160
+trk_part,timed_endpoints,33270
+trk_part,wire_length_um,2.15979e+06
 trk_top,bench_nco_load_cycles,28
 trk_top,bench_sample_rate_msps,32.7362
 trk_top,cell_area_um2,888232
