@@ -282,15 +282,16 @@ same commit passed its 8 steps in 19 minutes.
                                 the pending row ...: remove the row
              FAIL  ir           fail pending/drop/VDD: nothing fails under the pending row ...
              PASS  lvs, routing, antenna, rtl, gatesim, mutants, equiv, clocks, power
-             drc          front, back and wells decks: no marker; extra decks 1 to 5: 0 errors;
-                          extra deck 0 still running after 90 minutes
+             PASS  drc          3 of 3 items passed, 7069 s (the kit's extra rules included)
+    SIGNOFF FAIL trk_top (not signed off): 27 passed; failed: ir, slack, electrical
 
 The top's only failures were the five rows of ``signoff/pending`` that the
 new layout had cleared. They were removed (commit 0c93695), and the top's
 sign-off was run again on the same layout, with the partition's report of the
 release run. Its checks up to lvs and mutants passed as in the release run,
-and its DRC with the kit's extra rules, which takes over an hour on the top's
-GDS, was still running when this record was written.
+and its DRC with the kit's extra rules, which took 7,069 s in the release
+run, was still running when this record was written. The top's power at
+the workload is 197.1 mW (149.1 mW of it in the four partitions).
 
 .. list-table:: Release figures
    :header-rows: 1
