@@ -338,3 +338,15 @@ fails on its bad input (``tests/cases/hold_area.sh``).
 Not run or not judged: the kit's stricter antenna deck on the top's GDS, and
 the IR report and hand-off steps of the release run, which come after the
 top's sign-off in ``make signoff`` and had not run when this was written.
+
+Release rerun on commit 197025b
+-------------------------------
+
+The build machine was replaced, so ``make signoff`` was started again on a
+clean checkout of commit 197025b, whose design, scripts and settings are those
+of 6838cdb and whose ``signoff/pending`` holds only the outline. The layout
+of both levels was rebuilt from the committed files in 162 s, and the
+partition's sign-off gave ``SIGNOFF PASS`` again (29 passed, 981 s), with the
+same recorded figures as p16. The top's sign-off, DRC with the kit's extra
+rules included, was still running when this was written, so the top still
+has no recorded ``SIGNOFF PASS``.
