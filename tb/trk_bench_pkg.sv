@@ -1061,7 +1061,12 @@ package trk_bench_pkg;
       return c;
     endfunction
 
-    task configure(int ch, channel_config_t c);
+    function logic [31:0] config_word(channel_config_t c);
+      return {16'h0, 7'(c.sec_start), 7'(c.coherent), c.system, c.enable};
+    endfunction
+
+    // every register of a configuration but CONFIG itself
+    task stage_config(int ch, channel_config_t c);
       logic [31:0] word;
       int part;
       part = ch / 16;
@@ -1075,8 +1080,11 @@ package trk_bench_pkg;
       reg_write(channel_reg(ch, CH_CARR_RATE_HI), {16'h0, c.carrier_rate[47:32]});
       reg_write(channel_reg(ch, CH_CARR_ACCEL), {8'h0, c.carrier_accel[23:0]});
       reg_write(channel_reg(ch, CH_CODE_START), {16'(c.start_fraction), 2'b00, 14'(c.start_chip)});
-      word = {16'h0, 7'(c.sec_start), 7'(c.coherent), c.system, c.enable};
-      reg_write(channel_reg(ch, CH_CONFIG), word);
+    endtask
+
+    task configure(int ch, channel_config_t c);
+      stage_config(ch, c);
+      reg_write(channel_reg(ch, CH_CONFIG), config_word(c));
       if (debug) $display("channel %0d configured: rate %0d accel %0d (0x%06h) chip %0d code rate 0x%08h",
                           ch, c.carrier_rate, c.carrier_accel, c.carrier_accel[23:0], c.start_chip, c.code_rate[31:0]);
     endtask
@@ -1316,18 +1324,64 @@ package trk_bench_pkg;
       end
     endtask
 
+    // cycles from one dump to a later one in the same partition, from the pin cycles of their
+    // last samples. A lane visits slot (cycle mod 4), so only the ring's phase is unknown. The
+    // range holds only where neither sample overran the one before it.
+    function bit dump_spread(seen_t later, seen_t earlier, output longint low, output longint high);
+      longint pin_later;
+      longint pin_earlier;
+      longint spread;
+      low = 64'sh7fff_ffff;
+      high = -64'sh7fff_ffff;
+      if (later.time_stamp < 2 || earlier.time_stamp < 2) return 1'b0;
+      pin_later = sample_presented(later.time_stamp - 1);
+      pin_earlier = sample_presented(earlier.time_stamp - 1);
+      if (pin_later - sample_presented(later.time_stamp - 2) < 4) return 1'b0;
+      if (pin_earlier - sample_presented(earlier.time_stamp - 2) < 4) return 1'b0;
+      for (int ring = 0; ring < 4; ring++) begin
+        spread = pin_later - pin_earlier + ((longint'(later.channel + ring) - pin_later) & 3) -
+                 ((longint'(earlier.channel + ring) - pin_earlier) & 3);
+        if (spread < low) low = spread;
+        if (spread > high) high = spread;
+      end
+      return 1'b1;
+    endfunction
+
     // queued against the epochs that were pending at the dump, per partition
     task check_queued();
       longint dump_i;
       longint dump_j;
+      longint low;
+      longint high;
       bit must;
       bit may;
+      int pending_channel;
+      longint pending_low;
+      longint pending_high;
       foreach (seen[i]) begin
         if (seen[i].raced) continue;
         if (seen[i].time_stamp < 1) continue;
         dump_i = sample_presented(seen[i].time_stamp - 1);
         must = 1'b0;
         may = 1'b0;
+
+        // an epoch that dumps surely after another's dump and before that one's load is queued
+        pending_channel = -1;
+        foreach (seen[j]) begin
+          if (j == i || seen[j].channel / 16 != seen[i].channel / 16 || seen[j].raced || seen[j].latency >= 255) continue;
+          if (!dump_spread(seen[i], seen[j], low, high)) continue;
+          if (low > 0 && high < seen[j].latency) begin
+            pending_channel = j;
+            pending_low = low;
+            pending_high = high;
+          end
+        end
+        if (pending_channel >= 0 && !seen[i].queued) begin
+          fail($sformatf("channel %0d epoch %0d: queued is 0 although it dumped %0d to %0d cycles after channel %0d, whose load came %0d cycles after its dump",
+                         seen[i].channel, seen[i].epoch, pending_low, pending_high, seen[pending_channel].channel,
+                         seen[pending_channel].latency));
+        end
+
         foreach (seen[j]) begin
           if (j == i || seen[j].channel / 16 != seen[i].channel / 16) continue;
           dump_j = sample_presented(seen[j].time_stamp - 1);
@@ -1764,6 +1818,7 @@ package trk_bench_pkg;
       close_run(2000);
       check_bursts();
       check_races();
+      load_port_races();
       test_mode_checks();
     endtask
 
@@ -2385,6 +2440,116 @@ package trk_bench_pkg;
         if (model.states[attempts[i].channel].size() == 1 && model.states[attempts[i].channel][0].label == "W") wins++;
       end
       if (wins == 0) fail("no rate write landed between a dump and its load, so the write-wins case went unchecked");
+    endtask
+
+    // load-port races: configurations whose load meets an epoch's load in the loop unit
+
+    // every slot of the partition on the code rate 2^31 (half a chip a sample), with no gains,
+    // carrier rate or acceleration, so that its epochs load the rates that it already has
+    task park_partition(int part);
+      channel_config_t c;
+      bit all_quiet;
+      int guard;
+      guard = 0;
+      do begin
+        all_quiet = 1'b1;
+        for (int k = 0; k < slots; k++) begin
+          followed(channel_at(part, k));
+          if (!quiet(channel_at(part, k), 200)) all_quiet = 1'b0;
+        end
+        if (!all_quiet) clk_wait(16);
+        guard++;
+      end while (!all_quiet && guard < 100000);
+      if (!all_quiet) fail($sformatf("partition %0d never became quiet", part));
+      samples_pause();
+      set_gains(part, 0, 0, 0, 0);
+      for (int k = 0; k < slots; k++) begin
+        c = fast_config(0);
+        c.code_rate = 64'h8000_0000;
+        c.carrier_rate = 0;
+        c.carrier_accel = 0;
+        configure(channel_at(part, k), c);
+      end
+      samples_resume();
+    endtask
+
+    // a parked slot starts again from another chip, with the staging registers still at zero
+    task restart(int ch, int start_chip, int start_fraction);
+      reg_write(channel_reg(ch, CH_CODE_START), {16'(start_fraction), 2'b00, 14'(start_chip)});
+      reg_write(channel_reg(ch, CH_CONFIG), config_mirror[ch]);
+    endtask
+
+    // a start chip whose code seek takes the given number of cycles, for start index 16q + r
+    function int seek_chip(int cycles);
+      return cycles < 16 ? cycles + 1 : 16 * (cycles - 15) + 16;
+    endfunction
+
+    // slot 2 dumps 26 or 30 cycles after slot 0, while slot 1's configuration load is swept
+    // across slot 0's loop update. A load just before the update holds slot 0 back to 32
+    // cycles and leaves the loop unit free for a cycle or two, and slot 2 must be queued
+    // whether it waits behind slot 0 or starts in that gap.
+    task gap_round(int part, int ring, int seek);
+      longint last_sample;
+      int first;
+      int second;
+      int target;
+      first = channel_at(part, 0);
+      target = channel_at(part, 1);
+      second = channel_at(part, 2);
+      samples_pause();
+      restart(first, 10209, 0);
+      restart(second, 10205, 16'h8000);
+      reg_write(channel_reg(target, CH_CODE_START), 32'(seek_chip(seek)));
+      if (samples_to_epoch(second) != samples_to_epoch(first) + 7) begin
+        fail($sformatf("channels %0d and %0d end their epochs %0d and %0d samples on, not 7 apart",
+                       first, second, samples_to_epoch(first), samples_to_epoch(second)));
+      end
+      last_sample = samples_sent + samples_to_epoch(first) - 1;
+      clk_wait(160);
+      while (cycle % 4 != ring) @(posedge vif.clk);
+      sample_hold--;
+      wait_sample_time(last_sample + 1);
+      reg_write(channel_reg(target, CH_CONFIG), config_mirror[target]);
+      wait_sample_time(last_sample + 40);
+    endtask
+
+    // slots 0 to 2 end an epoch on one sample while slot 3's code seek ends across their
+    // loads. Its configuration must wait for the load port and still load, so that slot 3
+    // ends its first epoch and answers.
+    task seek_round(int part, int seek);
+      longint last_sample;
+      int target;
+      target = channel_at(part, 3);
+      samples_pause();
+      reg_write(channel_reg(channel_at(part, 0), CH_CODE_START), 32'd10205);
+      for (int k = 0; k < 3; k++) reg_write(channel_reg(channel_at(part, k), CH_CONFIG), config_mirror[channel_at(part, k)]);
+
+      // start index 10208 + r seeks in 53 + r cycles
+      reg_write(channel_reg(target, CH_CODE_START), 32'(10209 + seek));
+      last_sample = samples_sent + samples_to_epoch(channel_at(part, 0)) - 1;
+      pause_after = last_sample;
+      samples_resume();
+      wait_sample_time(last_sample + 1);
+
+      // written 16 cycles after the last sample, the seek ends around the third load
+      while (cycle < sample_presented(last_sample) + 16) @(posedge vif.clk);
+      reg_write(channel_reg(target, CH_CONFIG), config_mirror[target]);
+      release_pause();
+      wait_sample_time(samples_sent + samples_to_epoch(target) + 40);
+      reg_check(channel_reg(target, CH_STATUS));
+    endtask
+
+    // samples restart on each of the four ring positions in turn, since slot 2 dumps in the
+    // gap only where the ring takes slot 0 before it in the same pass
+    task load_port_races();
+      park_partition(2);
+      park_partition(3);
+      for (int seek = 12; seek < 28; seek++) begin
+        for (int ring = 0; ring < 4; ring++) gap_round(3, ring, seek);
+      end
+      for (int seek = 0; seek < 16; seek++) seek_round(2, seek);
+      park_partition(3);
+      close_run(2000);
     endtask
 
     // tracking of a synthesized signal, open and closed loop
