@@ -434,6 +434,7 @@ module trk_part_tb;
       expect_register(4'(s), REG_STATUS, {10'd0, 1'b0, 1'b1, slot_tag[s], 16'd1}, "STATUS");
     end
     pair_rounds();
+    stale_rounds();
   endtask
 
   // Slot a ends an epoch and slot b, the slot before it in the lane ring, ends its own some
@@ -541,6 +542,64 @@ module trk_part_tb;
                        b, early, late, a, latency));
       end
     end
+  endtask
+
+  // stale entries ahead of an epoch's own are read and dropped one at a time through the
+  // two-cycle memory, so each adds 4 cycles to the load, and the 40-cycle bound holds with at
+  // most 3 of them
+  task automatic stale_rounds();
+    logic [63:0] record [$];
+    logic [64:0] beat;
+    int          lone;
+    int          latency;
+    int          found;
+
+    lone = 0;
+    for (int stale = 0; stale <= 6; stale++) begin
+      rst_n = 1'b0;
+      repeat (3) tick();
+      hold_reset(6);
+      release_reset();
+      write_register(4'd0, REG_CODE_RATE, 32'h8000_0000);
+      write_register(4'd0, REG_CODE_START, 32'd10200);
+      configure(0);
+      for (int n = 0; n < stale; n++) send(OP_CORRECT, 4'd0, {slot_tag[0] - 4'd1, 16'd0, 16'h0100, 24'd0, 4'd0});
+      send(OP_CORRECT, 4'd0, {slot_tag[0], 16'd0, 16'h0200, 24'd0, 4'd0});
+      beats.delete();
+
+      for (int n = 0; n < 120; n++) begin
+        smp_valid = 1'b1;
+        smp_mark  = n == 0;
+        smp_data  = 8'($urandom);
+        tick();
+        smp_valid = 1'b0;
+        smp_mark  = 1'b0;
+        repeat (3) tick();
+      end
+      repeat (100) tick();
+
+      found = 0;
+      while (beats.size() != 0) begin
+        record.delete();
+        do begin
+          beat = beats.pop_front();
+          record.push_back(beat[63:0]);
+        end while (!beat[64] && beats.size() != 0);
+        if (record[0][63:56] != TYPE_MEAS) continue;
+        found++;
+        latency = int'(record[0][23:16]);
+        if (stale == 0) lone = latency;
+        if (record[0][27] || !record[0][28]) begin
+          fail($sformatf("%0d stale entries: queued %b and aided %b, expected 0 and 1", stale, record[0][27], record[0][28]));
+        end
+        if (latency != lone + 4 * stale || (stale <= 3 && latency > 40)) begin
+          fail($sformatf("%0d stale entries: load_latency %0d, expected %0d and at most 40 up to 3 entries",
+                         stale, latency, lone + 4 * stale));
+        end
+      end
+      if (found != 1) fail($sformatf("%0d stale entries: %0d MEAS records, expected 1", stale, found));
+    end
+    $display("[epochs] load latency %0d cycles alone, %0d with 6 stale entries ahead", lone, latency);
   endtask
 
   // The loop unit's latency is taken from a lone epoch. A correction written for another slot
