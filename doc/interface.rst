@@ -405,9 +405,9 @@ read                                    and delays a pending write by at most on
                                         so a projection never sees a record that is half overwritten.
 Epochs of several channels at once      The loop unit takes them in order of arrival, lower lane
                                         first within one cycle. An epoch that finds none pending
-                                        loads within 40 cycles when at most 4 stale corrections
-                                        stand ahead of its own in the queue; each further stale
-                                        entry adds 3 cycles. One that finds ``k`` pending loads
+                                        loads within 40 cycles when at most 3 stale corrections
+                                        stand ahead of its own in the queue, and each stale entry
+                                        adds 4 cycles. One that finds ``k`` pending loads
                                         within ``40 + 32 * k`` cycles, so at most 520 cycles when
                                         every slot of a 4-lane partition dumps within four cycles.
 Correction against its epoch            At a channel's epoch with count ``c``, queued entries with a
