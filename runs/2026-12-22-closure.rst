@@ -339,14 +339,119 @@ Not run or not judged: the kit's stricter antenna deck on the top's GDS, and
 the IR report and hand-off steps of the release run, which come after the
 top's sign-off in ``make signoff`` and had not run when this was written.
 
-Release rerun on commit 197025b
--------------------------------
+Release reruns
+--------------
 
-The build machine was replaced, so ``make signoff`` was started again on a
-clean checkout of commit 197025b, whose design, scripts and settings are those
-of 6838cdb and whose ``signoff/pending`` holds only the outline. The layout
-of both levels was rebuilt from the committed files in 162 s, and the
-partition's sign-off gave ``SIGNOFF PASS`` again (29 passed, 981 s), with the
-same recorded figures as p16. The top's sign-off, DRC with the kit's extra
-rules included, was still running when this was written, so the top still
-has no recorded ``SIGNOFF PASS``.
+The build machine was replaced twice, so ``make signoff`` was run again from
+clean checkouts. On commit 197025b the layout of both levels was rebuilt in
+162 s and the partition's sign-off gave ``SIGNOFF PASS`` again, but the
+session ended during the top's DRC.
+
+On commit c5081ce (design, scripts and settings of 6838cdb, ``signoff/pending``
+holding only the outline) the run completed. Both layouts were rebuilt in
+213 s (p17, t20), with the same figures as p16 and t19, and both levels
+passed sign-off:
+
+::
+
+    SIGNOFF PASS trk_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  ir           2 of 2 items passed, 912 s   (VDD 0.48167 %, VSS 0.32565 %; at most 1)
+    PASS  mutants      2 of 2 items passed, 1273 s  (27 of 30, control 18 of 20)
+    PASS  drc          3 of 3 items passed, 4109 s  (the kit's extra rules included)
+    SIGNOFF PASS trk_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Of the project's own checks, ``scan-part``, ``scan-top``, ``flat-timing``,
+``flat-clock``, ``hold-area``, ``ir-sum``, ``reset-x`` and ``handoff``
+passed, and ``utilization`` failed on the outline (7.586 mm2, listed).
+``ir-report`` and ``own-cases`` failed only because the new machine lacked
+the drop maps' Python imaging package (``ModuleNotFoundError: No module
+named 'PIL'``). With Debian's ``python3-pil`` installed, both passed on the
+same build: the rerun at 1.25 times agrees with sign-off within 0.03%, and
+the whole block's worst drop through the partition pins is 0.69% (VDD) and
+0.47% (VSS) against 2%.
+
+Partition views per corner
+--------------------------
+
+The partition's Liberty views are written one corner to a session
+(``flow/write_views.tcl``). In the views of p17 the clock-to-output arcs
+(rising-edge ``cell_rise``) span 0.877 to 2.011 ns in the fast view, 1.273
+to 2.933 ns in the typical one and 1.973 to 4.479 ns in the slow one, so the
+fast view carries its own delays and the top's fast-corner hold is judged
+on them.
+
+Stricter antenna reading
+------------------------
+
+The kit's antenna deck counts a diode that only a higher metal joins. A copy
+of it that counts no such diode was run on the top's GDS of t20 (38 minutes,
+two threads). It reports a single net above the ratio of 200: ``test_mode``
+into ``u_part0``, where the spine's Metal4 wire meets the partition's input
+buffer ``input7181`` (two gate shapes at partition coordinates 383.8,
+1558.0). Its cumulative ratio is 205.1, 181.7 of it on Metal4. Every other
+net is under 200. The kit's deck, as sign-off runs it, passes. A diode on
+``test_mode`` at that partition pin is the fix for the next layout change.
+
+Bench against the surviving mutants
+-----------------------------------
+
+The mutant draws of the release left three survivors at the top and, by the
+top bench alone (what a release run counts), six at the partition. Each got
+a check derived from the specification:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Survivor
+     - Check
+     - Result
+   * - top 20 and 30: the loop unit's free flag and its load-port grant
+     - ``+test=resets``: three slots load back to back while a fourth
+       slot's configuration seek ends across their loads, which must still
+       load and answer; a configuration swept across an epoch's loop update
+     - caught
+   * - partition 24: the queued flag of the first dump
+     - every run: an epoch that dumps surely inside another's pending time
+       (from the lane ring's phase) must be reported queued
+     - caught
+   * - top 11: a 16-bit drop counter's top bit
+     - needs 32,768 dropped records, about 640 ms of traffic
+     - survives
+   * - partition 2 and 17: a compare bit that cannot change the result, a
+       slot match that differs only at slot 4 or above with one lane
+     - none; both change no output at ``LANES`` = 1, but the command's
+       proof did not conclude
+     - survive
+   * - partition 19: a lost epoch's queued flag
+     - needs a configuration to land inside a 3-cycle correction read,
+       which the top's ports cannot place
+     - survives
+   * - partition 6, 23 and the queue drop counters
+     - the partition's own bench catches them (reset release timing, a
+       full 32-entry queue)
+     - caught by the partition bench only
+
+The top's draw rose from 27 to 29 of 30 and the partition's by the top bench
+alone from 24 to 25 of 30 (83%, under the 85% that a release run holds); with
+the partition's own bench it stays at 27 of 30. Coverage at the top rose to
+99.25% of lines and 97.41% of branches, and at the partition to 99.63% and
+97.49%. The bench's runs together take 12 s. Gate simulation of both levels
+with the new bench passed on the netlists of p17 and t20.
+
+Stale corrections and the load bound
+------------------------------------
+
+A directed partition run placed 0 to 6 stale corrections (an old
+configuration tag) ahead of an epoch's own. The load came 28, 32, 36, 40, 44,
+48 and 52 cycles after the dump: each stale entry is read and dropped through
+the two-cycle memory in 4 cycles, where the interface chapter gave 3 and the
+40-cycle bound up to 4 entries. The bound holds with at most 3 stale entries.
+The specification now states the measured behaviour, and ``+test=epochs`` of
+the partition bench checks it (it failed when it expected 3 cycles an
+entry). Against the specification's 40-cycle target, an epoch with 4 or more
+stale corrections ahead of its own and no other epoch pending loads late (44
+cycles at 4). Whether the top's ports can leave that many stale entries ahead
+of one epoch was not analysed. The RTL is frozen, so this stays open; the fix
+is to drop stale entries in the correction service without a memory read
+each.

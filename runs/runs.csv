@@ -34,3 +34,5 @@ t17,trk_top,detailed routing and ECO (partition at 80%; notch row empty),0.202,0
 t18,trk_top,GDS (partition's register budget),0.299,0.000,0.147,12157,0,7.572
 p16,trk_part,sign-off PASS (release; commit 6838cdb),0.382,0.000,0.072,1201,0,1.383
 t19,trk_top,sign-off (release; VDD fingers; commit 6838cdb),0.414,0.000,0.145,9699,0,7.586
+p17,trk_part,sign-off PASS (rerun; commit c5081ce),0.382,0.000,0.072,1201,0,1.383
+t20,trk_top,sign-off PASS (rerun; commit c5081ce),0.414,0.000,0.145,9699,0,7.586
