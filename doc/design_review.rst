@@ -56,9 +56,12 @@ results are those of the four runs at the commit named in the README.
      - Pending means dumped and not yet loaded. The 40-cycle bound applies to
        an epoch that finds none pending, and queued epochs have their own
        bound, ``40 + 32 * k``.
-     - ``+test=workload`` (``nco_load_cycles``, unqueued epochs only) and
-       ``+test=resets`` (epochs one cycle apart and in one cycle)
-     - fixed; both runs pass, worst unqueued load 28 cycles
+     - ``+test=workload`` (``nco_load_cycles``, unqueued epochs only),
+       ``+test=resets`` (epochs one cycle apart and in one cycle) and the
+       partition bench's ``+test=epochs`` (stale corrections ahead)
+     - fixed; the runs pass, worst unqueued load 28 cycles. Open: with 4 or
+       more stale corrections ahead of its own, an unqueued epoch loads
+       after 40 cycles (44 at 4)
    * - R4
      - ``rst_n`` after beat 0 of a prediction record restarts the beat count,
        and every later record is shifted by one beat with no error.

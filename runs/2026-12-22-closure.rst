@@ -210,10 +210,8 @@ to +0.20 ns for the earlier spine, and ended at +0.717 ns.
 The change was taken back before the release. In CI on commit aa30ebc the
 top's RTL proof after synthesis (``make equiv-top``) ended inconclusive at its
 900 s budget, with 260 compare points unpaired around ``u_spine.queue_head``
-and no counterexample found::
-
-    [eqcheck] Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search reached
-    the end of its wall budget; no-proof no relation between the registers was found
+and no counterexample found (the proof's last lines are in
+``tools/log_excerpts.txt``).
 
 The 7-beat queues do not move the outline, since the upright's memories set
 it, and the 12-beat spine closes at sign-off now that the flow's timing is
@@ -451,7 +449,36 @@ The specification now states the measured behaviour, and ``+test=epochs`` of
 the partition bench checks it (it failed when it expected 3 cycles an
 entry). Against the specification's 40-cycle target, an epoch with 4 or more
 stale corrections ahead of its own and no other epoch pending loads late (44
-cycles at 4). Whether the top's ports can leave that many stale entries ahead
-of one epoch was not analysed. The RTL is frozen, so this stays open; the fix
+cycles at 4). By the interface chapter's rules a correction is sent two
+epochs ahead, so in operation a stale entry comes from a report in flight
+across a reconfiguration; how many can be in flight for one channel was not
+bounded, and the case was not run from the top's ports. The RTL is frozen, so this stays open; the fix
 is to drop stale entries in the correction service without a memory read
 each.
+
+Closing run on commit 6ce9e39
+-----------------------------
+
+``make signoff`` ran on a clean checkout of commit 6ce9e39, which adds the
+bench checks and the corrected stale-correction statement above to the
+design of 6838cdb. Both layouts were rebuilt in 177 s (p18, t21), and their
+DEF files are identical to those of p17 and t20, so the pictures in
+``runs/`` (from t19) show them too. Both levels passed sign-off, and every
+own check passed except the outline:
+
+::
+
+    SIGNOFF PASS trk_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+      mutants: 83.3% by the design's own bench alone (27 of 30 with the partition bench)
+    SIGNOFF PASS trk_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+      mutants all pass 96.667 % (at least 85), 29 of 30 caught
+      drc          3 of 3 items passed, 3890 s (the kit's extra rules included)
+    flat_timing: PASS fast: func hold 0.079 ns, shift hold 0.079 ns
+    flat_clock: PASS insertion 2.650 ns, skew 0.242 ns, shift gap 0.408 ns
+    hold-area trk_top: PASS 1256 hold buffers, 1.459% (under 2.0%)
+    ir-sum: PASS worst rail VDD: partition 0.345% + top 0.602% = 0.947% at 1.25 x
+    utilization trk_top: FAIL outline 7.586 mm2 (under 7.0), listed in signoff/pending
+    signoff: 13 passed, 1 failed
+
+``make ci`` on a clean checkout of commit 8b87464 (the same design and
+bench) passed its 8 steps in 13 minutes.

@@ -36,3 +36,5 @@ p16,trk_part,sign-off PASS (release; commit 6838cdb),0.382,0.000,0.072,1201,0,1.
 t19,trk_top,sign-off (release; VDD fingers; commit 6838cdb),0.414,0.000,0.145,9699,0,7.586
 p17,trk_part,sign-off PASS (rerun; commit c5081ce),0.382,0.000,0.072,1201,0,1.383
 t20,trk_top,sign-off PASS (rerun; commit c5081ce),0.414,0.000,0.145,9699,0,7.586
+p18,trk_part,sign-off PASS (closing run; commit 6ce9e39),0.382,0.000,0.072,1201,0,1.383
+t21,trk_top,sign-off PASS (closing run; commit 6ce9e39),0.414,0.000,0.145,9699,0,7.586
