@@ -208,6 +208,22 @@ Correction word: [63:60] ``config_tag``, [59:44] target ``epoch``, [43:28]
 never refused for lack of room: a correction that finds its slot's queue
 full is dropped and counted in the slot's ``QUEUE`` register.
 
+A correction that finds room is written to the queue only if it can still be
+applied. It is discarded as it arrives, and not counted, when any of these
+holds:
+
+* its ``config_tag`` differs from the channel's;
+* its epoch is before the channel's epoch count (``STATUS``), or equal to it
+  once that epoch has been dumped;
+* the queue holds entries and its epoch is not later than the last one's.
+
+Epochs compare as 16-bit counts: ``a`` is before ``b`` when ``(a - b) mod
+65536`` is 32768 or more. The queue therefore holds corrections in epoch
+order, each for an epoch still to come. The check is made as the entry is
+written: a correction accepted at ``cmd_*`` 16 cycles or more before its
+epoch's dump is queued, one accepted after the dump is discarded, and in
+between either can happen.
+
 Result bus
 ----------
 
@@ -405,21 +421,18 @@ read                                    and delays a pending write by at most on
                                         so a projection never sees a record that is half overwritten.
 Epochs of several channels at once      The loop unit takes them in order of arrival, lower lane
                                         first within one cycle. An epoch that finds none pending
-                                        loads within 40 cycles when at most 3 stale corrections
-                                        stand ahead of its own in the queue, and each stale entry
-                                        adds 4 cycles. One that finds ``k`` pending loads
+                                        loads within 40 cycles. One that finds ``k`` pending loads
                                         within ``40 + 32 * k`` cycles, so at most 520 cycles when
                                         every slot of a 4-lane partition dumps within four cycles.
-Correction against its epoch            At a channel's epoch with count ``c``, queued entries with a
-                                        different config tag or an epoch before ``c`` are discarded,
-                                        an entry for ``c`` is applied and removed, and an entry for
-                                        a later epoch is left. With no entry applied the epoch runs
-                                        with aiding phase 0 and aiding accel 0, and ``aided`` is 0.
-                                        A correction that arrives after its epoch is discarded at the
-                                        next epoch.
+Correction against its epoch            At a channel's epoch with count ``c``, the entry at the head
+                                        of the queue is applied and removed if it is for ``c``, and
+                                        left if it is for a later epoch. With no entry applied the
+                                        epoch runs with aiding phase 0 and aiding accel 0, and
+                                        ``aided`` is 0. A correction for ``c`` that arrives after the
+                                        epoch's dump is discarded as it arrives.
 Correction against reconfiguration      The flush and the tag change happen together. A correction
                                         computed for the old configuration carries the old tag and is
-                                        discarded.
+                                        discarded as it arrives.
 CONFIG write against the channel's      The channel's epoch count restarts at 0 from the write; an
 epoch                                   epoch dumped before the write is dropped whole (no measurement,
                                         no epoch report).

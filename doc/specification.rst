@@ -203,12 +203,11 @@ epoch, so the path from dump to load is:
    * - total
      - 27
 
-The 13 cycles between 27 and 40 are margin for retiming. Stale entries ahead
-of the epoch's own correction are read and discarded one at a time in the
-epoch's service, through the two-cycle memory, and each adds 4 cycles to the
-load (28 cycles alone, 40
-with 3 stale entries, 44 with 4). The 40-cycle bound therefore holds with at
-most 3 stale entries ahead. Epochs that arrive
+The 13 cycles between 27 and 40 are margin for retiming. The epoch's service
+reads its slot's queue once. A correction is checked against the channel's
+epoch count and the last queued entry as it is written, so the queue holds
+only entries in epoch order that a later epoch can use, and no stale entry
+ever stands ahead of an epoch's own. Epochs that arrive
 while ``trk_loop`` is busy wait in a queue that has one entry per channel
 slot. They are served in order of arrival, lower lane first within a cycle,
 and an epoch that finds ``k`` epochs pending loads within ``40 + 32 * k``
