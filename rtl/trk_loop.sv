@@ -232,6 +232,8 @@ module trk_loop #(
   logic [SLOTS-1:0][23:0]    slot_accel_int;
   logic [SLOTS-1:0][5:0]     queue_head;
   logic [SLOTS-1:0][5:0]     queue_tail;
+  logic [SLOTS-1:0][15:0]    queue_last;
+  logic [SLOTS-1:0]          dumping;
   logic [SLOTS-1:0][15:0]    queue_drops;
   logic [SLOTS-1:0]          secondary_bit;
   logic [SLOTS-1:0]          slot_locked;
@@ -467,6 +469,9 @@ module trk_loop #(
   logic        secondary_write;
   logic        push_accept;
   logic        push_drop;
+  logic        push_grant;
+  logic        push_stale;
+  logic [15:0] push_epoch;
   logic        command_load_grant;
   logic        command_load_want;
   logic        history_read_start;
@@ -734,13 +739,9 @@ module trk_loop #(
 
   // correction check
 
-  logic [3:0]  entry_tag;
   logic [15:0] entry_epoch;
-  logic [15:0] entry_distance;
-  logic        entry_stale;
   logic        entry_match;
   logic        correction_wait;
-  logic        stale_again;
   logic        service_pop;
   logic        service_read_now;
   logic [3:0]  service_read_slot;
@@ -749,25 +750,21 @@ module trk_loop #(
   logic        corr_grant_read;
   logic        corr_grant_push;
 
-  assign entry_tag      = corr_rdata[63:60];
+  // the queue only takes entries for epochs still to come, in epoch order, so the head is for
+  // this epoch or a later one and a single read serves the epoch
   assign entry_epoch    = corr_rdata[59:44];
-  assign entry_distance = entry_epoch - svc_epoch;
-  assign entry_stale    = entry_tag != svc_tag || entry_distance[15];
-  assign entry_match    = !entry_stale && entry_distance == 16'd0;
+  assign entry_match    = entry_epoch == svc_epoch;
 
   assign correction_wait = service_read_wanted || corr_inflight || (corr_request && !corr_write);
-  assign service_pop     = service_active && service_step == STEP_CORRECTION && corr_rvalid && (entry_stale || entry_match) && !service_kill;
+  assign service_pop     = service_active && service_step == STEP_CORRECTION && corr_rvalid && entry_match && !service_kill;
 
   assign start_queue_count = pick6(queue_tail, start_slot) - pick6(queue_head, start_slot);
   assign service_read_slot = service_start ? start_slot : service_slot;
-  // a stale entry is popped and the next one read in the same cycle, one entry every three cycles
-  assign stale_again       = service_active && service_step == STEP_CORRECTION && corr_rvalid && entry_stale &&
-                             !service_kill && svc_tail - svc_head != 6'd1;
   assign service_read_now  = service_start ? start_queue_count != 6'd0 :
-                             (stale_again || (service_active && service_read_wanted && svc_tail != svc_head));
+                             service_active && service_read_wanted && svc_tail != svc_head;
   assign corr_free         = !corr_request || (corr_request && corr_ready);
   assign corr_grant_read   = service_read_now && corr_free;
-  assign corr_grant_push   = command_state == COMMAND_PUSH && corr_free && !service_read_now;
+  assign corr_grant_push   = command_state == COMMAND_PUSH && corr_free && !service_read_now && !push_stale;
 
   // counter-rotation table
 
@@ -968,9 +965,7 @@ module trk_loop #(
       end else if (service_active) begin
         if (service_step == STEP_CORRECTION) begin
           if (corr_rvalid) begin
-            if (!stale_again) begin
-              service_step <= service_step + 5'd1;
-            end
+            service_step <= service_step + 5'd1;
           end else if (!correction_wait) begin
             service_step <= service_step + 5'd1;
           end
@@ -1241,6 +1236,21 @@ module trk_loop #(
   assign secondary_write = cmd_idle && cmd_write && command_register >= REG_SECONDARY0 && command_register <= REG_SECONDARY3;
   assign push_drop       = cmd_idle && cmd_correct && cmd_queue_count == 6'd32;
   assign push_accept     = corr_grant_push;
+  assign push_grant      = push_accept || (command_state == COMMAND_PUSH && push_stale);
+
+  // an entry that no later epoch can use is discarded before it reaches the queue: another
+  // configuration, an epoch already dumped or passed, or out of order behind the last entry
+  logic [15:0] push_from_next;
+  logic [15:0] push_from_last;
+  logic        push_dumped;
+
+  assign push_epoch     = command_word[59:44];
+  assign push_from_next = push_epoch - cmd_epoch;
+  assign push_from_last = push_epoch - pick16(queue_last, cmd_slot);
+  assign push_dumped    = pick1(pending, cmd_slot) || pick1(dumping, cmd_slot);
+  assign push_stale     = command_word[63:60] != pick4(slot_tag, cmd_slot) ||
+                          push_from_next[15] || (push_from_next == 16'd0 && push_dumped) ||
+                          (cmd_queue_count != 6'd0 && (push_from_last[15] || push_from_last == 16'd0));
 
   // rate writes to an enabled channel go through the load port, others only set registers
   assign command_load_want = (cmd_idle && cmd_rate_write && cmd_enabled) || command_load_config;
@@ -1299,7 +1309,7 @@ module trk_loop #(
           end
         end
         COMMAND_PUSH: begin
-          if (push_accept) begin
+          if (push_grant) begin
             command_state <= COMMAND_IDLE;
           end
         end
@@ -1333,7 +1343,7 @@ module trk_loop #(
         end
       end
       COMMAND_APPLY: command_done = load_apply;
-      COMMAND_PUSH: command_done = push_accept;
+      COMMAND_PUSH: command_done = push_grant;
       COMMAND_HISTORY_WAIT: command_done = |hist_rvalid;
       default: command_done = 1'b0;
     endcase
@@ -1477,11 +1487,13 @@ module trk_loop #(
     logic track_clk;
     logic accel_clk;
     logic epoch_clk;
+    logic last_clk;
     logic [3:0] secondary_clk;
 
     assign config_here  = config_accept && cmd_slot == 4'(s);
     assign command_here = cmd_slot == 4'(s);
     assign service_here = service_slot == 4'(s);
+    assign dumping[s]   = dump_accept[s / 4] && dump_slot == 2'(s % 4);
 
     trk_clock_gate u_config_gate (
       .clk         (clk),
@@ -1526,6 +1538,13 @@ module trk_loop #(
       .gated_clk   (epoch_clk)
     );
 
+    trk_clock_gate u_last_gate (
+      .clk         (clk),
+      .enable      (push_accept && command_here),
+      .test_enable (gates_open),
+      .gated_clk   (last_clk)
+    );
+
     for (genvar w = 0; w < 4; w++) begin : g_word
       trk_clock_gate u_secondary_gate (
         .clk         (clk),
@@ -1548,6 +1567,7 @@ module trk_loop #(
     logic [23:0]  accel_q;
     logic [5:0]   head_q;
     logic [5:0]   tail_q;
+    logic [15:0]  last_q;
     logic [15:0]  drops_q;
     logic         pending_q;
     logic         wins_q;
@@ -1563,6 +1583,7 @@ module trk_loop #(
     assign slot_accel_int[s] = accel_q;
     assign queue_head[s]     = head_q;
     assign queue_tail[s]     = tail_q;
+    assign queue_last[s]     = last_q;
     assign queue_drops[s]    = drops_q;
     assign secondary_bit[s]  = slot_secondary[s][track_q.index];
     assign slot_locked[s]    = track_q.locked;
@@ -1658,6 +1679,14 @@ module trk_loop #(
       end
     end
 
+    always_ff @(posedge last_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        last_q <= 16'd0;
+      end else begin
+        last_q <= push_epoch;
+      end
+    end
+
     // correction queue pointers: the service pops at the head, commands push and flush at the tail
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -1740,7 +1769,7 @@ module trk_loop #(
 
   logic [4:0] read_head;
 
-  assign read_head = 5'(pick6(queue_head, service_read_slot) + 6'(stale_again));
+  assign read_head = 5'(pick6(queue_head, service_read_slot));
 
   always_ff @(posedge clk) begin
     if (corr_grant_read) begin
