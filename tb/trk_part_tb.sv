@@ -101,10 +101,21 @@ module trk_part_tb;
 
   // result monitor: beats are read at the falling edge, and taken at the next rising one
   logic [64:0] beats [$];
+  logic        first_beat = 1'b1;
+  int          epoch_reports = 0;
+  longint      epoch_report_cycle = 0;
 
+  // the EPOCH record leaves after the rate load, so its cycle bounds the dump from above
   always @(negedge clk) begin
-    if (rst_n && res_valid && res_ready) begin
+    if (!rst_n) begin
+      first_beat = 1'b1;
+    end else if (res_valid && res_ready) begin
       beats.push_back({res_last, res_data});
+      if (first_beat && res_data[63:56] == TYPE_EPOCH) begin
+        epoch_reports++;
+        epoch_report_cycle = cycle;
+      end
+      first_beat = res_last;
     end
   end
 
@@ -332,6 +343,7 @@ module trk_part_tb;
     int          slot;
     logic [64:0] beat;
     int          queued_pair;
+    int          earlier_errors;
 
     hold_reset(6);
     release_reset();
@@ -348,12 +360,12 @@ module trk_part_tb;
       end
     end
 
-    // slot 0 keeps an entry for a later epoch, slot 1 drops one with the old tag, slot 2 applies its own
+    // slot 0 keeps an entry for a later epoch, slot 1 discards one with the old tag, slot 2 applies its own
     send(OP_CORRECT, 4'd0, {slot_tag[0], 16'd3, 16'h0777, 24'd0, 4'd0});
     send(OP_CORRECT, 4'd1, {slot_tag[1] - 4'd1, 16'd0, 16'h0555, 24'd0, 4'd0});
     send(OP_CORRECT, 4'd2, {slot_tag[2], 16'd0, 16'h1234, 24'd0, 4'd0});
     expect_queue(0, 1);
-    expect_queue(1, 1);
+    expect_queue(1, 0);
     expect_queue(2, 1);
 
     for (int n = 0; n < 300; n++) begin
@@ -394,12 +406,13 @@ module trk_part_tb;
       end
     end
 
+    earlier_errors = errors;
     for (int s = 0; s < SLOTS; s++) begin
       if (epoch_seen[s] != (s == 3 ? 0 : 1) || meas_seen[s] != (s == 3 ? 0 : 1)) begin
         fail($sformatf("slot %0d sent %0d EPOCH and %0d MEAS records", s, epoch_seen[s], meas_seen[s]));
       end
     end
-    if (errors != 0) begin
+    if (errors != earlier_errors) begin
       return;
     end
 
@@ -434,7 +447,11 @@ module trk_part_tb;
       expect_register(4'(s), REG_STATUS, {10'd0, 1'b0, 1'b1, slot_tag[s], 16'd1}, "STATUS");
     end
     pair_rounds();
-    stale_rounds();
+    tag_rounds();
+    past_round();
+    dump_rounds();
+    order_round();
+    full_round();
   endtask
 
   // Slot a ends an epoch and slot b, the slot before it in the lane ring, ends its own some
@@ -443,6 +460,7 @@ module trk_part_tb;
   // fall inside a's time from dump to load, b must be reported queued, and where neither does
   // it must not be.
   int must_rounds;
+  int pushes = 0;
 
   task automatic pair_round(input int a, input int spacing, input int push_at, output int latency);
     logic [63:0] record [$];
@@ -476,14 +494,16 @@ module trk_part_tb;
     while (!cmd_ready || cycle % 4 != 0) tick();
 
     // a's last sample is number 19; a correction for another slot, written push_at cycles
-    // after it, can hold up a's read of its queue
+    // after it, can hold up a's read of its queue. Each push is for a later epoch than the
+    // one before, so that it is queued rather than discarded on arrival.
     for (int c = 0; c < 4 * (44 + spacing); c++) begin
       smp_valid = c % 4 == 0;
       smp_data  = 8'($urandom);
       if (c == 76 + push_at) begin
         if (!cmd_ready) fail("cmd_ready is 0 where a correction is due");
         cmd_valid = 1'b1;
-        cmd_data  = {OP_CORRECT, 4'(other), slot_tag[other], 16'd1000, 16'h0111, 24'd0, 4'd0};
+        cmd_data  = {OP_CORRECT, 4'(other), slot_tag[other], 16'(1000 + pushes), 16'h0111, 24'd0, 4'd0};
+        pushes++;
       end else begin
         cmd_valid = 1'b0;
       end
@@ -544,62 +564,266 @@ module trk_part_tb;
     end
   endtask
 
-  // stale entries ahead of an epoch's own are read and dropped one at a time through the
-  // two-cycle memory, so each adds 4 cycles to the load, and the 40-cycle bound holds with at
-  // most 3 of them
-  task automatic stale_rounds();
+  // queue rounds, each from a fresh reset on slot 0 alone
+  int          samples_sent;
+  logic [63:0] epoch_beats [$];
+  logic [63:0] meas_flags [$];
+  logic [63:0] meas_rates [$];
+
+  // start chip 10200, so at half a chip per sample the first epoch ends after sample 59
+  task automatic restart(input logic [31:0] rate);
+    rst_n = 1'b0;
+    repeat (3) tick();
+    hold_reset(6);
+    release_reset();
+    write_register(4'd0, REG_CODE_RATE, rate);
+    write_register(4'd0, REG_CODE_START, 32'd10200);
+    configure(0);
+    while (!cmd_ready) tick();
+    samples_sent = 0;
+    beats.delete();
+  endtask
+
+  task automatic run_samples(input int count, input int command_at = -1, input logic [71:0] command = 72'd0);
+    for (int c = 0; c < 4 * count; c++) begin
+      smp_valid = c % 4 == 0;
+      smp_mark  = smp_valid && samples_sent % 65536 == 0;
+      smp_data  = 8'($urandom);
+      if (c == command_at) begin
+        if (!cmd_ready) fail("cmd_ready is 0 where a correction is due");
+        cmd_valid = 1'b1;
+        cmd_data  = command;
+      end else begin
+        cmd_valid = 1'b0;
+      end
+      if (smp_valid) samples_sent++;
+      tick();
+    end
+    smp_valid = 1'b0;
+    smp_mark  = 1'b0;
+    cmd_valid = 1'b0;
+  endtask
+
+  // samples up to the next EPOCH record, then time for the MEAS record
+  task automatic run_epoch();
+    int reports;
+    reports = epoch_reports;
+    for (int n = 0; n < 11000 && epoch_reports == reports; n++) run_samples(1);
+    repeat (40) tick();
+  endtask
+
+  task automatic take_records(input string round);
     logic [63:0] record [$];
     logic [64:0] beat;
-    int          lone;
-    int          latency;
-    int          found;
+    epoch_beats.delete();
+    meas_flags.delete();
+    meas_rates.delete();
+    while (beats.size() != 0) begin
+      record.delete();
+      do begin
+        beat = beats.pop_front();
+        record.push_back(beat[63:0]);
+      end while (!beat[64] && beats.size() != 0);
+      if (!beat[64] || record[0][55:50] != {2'd2, 4'd0}) begin
+        fail($sformatf("%s: unexpected record of %0d beats, first %h", round, record.size(), record[0]));
+      end else if (record[0][63:56] == TYPE_EPOCH && record.size() == 1) begin
+        epoch_beats.push_back(record[0]);
+      end else if (record[0][63:56] == TYPE_MEAS && record.size() == 6) begin
+        meas_flags.push_back(record[0]);
+        meas_rates.push_back(record[2]);
+      end else begin
+        fail($sformatf("%s: unexpected record of %0d beats, first %h", round, record.size(), record[0]));
+      end
+    end
+  endtask
 
-    lone = 0;
+  // one epoch with count c, aided or not, and no other epoch pending
+  task automatic expect_epoch(input string round, input int count, input logic aided, input logic [15:0] phase);
+    take_records(round);
+    if (epoch_beats.size() != 1 || meas_flags.size() != 1) begin
+      fail($sformatf("%s: %0d EPOCH and %0d MEAS records, expected one of each", round, epoch_beats.size(),
+                     meas_flags.size()));
+      return;
+    end
+    if (epoch_beats[0][45:30] != 16'(count) || meas_flags[0][45:30] != 16'(count) || meas_flags[0][27] ||
+        meas_flags[0][28] != aided || meas_rates[0][15:0] != phase) begin
+      fail($sformatf("%s: epoch %0d, queued %b, aided %b, aiding phase %h, expected epoch %0d, queued 0, aided %b, phase %h",
+                     round, meas_flags[0][45:30], meas_flags[0][27], meas_flags[0][28], meas_rates[0][15:0],
+                     count, aided, phase));
+    end
+  endtask
+
+  function automatic logic [63:0] correction(input logic [3:0] tag, input int epoch, input logic [15:0] phase);
+    return {tag, 16'(epoch), phase, 24'd0, 4'd0};
+  endfunction
+
+  // old-tag corrections ahead of the epoch's own never reach the queue, so the load keeps the
+  // lone latency however many were sent
+  int lone_latency;
+
+  task automatic tag_rounds();
+    int latency;
     for (int stale = 0; stale <= 6; stale++) begin
-      rst_n = 1'b0;
-      repeat (3) tick();
-      hold_reset(6);
-      release_reset();
-      write_register(4'd0, REG_CODE_RATE, 32'h8000_0000);
-      write_register(4'd0, REG_CODE_START, 32'd10200);
-      configure(0);
-      for (int n = 0; n < stale; n++) send(OP_CORRECT, 4'd0, {slot_tag[0] - 4'd1, 16'd0, 16'h0100, 24'd0, 4'd0});
-      send(OP_CORRECT, 4'd0, {slot_tag[0], 16'd0, 16'h0200, 24'd0, 4'd0});
+      restart(32'h8000_0000);
+      for (int n = 0; n < stale; n++) send(OP_CORRECT, 4'd0, correction(slot_tag[0] - 4'd1, 0, 16'h0100));
+      send(OP_CORRECT, 4'd0, correction(slot_tag[0], 0, 16'h0200));
+      expect_queue(0, 1);
       beats.delete();
 
-      for (int n = 0; n < 120; n++) begin
-        smp_valid = 1'b1;
-        smp_mark  = n == 0;
-        smp_data  = 8'($urandom);
-        tick();
-        smp_valid = 1'b0;
-        smp_mark  = 1'b0;
-        repeat (3) tick();
-      end
-      repeat (100) tick();
-
-      found = 0;
-      while (beats.size() != 0) begin
-        record.delete();
-        do begin
-          beat = beats.pop_front();
-          record.push_back(beat[63:0]);
-        end while (!beat[64] && beats.size() != 0);
-        if (record[0][63:56] != TYPE_MEAS) continue;
-        found++;
-        latency = int'(record[0][23:16]);
-        if (stale == 0) lone = latency;
-        if (record[0][27] || !record[0][28]) begin
-          fail($sformatf("%0d stale entries: queued %b and aided %b, expected 0 and 1", stale, record[0][27], record[0][28]));
-        end
-        if (latency != lone + 4 * stale || (stale <= 3 && latency > 40)) begin
-          fail($sformatf("%0d stale entries: load_latency %0d, expected %0d and at most 40 up to 3 entries",
-                         stale, latency, lone + 4 * stale));
+      run_epoch();
+      expect_epoch($sformatf("%0d old-tag corrections", stale), 0, 1'b1, 16'h0200);
+      if (meas_flags.size() == 1) begin
+        latency = int'(meas_flags[0][23:16]);
+        if (stale == 0) lone_latency = latency;
+        if (latency != lone_latency || latency > 40 || latency % 4 != 0) begin
+          fail($sformatf("%0d old-tag corrections: load_latency %0d, expected %0d alone, a multiple of 4 and at most 40",
+                         stale, latency, lone_latency));
         end
       end
-      if (found != 1) fail($sformatf("%0d stale entries: %0d MEAS records, expected 1", stale, found));
+      expect_queue(0, 0);
     end
-    $display("[epochs] load latency %0d cycles alone, %0d with 6 stale entries ahead", lone, latency);
+    $display("[epochs] lone load latency %0d cycles", lone_latency);
+  endtask
+
+  // another tag, and epochs before the count in 16-bit order
+  task automatic past_round();
+    restart(32'h8000_0000);
+    send(OP_CORRECT, 4'd0, correction(slot_tag[0] + 4'd1, 2, 16'h0100));
+    send(OP_CORRECT, 4'd0, correction(slot_tag[0], 16'hFFFF, 16'h0200));
+    send(OP_CORRECT, 4'd0, correction(slot_tag[0], 16'h8000, 16'h0300));
+    expect_queue(0, 0);
+
+    run_epoch();
+    expect_epoch("epoch before the count", 0, 1'b0, 16'h0000);
+    expect_register(4'd0, REG_STATUS, {10'd0, 1'b0, 1'b1, slot_tag[0], 16'd1}, "STATUS");
+    send(OP_CORRECT, 4'd0, correction(slot_tag[0], 0, 16'h0400));
+    send(OP_CORRECT, 4'd0, correction(slot_tag[0], 16'h8001, 16'h0500));
+    expect_queue(0, 0);
+
+    // the farthest epoch still to come, after which epoch 2 is not later
+    send(OP_CORRECT, 4'd0, correction(slot_tag[0], 16'h8000, 16'h0600));
+    expect_queue(0, 1);
+    send(OP_CORRECT, 4'd0, correction(slot_tag[0], 2, 16'h0700));
+    expect_queue(0, 1);
+  endtask
+
+  // A correction for epoch 0 is presented offset cycles from the epoch's last sample. At 16
+  // cycles or more ahead of that sample it is also 16 ahead of the dump and must be applied.
+  // The EPOCH record leaves no earlier than the load, which comes load_latency after the dump,
+  // so from load_latency before the record on it must be discarded. In between either is
+  // allowed, but the queue must be empty after the epoch, and no later offset may be applied
+  // once one has been discarded.
+  task automatic dump_round(input int offset, output logic applied, output int report_offset);
+    longint start;
+    int     latency;
+    int     last;
+    applied = 1'b0;
+    report_offset = 0;
+    restart(32'h8000_0000);
+    last = 4 * 59;
+    start = cycle;
+    run_samples(80, last + offset, {OP_CORRECT, 4'd0, correction(slot_tag[0], 0, 16'h0A00)});
+    repeat (40) tick();
+
+    take_records($sformatf("correction at %0d", offset));
+    expect_queue(0, 0);
+    if (epoch_beats.size() != 1 || meas_flags.size() != 1) begin
+      fail($sformatf("correction at %0d: %0d EPOCH and %0d MEAS records, expected one of each", offset,
+                     epoch_beats.size(), meas_flags.size()));
+      return;
+    end
+    if (epoch_beats[0][15:0] != 16'd60 || epoch_beats[0][45:30] != 16'd0 || meas_flags[0][45:30] != 16'd0) begin
+      fail($sformatf("correction at %0d: epoch %0d ends at sample time %0d, expected epoch 0 at 60", offset,
+                     epoch_beats[0][45:30], epoch_beats[0][15:0]));
+    end
+    latency = int'(meas_flags[0][23:16]);
+    report_offset = int'(epoch_report_cycle - start) - last;
+    applied = meas_flags[0][28];
+    if (meas_rates[0][15:0] != (applied ? 16'h0A00 : 16'h0000)) begin
+      fail($sformatf("correction at %0d: aided %b with aiding phase %h", offset, applied, meas_rates[0][15:0]));
+    end
+    if (offset <= -16 && !applied) begin
+      fail($sformatf("correction %0d cycles before the epoch's last sample is not applied", -offset));
+    end
+    if (offset >= report_offset - latency && applied) begin
+      fail($sformatf("correction %0d cycles after the epoch's last sample is applied, EPOCH record at %0d, load_latency %0d",
+                     offset, report_offset, latency));
+    end
+  endtask
+
+  task automatic dump_rounds();
+    logic applied;
+    int   report_offset;
+    int   discarded_from;
+    dump_round(-200, applied, report_offset);
+
+    discarded_from = 1000;
+    for (int offset = -24; offset < 70; offset++) begin
+      dump_round(offset, applied, report_offset);
+      if (applied && discarded_from < offset) begin
+        fail($sformatf("correction at %0d is applied, one at %0d was discarded", offset, discarded_from));
+      end
+      if (!applied && discarded_from > offset) discarded_from = offset;
+      if (offset > report_offset + 4) break;
+    end
+    $display("[epochs] own correction applied up to %0d cycles after the epoch's last sample, EPOCH record at %0d",
+             discarded_from - 1, report_offset);
+  endtask
+
+  // Entries for epochs 1 and 2 are queued and the repeats around them discarded. Epoch 0 leaves
+  // the head, and 1 and 2 apply their own. The code rate is set just under a chip per sample
+  // to keep a whole epoch to 10231 samples.
+  task automatic order_round();
+    restart(32'hFFFF_FFFF);
+    send(OP_CORRECT, 4'd0, correction(slot_tag[0], 1, 16'h1100));
+    send(OP_CORRECT, 4'd0, correction(slot_tag[0], 1, 16'h2200));
+    send(OP_CORRECT, 4'd0, correction(slot_tag[0], 0, 16'h3300));
+    expect_queue(0, 1);
+    send(OP_CORRECT, 4'd0, correction(slot_tag[0], 2, 16'h4400));
+    expect_queue(0, 2);
+    beats.delete();
+
+    run_epoch();
+    expect_epoch("queue order, epoch 0", 0, 1'b0, 16'h0000);
+    expect_queue(0, 2);
+    send(OP_CORRECT, 4'd0, correction(slot_tag[0], 2, 16'h5500));
+    send(OP_CORRECT, 4'd0, correction(slot_tag[0], 1, 16'h6600));
+    expect_queue(0, 2);
+    send(OP_CORRECT, 4'd0, correction(slot_tag[0], 3, 16'h7700));
+    expect_queue(0, 3);
+    beats.delete();
+
+    run_epoch();
+    expect_epoch("queue order, epoch 1", 1, 1'b1, 16'h1100);
+    expect_queue(0, 2);
+    beats.delete();
+
+    run_epoch();
+    expect_epoch("queue order, epoch 2", 2, 1'b1, 16'h4400);
+    expect_queue(0, 1);
+    expect_register(4'd0, REG_STATUS, {10'd0, 1'b0, 1'b1, slot_tag[0], 16'd3}, "STATUS");
+  endtask
+
+  // a full queue drops and counts before any other check
+  task automatic full_round();
+    restart(32'h8000_0000);
+    for (int n = 0; n < QUEUE_DEPTH - 1; n++) correct(0, n);
+    send(OP_CORRECT, 4'd0, correction(slot_tag[0] - 4'd1, 2000, 16'h0100));
+    send(OP_CORRECT, 4'd0, correction(slot_tag[0], 1000 + QUEUE_DEPTH - 2, 16'h0200));
+    send(OP_CORRECT, 4'd0, correction(slot_tag[0], 16'hFFFF, 16'h0300));
+    expect_queue(0, QUEUE_DEPTH - 1);
+
+    correct(0, QUEUE_DEPTH - 1);
+    send(OP_CORRECT, 4'd0, correction(slot_tag[0] - 4'd1, 2000, 16'h0100));
+    send(OP_CORRECT, 4'd0, correction(slot_tag[0], 1000 + QUEUE_DEPTH - 1, 16'h0200));
+    send(OP_CORRECT, 4'd0, correction(slot_tag[0], 16'hFFFF, 16'h0300));
+    correct(0, QUEUE_DEPTH + 4);
+    expected_drops[0] = 4;
+    expect_queue(0, QUEUE_DEPTH);
+
+    configure(0);
+    send(OP_CORRECT, 4'd0, correction(slot_tag[0] - 4'd1, 2000, 16'h0100));
+    expect_queue(0, 0);
   endtask
 
   // The loop unit's latency is taken from a lone epoch. A correction written for another slot
@@ -627,7 +851,7 @@ module trk_part_tb;
         test_resets();
       end
       "epochs": begin
-        cycle_limit = 120000;
+        cycle_limit = 400000;
         test_epochs();
       end
       "queue": begin
