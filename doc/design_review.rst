@@ -47,8 +47,11 @@ results are those of the four runs at the commit named in the README.
        measurement, and configuration flushes the slot's queue. The
        prediction lead and the timestamp wrap are specified.
      - ``+test=tracking``: late and missing predictions, a reassigned
-       channel, stale corrections
-     - fixed; the run passes
+       channel, stale corrections; the partition bench's ``+test=epochs``:
+       corrections with an old tag, for a past epoch, repeated or out of
+       order, and around the dump
+     - fixed; the runs pass. A correction that no later epoch can use is
+       discarded as it arrives, so only usable entries are queued
    * - R3
      - "Pending" is undefined. Channel 6's epoch one cycle after channel 1's
        loads 49 cycles after its own epoch.
@@ -58,10 +61,10 @@ results are those of the four runs at the commit named in the README.
        bound, ``40 + 32 * k``.
      - ``+test=workload`` (``nco_load_cycles``, unqueued epochs only),
        ``+test=resets`` (epochs one cycle apart and in one cycle) and the
-       partition bench's ``+test=epochs`` (stale corrections ahead)
-     - fixed; the runs pass, worst unqueued load 28 cycles. Open: with 4 or
-       more stale corrections ahead of its own, an unqueued epoch loads
-       after 40 cycles (44 at 4)
+       partition bench's ``+test=epochs`` (0 to 6 old-tag corrections sent
+       ahead of the epoch's own)
+     - fixed; the runs pass, worst unqueued load 28 cycles, with or without
+       stale corrections sent ahead
    * - R4
      - ``rst_n`` after beat 0 of a prediction record restarts the beat count,
        and every later record is shifted by one beat with no error.
