@@ -452,32 +452,33 @@ module trk_part_tb;
     dump_rounds();
     order_round();
     full_round();
+    config_rounds();
+    arrival_rounds();
   endtask
 
-  // Slot a ends an epoch and slot b, the slot before it in the lane ring, ends its own some
-  // samples later. A slot dumps only when the lane visits it, so with a sample every four
-  // cycles b's dump follows a's by either 4 * delta - 1 or 4 * delta + 3 cycles. Where both
-  // fall inside a's time from dump to load, b must be reported queued, and where neither does
-  // it must not be.
+  // Slot a ends an epoch and slot b ends its own some samples later. A slot dumps only when the
+  // lane visits it, so with a sample every four cycles b's dump follows a's by 4 * delta + r - 4
+  // or 4 * delta + r cycles, r being b's distance after a in the lane ring. Where both fall
+  // inside a's time from dump to load, b must be reported queued, and where neither does it
+  // must not be.
   int must_rounds;
   int pushes = 0;
 
-  task automatic pair_round(input int a, input int spacing, input int push_at, output int latency);
+  task automatic pair_round(input int a, input int b, input int spacing, input int push_at, output int latency);
     logic [63:0] record [$];
     logic [63:0] epoch_beat [SLOTS];
     logic [63:0] meas_beat [SLOTS];
     int          epoch_seen [SLOTS];
     int          meas_seen [SLOTS];
     logic [64:0] beat;
-    int          b;
     int          other;
     int          slot;
     int          delta;
     int          early;
     int          late;
+    int          bound;
 
-    b = (a + SLOTS - 1) % SLOTS;
-    other = (a + 1) % SLOTS;
+    other = (a + 1) % SLOTS == b ? (a + 2) % SLOTS : (a + 1) % SLOTS;
     latency = 0;
     beats.delete();
     write_register(4'(a), REG_CODE_START, 32'd10220);
@@ -550,6 +551,10 @@ module trk_part_tb;
     if (meas_beat[a][27] || latency > 40) begin
       fail($sformatf("slot %0d alone: queued %b, load_latency %0d (bound 40)", a, meas_beat[a][27], latency));
     end
+    bound = meas_beat[b][27] ? 72 : 40;
+    if (int'(meas_beat[b][23:16]) > bound) begin
+      fail($sformatf("slot %0d, queued %b: load_latency %0d (bound %0d)", b, meas_beat[b][27], meas_beat[b][23:16], bound));
+    end
     if (early > 0 && late < latency) begin
       must_rounds++;
       if (!meas_beat[b][27]) begin
@@ -570,12 +575,18 @@ module trk_part_tb;
   logic [63:0] meas_flags [$];
   logic [63:0] meas_rates [$];
 
-  // start chip 10200, so at half a chip per sample the first epoch ends after sample 59
-  task automatic restart(input logic [31:0] rate);
+  // the release keeps one phase against the cycle count, so the lane ring does too
+  task automatic fresh_reset();
     rst_n = 1'b0;
     repeat (3) tick();
     hold_reset(6);
+    while (cycle % 4 != 0) hold_reset(1);
     release_reset();
+  endtask
+
+  // start chip 10200, so at half a chip per sample the first epoch ends after sample 59
+  task automatic restart(input logic [31:0] rate);
+    fresh_reset();
     write_register(4'd0, REG_CODE_RATE, rate);
     write_register(4'd0, REG_CODE_START, 32'd10200);
     configure(0);
@@ -590,7 +601,7 @@ module trk_part_tb;
       smp_mark  = smp_valid && samples_sent % 65536 == 0;
       smp_data  = 8'($urandom);
       if (c == command_at) begin
-        if (!cmd_ready) fail("cmd_ready is 0 where a correction is due");
+        if (!cmd_ready) fail("cmd_ready is 0 where a command is due");
         cmd_valid = 1'b1;
         cmd_data  = command;
       end else begin
@@ -833,14 +844,179 @@ module trk_part_tb;
     int latency;
     int unused;
     must_rounds = 0;
-    pair_round(0, 40, -1000, latency);
+    pair_round(0, 3, 40, -1000, latency);
     for (int push_at = -4; push_at < 12; push_at++) begin
       for (int a = 0; a < SLOTS; a++) begin
-        for (int k = 0; k < 2; k++) pair_round(a, latency / 4 - 1 + k, push_at, unused);
+        for (int k = 0; k < 2; k++) pair_round(a, (a + SLOTS - 1) % SLOTS, latency / 4 - 1 + k, push_at, unused);
       end
+    end
+
+    // each slot waits behind a slot one or two places before it in the ring, the others idle
+    for (int a = 0; a < SLOTS; a++) begin
+      for (int r = 1; r <= 2; r++) pair_round(a, (a + r) % SLOTS, 1, -1000, unused);
     end
     if (must_rounds == 0) fail("no slot pair dumped inside the other's pending time");
     $display("[epochs] %0d slot pairs dumped inside the other's pending time", must_rounds);
+  endtask
+
+  // records of rounds on several slots, sorted by slot
+  logic [63:0] slot_epoch_beat [SLOTS];
+  logic [63:0] slot_meas_beat [SLOTS];
+  logic [63:0] slot_meas_rates [SLOTS];
+  int          slot_epochs [SLOTS];
+  int          slot_meas [SLOTS];
+
+  task automatic sort_records(input string round);
+    logic [63:0] record [$];
+    logic [64:0] beat;
+    int          slot;
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_epochs[s] = 0;
+      slot_meas[s]   = 0;
+    end
+    while (beats.size() != 0) begin
+      record.delete();
+      do begin
+        beat = beats.pop_front();
+        record.push_back(beat[63:0]);
+      end while (!beat[64] && beats.size() != 0);
+      slot = int'(record[0][51:50]);
+      if (!beat[64] || record[0][55:52] != {2'd2, 2'd0}) begin
+        fail($sformatf("%s: unexpected record of %0d beats, first %h", round, record.size(), record[0]));
+      end else if (record[0][63:56] == TYPE_EPOCH && record.size() == 1) begin
+        slot_epochs[slot]++;
+        slot_epoch_beat[slot] = record[0];
+      end else if (record[0][63:56] == TYPE_MEAS && record.size() == 6) begin
+        slot_meas[slot]++;
+        slot_meas_beat[slot]  = record[0];
+        slot_meas_rates[slot] = record[2];
+      end else begin
+        fail($sformatf("%s: unexpected record of %0d beats, first %h", round, record.size(), record[0]));
+      end
+    end
+  endtask
+
+  // half a chip per sample
+  task automatic start_slot(input int slot, input logic [31:0] start);
+    write_register(4'(slot), REG_CODE_RATE, 32'h8000_0000);
+    write_register(4'(slot), REG_CODE_START, start);
+    configure(slot);
+  endtask
+
+  // the last command is done, and the first sample starts in the same lane phase in every round
+  task automatic align_samples();
+    tick();
+    while (!cmd_ready || cycle % 4 != 0) tick();
+    samples_sent = 0;
+    beats.delete();
+  endtask
+
+  // Slots 0 and y end their first epoch on sample 19. With the reset release and the samples
+  // on one phase of the cycle count the slots take a sample in ring order, so y dumps y cycles
+  // after slot 0. Slot 0 holds an entry for a later epoch, so its epoch starts a read of the
+  // queue, and a CONFIG of slot 0 presented offset cycles from that sample either restarts the
+  // slot, drops the dumped epoch or comes after its load.
+  task automatic config_round(input int y, input int offset, output logic reported, output logic queued);
+    string      round;
+    logic [3:0] old_tag;
+    reported = 1'b0;
+    queued   = 1'b0;
+    round    = $sformatf("slot 0 configured at %0d, slot %0d", offset, y);
+    fresh_reset();
+    start_slot(0, 32'd10220);
+    start_slot(y, 32'd10220);
+    send(OP_CORRECT, 4'd0, correction(slot_tag[0], 5, 16'h0333));
+    align_samples();
+    old_tag = slot_tag[0];
+    run_samples(28, 4 * 19 + offset, {OP_WRITE, 4'd0, REG_CONFIG, 24'd0, 32'h0000_0005});
+    slot_tag[0] = slot_tag[0] + 4'd1;
+    repeat (100) tick();
+
+    sort_records(round);
+    if (slot_epochs[y] != 1 || slot_meas[y] != 1 || slot_epochs[0] > 1 || slot_meas[0] != slot_epochs[0]) begin
+      fail($sformatf("%s: slot 0 sent %0d EPOCH and %0d MEAS records, slot %0d %0d and %0d, expected none or one of each and one of each",
+                     round, slot_epochs[0], slot_meas[0], y, slot_epochs[y], slot_meas[y]));
+      return;
+    end
+    reported = slot_epochs[0] == 1;
+    queued   = slot_meas_beat[y][27];
+
+    // the loop's steps put slot 0's load at least 23 cycles after its dump, and y dumps within 3
+    if (reported && (slot_epoch_beat[0][49:46] != old_tag || !queued)) begin
+      fail($sformatf("%s: slot 0 reported with tag %0d (expected %0d), slot %0d queued %b, expected 1",
+                     round, slot_epoch_beat[0][49:46], old_tag, y, queued));
+    end
+    if (!queued && slot_meas_beat[y][23:16] > 8'd40) begin
+      fail($sformatf("%s: slot %0d unqueued, load_latency %0d (bound 40)", round, y, slot_meas_beat[y][23:16]));
+    end
+  endtask
+
+  // The queued flag says whether slot 0's epoch was still pending at y's dump, and a CONFIG that
+  // drops the epoch ends it. The CONFIG meets an idle command path, so it takes effect a fixed
+  // time after it is presented, and the first CONFIG time that leaves y queued must move one
+  // cycle later with each cycle that y's dump moves, whether or not slot 0's read of its queue
+  // is still in flight.
+  task automatic config_rounds();
+    int   first_queued [SLOTS];
+    logic reported;
+    logic queued;
+    logic was_reported;
+    for (int y = 1; y < SLOTS; y++) begin
+      first_queued[y] = 1000;
+      was_reported = 1'b0;
+      for (int offset = -4; offset <= 48 && !was_reported; offset++) begin
+        config_round(y, offset, reported, queued);
+        if (queued && first_queued[y] > offset) first_queued[y] = offset;
+        if (!queued && first_queued[y] < offset) begin
+          fail($sformatf("slot 0 configured at %0d: slot %0d unqueued, but queued with a CONFIG at %0d",
+                         offset, y, first_queued[y]));
+        end
+        was_reported = reported;
+      end
+      if (!was_reported || first_queued[y] <= -4) begin
+        fail($sformatf("slot %0d: the CONFIG sweep does not span slot 0's epoch (queued from %0d, reported %b)",
+                       y, first_queued[y], was_reported));
+      end else if (first_queued[y] - first_queued[1] != y - 1) begin
+        fail($sformatf("slot %0d dumps %0d cycles after slot 1 and is queued from a CONFIG at %0d, slot 1 from %0d",
+                       y, y - 1, first_queued[y], first_queued[1]));
+      end
+    end
+    $display("[epochs] slots 1 to 3 queued from a CONFIG of slot 0 at %0d, %0d and %0d cycles", first_queued[1],
+             first_queued[2], first_queued[3]);
+  endtask
+
+  // Slot b's correction for its epoch 0 arrives around the dump of slot a, which ends an epoch
+  // on sample 19. b's own epoch ends on sample 39, so the correction must be applied.
+  task automatic arrival_round(input int b, input int offset);
+    string round;
+    int    a;
+    a = (b + 2) % SLOTS;
+    round = $sformatf("slot %0d correction at %0d from slot %0d's last sample", b, offset, a);
+    fresh_reset();
+    start_slot(a, 32'd10220);
+    start_slot(b, 32'd10210);
+    align_samples();
+    run_samples(44, 4 * 19 + offset, {OP_CORRECT, 4'(b), correction(slot_tag[b], 0, 16'h0C00)});
+    repeat (60) tick();
+
+    sort_records(round);
+    if (slot_epochs[a] != 1 || slot_meas[a] != 1 || slot_epochs[b] != 1 || slot_meas[b] != 1) begin
+      fail($sformatf("%s: %0d and %0d EPOCH, %0d and %0d MEAS records, expected one of each",
+                     round, slot_epochs[a], slot_epochs[b], slot_meas[a], slot_meas[b]));
+      return;
+    end
+    if (slot_meas_beat[a][28] || !slot_meas_beat[b][28] || slot_meas_beat[b][45:30] != 16'd0 ||
+        slot_meas_rates[b][15:0] != 16'h0C00) begin
+      fail($sformatf("%s: aided %b and %b, slot %0d epoch %0d with aiding phase %h", round, slot_meas_beat[a][28],
+                     slot_meas_beat[b][28], b, slot_meas_beat[b][45:30], slot_meas_rates[b][15:0]));
+    end
+    expect_queue(b, 0);
+  endtask
+
+  task automatic arrival_rounds();
+    for (int b = 0; b < SLOTS; b++) begin
+      for (int offset = -8; offset <= 8; offset++) arrival_round(b, offset);
+    end
   endtask
 
   initial begin
