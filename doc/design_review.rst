@@ -108,7 +108,7 @@ results are those of the four runs at the commit named in the README.
        Budgets chapter confirms the case.
      - first synthesis and the one-lane run (``runs/2026-12-21-first-
        synthesis.rst``, ``runs/2026-12-21-one-lane.rst``)
-     - open: 7.586 mm2 as laid out (run t19), from 8.922 mm2 (t13), with
+     - open: 7.613 mm2 as laid out (run t23), from 8.922 mm2 (t13), with
        the partition at 80% utilization and 415 fewer flops. The partition
        row, the spine and the upright's memories set it
        (``runs/2026-12-22-closure.rst``)

@@ -38,3 +38,7 @@ p17,trk_part,sign-off PASS (rerun; commit c5081ce),0.382,0.000,0.072,1201,0,1.38
 t20,trk_top,sign-off PASS (rerun; commit c5081ce),0.414,0.000,0.145,9699,0,7.586
 p18,trk_part,sign-off PASS (closing run; commit 6ce9e39),0.382,0.000,0.072,1201,0,1.383
 t21,trk_top,sign-off PASS (closing run; commit 6ce9e39),0.414,0.000,0.145,9699,0,7.586
+p19,trk_part,sign-off (mutant draw 24 of 30; commit f024fbd),0.453,0.000,0.099,5348,0,1.389
+t22,trk_top,sign-off (a power source off its finger; commit f024fbd),0.520,0.000,0.128,10937,0,7.613
+p20,trk_part,sign-off PASS (closing run; commit a2477bb),0.453,0.000,0.099,5348,0,1.389
+t23,trk_top,sign-off PASS (closing run; commit a2477bb),0.520,0.000,0.128,10937,0,7.613
