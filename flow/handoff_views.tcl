@@ -94,7 +94,7 @@ if {$level eq "trk_top"} {
     }
     puts "notch ([expr {[$notch xMin] / 1000.0}], [expr {[$notch yMin] / 1000.0}]) to the upper right corner, $removed obstructions left out of the abstract"
 
-    # a bloat of 30 merges the shapes over the block into a few hundred rectangles and still
-    # stops at the notch edge. The file is then mostly pins.
-    write_abstract_lef -bloat_factor 30 $dir/$level.lef
+    # the notch pins lie 1.64 um below the notch edge, and a bloat of 10 or more closes that gap
+    # over clk and smp_valid. A bloat of 5 keeps every notch pin open to the notch.
+    write_abstract_lef -bloat_factor 5 $dir/$level.lef
 }

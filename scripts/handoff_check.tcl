@@ -212,6 +212,37 @@ if {$check eq "abstract"} {
         }
         note "$level.lef: notch ([expr {$left / double($units)}], [expr {$bottom / double($units)}]) to ([expr {$right / double($units)}], [expr {$top / double($units)}]) free of all [expr {[llength $shapes] / 2}] pin and OBS shapes"
 
+        # notch pins sit just below the notch's lower edge, so the chip reaches each one from
+        # the notch on its own layer: no obstruction of that layer may lie over the gap
+        set reach [expr {5 * $units}]
+        set notch_pins 0
+        set closed {}
+        foreach {owner box} $shapes {
+            if {[lindex $owner 0] ne "pin" || [$box yMax] > $bottom || [$box yMax] < $bottom - $reach
+                    || [$box xMin] < $left || [$box xMax] > $right} {
+                continue
+            }
+            if {[[$master findMTerm [lindex $owner 1]] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            incr notch_pins
+            foreach obstruction [$master getObstructions] {
+                if {[$obstruction getTechLayer] eq [$box getTechLayer]
+                        && [$obstruction xMin] < [$box xMax] && [$obstruction xMax] > [$box xMin]
+                        && [$obstruction yMin] < $bottom && [$obstruction yMax] > [$box yMax]} {
+                    lappend closed [lindex $owner 1]
+                    break
+                }
+            }
+        }
+        if {$notch_pins == 0} {
+            fail "$level.lef: no signal pin within 5 um below the notch"
+        }
+        if {[llength $closed]} {
+            fail "$level.lef: [llength $closed] of $notch_pins notch pins closed from the notch by an obstruction ([join [lrange $closed 0 3] {, }])"
+        }
+        note "$level.lef: all $notch_pins notch pins open to the notch on their layer"
+
         # supply taps of the sign-off settings on a pin of their rail. A tap off its pin is
         # reported, not failed, because the chip can still join that rail at the others.
         set sources {}

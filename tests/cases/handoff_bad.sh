@@ -96,6 +96,22 @@ awk '/^  SIZE / { width = $2; height = $4 }
     "$handoff/trk_top.lef" > "$out/notch_obstruction/trk_top.lef"
 expect_fail notch_obstruction def_trk_top 'def trk_top: FAIL trk_top.lef: 1 shapes in the notch'
 
+# an obstruction over the gap between the notch's lower edge and the clk pin below it
+copy closed_notch_pin
+rm "$out/closed_notch_pin/trk_top.lef"
+awk '/^  PIN clk$/ { in_clk = 1 }
+     in_clk && $1 == "RECT" { x0 = $2; y1 = $5; in_clk = 0 }
+     { lines[NR] = $0 }
+     END {
+         for (n = 1; n <= NR; n++) {
+             print lines[n]
+             if (lines[n] ~ /^  OBS/) {
+                 printf "    LAYER Metal4 ;\n      RECT %.3f %.3f %.3f %.3f ;\n", x0, y1, x0 + 0.2, y1 + 1.0
+             }
+         }
+     }' "$handoff/trk_top.lef" > "$out/closed_notch_pin/trk_top.lef"
+expect_fail closed_notch_pin def_trk_top 'def trk_top: FAIL trk_top.lef: 1 of [0-9]+ notch pins closed from the notch by an obstruction \(clk\)'
+
 # the top's fast timing model cut off in its pin list
 copy truncated_top_lib
 rm "$out/truncated_top_lib/trk_top_fast.lib"
