@@ -1,5 +1,5 @@
-Correction queue: discard on arrival, and the closing run
-=========================================================
+Correction queue, notch pins and the closing run
+================================================
 
 The closing run on commit 6ce9e39 (p18, t21) left one functional target open.
 An epoch that found no other epoch pending, but stale corrections ahead of
@@ -96,8 +96,8 @@ The wider partition moved the VDD fingers under the partitions' middles to
 configuration still named the old positions, so the fourth source lay off
 its finger. The sources now follow the fingers (commit a2477bb).
 
-Closing run on commit a2477bb
------------------------------
+Run p20 and t23 on commit a2477bb
+---------------------------------
 
 ``make signoff`` ran on a clean checkout of commit a2477bb. Both layouts
 were rebuilt in 174 s (p20, t23), and their DEF files are identical to those
@@ -185,6 +185,66 @@ partition's input buffer ``input6955`` (partition coordinates 194.9,
 1456.1), with a cumulative ratio of 201.2, 190.3 of it on Metal4. The net of
 the last layout over 200 (``test_mode``, 205.1) is under it now. The kit's
 deck as sign-off runs it passes.
+
+Notch pins in the top's abstract
+--------------------------------
+
+The top's abstract of t23, written with a bloat factor of 30, merged the
+spine's Metal4 shapes over the 1.64 um gap between the notch's lower edge and
+the ``clk`` and ``smp_valid`` pins below it (to 0.275 um below the edge), so
+a chip router working from the abstract could not reach those two pins from
+the notch. The hand-off read-back only checked that nothing lies inside the
+notch, so it passed. Abstracts of the same database at other factors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Bloat factor
+     - File size
+     - Notch pins closed from the notch
+   * - 30 (t23)
+     - 253,913 bytes
+     - ``clk``, ``smp_valid``
+   * - 10
+     - 508,579 bytes
+     - ``clk``, ``smp_valid``
+   * - 5
+     - 3,113,163 bytes
+     - none
+   * - 0
+     - 113,213,271 bytes
+     - none
+
+The abstract is now written at a bloat factor of 5, and the read-back fails
+when an obstruction of a notch pin's layer lies between the pin and the
+notch edge. It failed on the abstract of t23 (``2 of 10 notch pins closed
+from the notch by an obstruction (clk, smp_valid)``), and ``make own-cases``
+has a case with an obstruction over the ``clk`` pin's gap, which must fail
+(commit 9daf6d6).
+
+Closing run on commit 9daf6d6
+-----------------------------
+
+``make signoff`` ran on a clean checkout of commit 9daf6d6. Both layouts were
+rebuilt in 208 s (p21, t24), and their DEF files are identical to those of
+p20 and t23, so the figures and pictures above hold for them. Both levels
+passed sign-off with the same figures, and every own check passed except
+the outline:
+
+::
+
+    SIGNOFF PASS trk_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS trk_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+      drc          3 of 3 items passed, 3281 s
+    handoff def trk_top: trk_top.lef: all 10 notch pins open to the notch on their layer
+    closed_notch_pin: failed as it must: handoff def trk_top: FAIL trk_top.lef: 1 of 10
+      notch pins closed from the notch by an obstruction (clk)
+    utilization trk_top: FAIL outline 7.613 mm2 (under 7.0), listed in signoff/pending
+    signoff: 13 passed, 1 failed
+
+``make ci`` on a clean checkout of commit 7b38cec (the same design, scripts
+and bench) passed its 8 steps in 735 s.
 
 Not checked
 -----------

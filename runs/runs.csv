@@ -42,3 +42,5 @@ p19,trk_part,sign-off (mutant draw 24 of 30; commit f024fbd),0.453,0.000,0.099,5
 t22,trk_top,sign-off (a power source off its finger; commit f024fbd),0.520,0.000,0.128,10937,0,7.613
 p20,trk_part,sign-off PASS (closing run; commit a2477bb),0.453,0.000,0.099,5348,0,1.389
 t23,trk_top,sign-off PASS (closing run; commit a2477bb),0.520,0.000,0.128,10937,0,7.613
+p21,trk_part,sign-off PASS (closing run; commit 9daf6d6),0.453,0.000,0.099,5348,0,1.389
+t24,trk_top,sign-off PASS (closing run; notch pins open in the abstract; commit 9daf6d6),0.520,0.000,0.128,10937,0,7.613
