@@ -433,6 +433,75 @@ four. The latest path after the reductions is in the CORDIC, whose logic did
 not change, and the estimate moved between 0.07 and 0.18 ns over the
 intermediate netlists.
 
+Area recovery
+~~~~~~~~~~~~~
+
+The outline of run t24 is 7.613 mm2 against 7 mm2. The die is the bottom leg,
+3,624.0 um wide and 1,750.1 um high (the partition row of 1,568.7 um, the
+spine strip of 160 um and the margins), and the upright of 1,236.0 x
+1,028.2 um above it. The leg's width is set by four partitions at the least
+width that holds their three memories, so the outline falls only with the
+partition's height, the spine's height or the upright. The spine's height is
+set by the 629 horizontal wires of its busiest cut and not by its cells, and
+the upright's by its four memories (section above), so the partition's cells
+are the main lever.
+
+A partition placed at 86.5% of its free core and 885.6 um wide grows by
+13.0 um for every 0.01 mm2 of its cells, and the leg, 3,624 um wide, by
+0.047 mm2. The outline must lose 0.613 mm2, which is 0.130 mm2 of cells in
+each partition, or 17% of its 0.754 mm2.
+
+At ``LANES = 1`` 4,100 of the partition's 7,190 flops are per-slot state, each
+written and read at most once in a sample period of four cycles, and 975 more
+hold the result buffer. The candidates, with what each saves and costs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - Candidate
+     - Saves (estimate)
+     - Costs
+     - Bandwidth and latency
+   * - dump store (1,268 bits) and loop state (1,428 bits) in the idle rows of
+       the correction memory
+     - about 2,000 flops net of a working set of 674 bits, 0.13 mm2
+     - 11 words a slot written and read each epoch, a working-set register,
+       a read-ahead of the loop state from the code phase
+     - the 512x64 macro takes one access in two cycles, so five dump words
+       read at the service add 11 cycles to the load (28 to 39 of 40), and
+       the queue's own pushes and pops wait behind them
+   * - the same state and the result buffer (975 bits) in latch arrays
+       (``trk_state_rf``)
+     - 36.3 um2 a bit (sg13g2_dlhrq_1 at 27.2 um2 against the scan flop at
+       63.5 um2), about 0.13 mm2 for 3,600 bits
+     - a clock gate an entry, and a write-data register wherever the source
+       changes at the write edge. The latches are in no scan chain.
+     - none: an entry reads like a register, so the load stays at 28 cycles
+   * - the lane ring (1,404 bits)
+     - nothing
+     - the ring is the lane's pipeline, and its length is fixed at four
+     -
+   * - the top's result queues at 7 beats with a head register, queue
+       storage and the measurement buffer (1,536 bits) in latch arrays
+     - about 1,300 flops from the queues and 36 um2 a bit moved, about 0.19
+       mm2 of the top's cells
+     - the top's RTL proof must conclude, which it did not for the 7-beat
+       queues in flops
+     - none on the load, and the queue depth follows from the ready round
+       trip (section Result queue depths)
+   * - the upright drawn again for the smaller logic
+     - up to 0.3 mm2, if the top's cells fall by 0.19 mm2
+     - the memories' placement and the upright's pins
+     - none
+
+The memory rows save about as much as the latch arrays at a cost of 11 of the
+13 cycles of load margin and a second arbiter on the correction memory, so
+the latch arrays are taken for the partition. With the estimate at the bar
+and no margin, the top's queues and measurement buffer follow, and then the
+upright's drawing. Each step is judged at placement of the full design, and
+the run record of release 1.2 gives the outline before and after.
+
 Result queue depths
 -------------------
 
