@@ -13,6 +13,9 @@ export PART_MIN_CHANNEL = 80
 export FOOTPRINT_TCL = $(TRK_ROOT)/flow/trk_part/floorplan.tcl
 export PDN_TCL = $(TRK_ROOT)/flow/trk_part/pdn.tcl
 
+# antenna diodes at the inputs, before global routing
+export PRE_GLOBAL_ROUTE_TCL = $(TRK_ROOT)/flow/trk_part/pin_diodes.tcl
+
 # routing: signals up to Metal5, TopMetal1 for the grid
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
