@@ -99,6 +99,7 @@ module trk_lane (
   logic              late1;
   logic              active2;
   logic              carry2;
+  logic              epoch2;
   logic              epoch3;
 
   // dump store
@@ -123,7 +124,6 @@ module trk_lane (
   logic [3:0]        stage_enable;
   logic [3:0]        stage_clk;
   logic [3:0]        store_enable;
-  logic [3:0]        store_clk;
 
   assign slot0 = phase;
   assign slot1 = phase - 2'd1;
@@ -132,7 +132,7 @@ module trk_lane (
 
   assign load_hit = load_valid && load_slot == slot3;
 
-  // clocks of the ring stages and of the dump store
+  // clocks of the ring stages
   assign stage_enable[0] = slot_enable[slot3] || load_hit;
   assign stage_enable[1] = slot_enable[slot0];
   assign stage_enable[2] = slot_enable[slot1];
@@ -150,15 +150,6 @@ module trk_lane (
       .enable      (stage_enable[k]),
       .test_enable (gates_open),
       .gated_clk   (stage_clk[k])
-    );
-
-    assign store_enable[k] = epoch3 && slot3 == 2'(k);
-
-    trk_clock_gate u_store_gate (
-      .clk         (clk),
-      .enable      (store_enable[k]),
-      .test_enable (gates_open),
-      .gated_clk   (store_clk[k])
     );
   end
 
@@ -314,6 +305,7 @@ module trk_lane (
   assign system2   = slot_system[slot2];
   assign init2     = system2 ? code_init[slot2] : {1'b0, code_init[slot2][12:0]};
   assign all_ones2 = system2 ? 14'h3FFF : 14'h1FFF;
+  assign epoch2    = carry2 && stage2.chip == LAST_CHIP;
 
   always_comb begin
     if (stage2.chip == LAST_CHIP) begin
@@ -329,7 +321,7 @@ module trk_lane (
     if (!rst_n) begin
       epoch3 <= 1'b0;
     end else begin
-      epoch3 <= carry2 && stage2.chip == LAST_CHIP;
+      epoch3 <= epoch2;
     end
   end
 
@@ -405,23 +397,35 @@ module trk_lane (
     end
   end
 
-  // dump store, one entry per slot
-  for (genvar k = 0; k < 4; k++) begin : g_store
-    store_t entry;
+  // dump store, one latch entry per slot
+  // the entry is enabled from stage 2, a cycle ahead of the dump, so that it is open while
+  // stage 3 holds the dumped slot. The loop unit never reads a slot's entry in its dump cycle.
+  store_t store_input;
 
-    always_ff @(posedge store_clk[k]) begin
-      entry.sums          <= stage3.accum;
-      entry.carrier_phase <= stage3.carrier_phase;
-      entry.carrier_rate  <= stage3.carrier_rate;
-      entry.carrier_accel <= stage3.carrier_accel;
-      entry.code_phase    <= stage3.code_phase;
-      entry.code_rate     <= stage3.code_rate;
-      entry.time_stamp    <= dump_time;
-      entry.time_valid    <= dump_time_valid;
-    end
+  assign store_input.sums          = stage3.accum;
+  assign store_input.carrier_phase = stage3.carrier_phase;
+  assign store_input.carrier_rate  = stage3.carrier_rate;
+  assign store_input.carrier_accel = stage3.carrier_accel;
+  assign store_input.code_phase    = stage3.code_phase;
+  assign store_input.code_rate     = stage3.code_rate;
+  assign store_input.time_stamp    = dump_time;
+  assign store_input.time_valid    = dump_time_valid;
 
-    assign store[k] = entry;
+  for (genvar k = 0; k < 4; k++) begin : g_store_enable
+    assign store_enable[k] = epoch2 && slot2 == 2'(k);
   end
+
+  trk_state_rf #(
+    .WIDTH ($bits(store_t)),
+    .DEPTH (4)
+  ) u_store (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_enable  (gates_open),
+    .write_enable (store_enable),
+    .write_data   (store_input),
+    .data         (store)
+  );
 
   assign sums                = store[sums_slot].sums;
   assign state_carrier_phase = store[state_slot].carrier_phase;
