@@ -282,6 +282,7 @@ module trk_part #(
   ) u_ctrl (
     .clk                   (clk),
     .rst_n                 (reset_n),
+    .scan_en               (scan_en),
     .cmd_data              (cmd_data),
     .cmd_valid             (cmd_valid),
     .cmd_ready             (cmd_ready),

@@ -3,6 +3,7 @@ module trk_part_ctrl #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // command port
   input  logic [71:0] cmd_data,
@@ -285,24 +286,44 @@ module trk_part_ctrl #(
 
   // result buffer, 16 beats including the output register
   // with res_valid low the buffer holds one beat at most, so 15 entries are enough
-  logic [64:0] buffer [15];
-  logic [3:0]  write_pointer;
-  logic [3:0]  read_pointer;
-  logic [4:0]  buffer_count;
-  logic        buffer_write;
-  logic [64:0] buffer_input;
-  logic        output_load;
+  logic [14:0][64:0] buffer;
+  logic [3:0]        write_pointer;
+  logic [3:0]        read_pointer;
+  logic [4:0]        buffer_count;
+  logic              buffer_write;
+  logic [64:0]       buffer_input;
+  logic [64:0]       buffer_hold;
+  logic [14:0]       buffer_enable;
+  logic              output_load;
+  logic              gates_open;
 
   assign buffer_write = result_write || respond;
   assign buffer_input = result_write ? {result_last, result_data} : {1'b1, TYPE_READ, command[55:48], 15'd0, response_error, response_data};
   assign output_load  = buffer_count != 5'd0 && (!res_valid || res_ready);
   assign result_free  = 5'd16 - buffer_count - 5'(res_valid);
+  assign gates_open   = scan_en || !rst_n;
 
+  // the records' beats change at every edge, so a beat waits a cycle in buffer_hold while
+  // its latch entry is open
   always_ff @(posedge clk) begin
-    if (buffer_write) begin
-      buffer[write_pointer] <= buffer_input;
-    end
+    buffer_hold <= buffer_input;
   end
+
+  for (genvar e = 0; e < 15; e++) begin : g_buffer_enable
+    assign buffer_enable[e] = buffer_write && write_pointer == 4'(e);
+  end
+
+  trk_state_rf #(
+    .WIDTH (65),
+    .DEPTH (15)
+  ) u_buffer (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_enable  (gates_open),
+    .write_enable (buffer_enable),
+    .write_data   (buffer_hold),
+    .data         (buffer)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
