@@ -1434,42 +1434,193 @@ module trk_loop #(
   assign history_data = history_upper ? (hist_rvalid[1] ? hist_rdata[1][63:32] : hist_rdata[0][63:32]) : (hist_rvalid[1] ? hist_rdata[1][31:0] : hist_rdata[0][31:0]);
   assign read_data    = command_state == COMMAND_HISTORY_WAIT ? history_data : register_data;
 
-  // per-slot registers, each group with one shared next value and a clock gate per slot
+  // per-slot state
+  // an entry of a latch array is open in the cycle after its enable, so every group takes its
+  // write data from registers that hold through that cycle, and config_written tells that cycle
+  // which writer enabled it. Fields that count on from their own value stay in flops.
 
-  logic [3:0]  tag_next;
-  logic [15:0] epoch_next;
-  track_t      track_next;
-  logic [23:0] accel_int_next;
-  logic [5:0]  tail_next;
+  typedef struct packed {
+    logic [27:0] sum_i;
+    logic [27:0] sum_q;
+    logic [31:0] code_error;
+    logic [6:0]  count;
+  } track_sums_t;
 
-  assign tag_next       = pick4(slot_tag, cmd_slot) + 4'd1;
-  assign epoch_next     = config_accept ? 16'd0 : record_epoch + 16'd1;
-  assign accel_int_next = service_request ? accel_int_new : staged_carrier_accel;
-  assign tail_next      = config_accept ? cmd_head : cmd_tail + 6'd1;
+  typedef struct packed {
+    logic [15:0] error_prev;
+    logic        locked;
+    logic        in_range;
+  } track_close_t;
 
-  always_comb begin
-    track_next = svc_track;
-    if (config_accept) begin
-      track_next       = '0;
-      track_next.index = start_secondary;
+  logic                       config_written;
+  logic [3:0]                 tag_next;
+  logic [6:0]                 index_new;
+  logic [5:0]                 tail_next;
+  slot_config_t               config_input;
+  track_sums_t                sums_input;
+  track_close_t               close_input;
+  logic [23:0]                accel_input;
+  logic [15:0]                epoch_input;
+  logic [SLOTS-1:0]           config_enable;
+  logic [SLOTS-1:0]           init_enable;
+  logic [SLOTS-1:0]           code_rate_enable;
+  logic [SLOTS*3-1:0]         secondary_enable;
+  logic [SLOTS-1:0]           secondary_top_enable;
+  logic [SLOTS-1:0]           sums_enable;
+  logic [SLOTS-1:0]           close_enable;
+  logic [SLOTS-1:0]           accel_enable;
+  logic [SLOTS-1:0]           epoch_enable;
+  logic [SLOTS-1:0]           last_enable;
+  logic [SLOTS*3-1:0][31:0]   secondary_words;
+  logic [SLOTS-1:0][3:0]      secondary_top;
+  track_sums_t [SLOTS-1:0]    slot_sums;
+  track_close_t [SLOTS-1:0]   slot_close;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_written <= 1'b0;
     end else begin
-      track_next.index = index_next;
-      if (service_complete) begin
-        track_next.sum_i      = 28'd0;
-        track_next.sum_q      = 28'd0;
-        track_next.code_error = 32'd0;
-        track_next.count      = 7'd0;
-        track_next.error_prev = cordic_z;
-        track_next.locked     = svc_track.in_range && error_small;
-        track_next.in_range   = error_small;
-      end else begin
-        track_next.sum_i      = sum_i_new;
-        track_next.sum_q      = sum_q_new;
-        track_next.code_error = code_error_new;
-        track_next.count      = service_count;
-      end
+      config_written <= config_accept;
     end
   end
+
+  assign tag_next  = pick4(slot_tag, cmd_slot) + 4'd1;
+  assign index_new = config_accept ? start_secondary : index_next;
+  assign tail_next = config_accept ? cmd_head : cmd_tail + 6'd1;
+
+  assign config_input.enable = command_word[0];
+  assign config_input.system = command_word[1];
+  assign config_input.length = clamped_length;
+  assign config_input.start  = command_word[15:9];
+
+  // a configuration and a service never write in the same cycle, and a service that ends a
+  // sum writes zeros
+  assign sums_input  = (config_written || service_complete) ? '0 : {sum_i_new, sum_q_new, code_error_new, service_count};
+  assign close_input = config_written ? '0 : {cordic_z, record_locked, error_small};
+  assign accel_input = (load_service && !config_written) ? accel_int_new : staged_carrier_accel;
+  assign epoch_input = config_written ? 16'd0 : record_epoch + 16'd1;
+
+  // the arrays' gates stay shut in reset. A latch clears without a clock, and a gate held
+  // open there would let the entry take its write data in the half cycle after the release.
+  trk_state_rf #(
+    .WIDTH ($bits(slot_config_t)),
+    .DEPTH (SLOTS)
+  ) u_config (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_enable  (scan_en),
+    .write_enable (config_enable),
+    .write_data   (config_input),
+    .data         (slot_config)
+  );
+
+  trk_state_rf #(
+    .WIDTH (14),
+    .DEPTH (SLOTS)
+  ) u_code_init (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_enable  (scan_en),
+    .write_enable (init_enable),
+    .write_data   (command_word[13:0]),
+    .data         (slot_code_init)
+  );
+
+  trk_state_rf #(
+    .WIDTH (32),
+    .DEPTH (SLOTS)
+  ) u_code_rate (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_enable  (scan_en),
+    .write_enable (code_rate_enable),
+    .write_data   (command_word[31:0]),
+    .data         (slot_code_rate)
+  );
+
+  trk_state_rf #(
+    .WIDTH (32),
+    .DEPTH (SLOTS * 3)
+  ) u_secondary (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_enable  (scan_en),
+    .write_enable (secondary_enable),
+    .write_data   (command_word[31:0]),
+    .data         (secondary_words)
+  );
+
+  trk_state_rf #(
+    .WIDTH (4),
+    .DEPTH (SLOTS)
+  ) u_secondary_top (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_enable  (scan_en),
+    .write_enable (secondary_top_enable),
+    .write_data   (command_word[3:0]),
+    .data         (secondary_top)
+  );
+
+  trk_state_rf #(
+    .WIDTH ($bits(track_sums_t)),
+    .DEPTH (SLOTS)
+  ) u_sums (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_enable  (scan_en),
+    .write_enable (sums_enable),
+    .write_data   (sums_input),
+    .data         (slot_sums)
+  );
+
+  trk_state_rf #(
+    .WIDTH ($bits(track_close_t)),
+    .DEPTH (SLOTS)
+  ) u_close (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_enable  (scan_en),
+    .write_enable (close_enable),
+    .write_data   (close_input),
+    .data         (slot_close)
+  );
+
+  trk_state_rf #(
+    .WIDTH (24),
+    .DEPTH (SLOTS)
+  ) u_accel_int (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_enable  (scan_en),
+    .write_enable (accel_enable),
+    .write_data   (accel_input),
+    .data         (slot_accel_int)
+  );
+
+  trk_state_rf #(
+    .WIDTH (16),
+    .DEPTH (SLOTS)
+  ) u_epoch (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_enable  (scan_en),
+    .write_enable (epoch_enable),
+    .write_data   (epoch_input),
+    .data         (slot_epoch)
+  );
+
+  trk_state_rf #(
+    .WIDTH (16),
+    .DEPTH (SLOTS)
+  ) u_last (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_enable  (scan_en),
+    .write_enable (last_enable),
+    .write_data   (push_epoch),
+    .data         (queue_last)
+  );
 
   // reset holds every clock gate open, so that a register behind a gate also takes its
   // reset at a clock edge. A two-state simulation from a random start needs this where
@@ -1481,209 +1632,77 @@ module trk_loop #(
     logic config_here;
     logic command_here;
     logic service_here;
-    logic config_clk;
-    logic init_clk;
-    logic code_rate_clk;
-    logic track_clk;
-    logic accel_clk;
-    logic epoch_clk;
-    logic last_clk;
-    logic [3:0] secondary_clk;
+    logic tag_clk;
+    logic index_clk;
 
     assign config_here  = config_accept && cmd_slot == 4'(s);
     assign command_here = cmd_slot == 4'(s);
     assign service_here = service_slot == 4'(s);
     assign dumping[s]   = dump_accept[s / 4] && dump_slot == 2'(s % 4);
 
-    trk_clock_gate u_config_gate (
+    assign config_enable[s]        = config_here;
+    assign init_enable[s]          = init_write && command_here;
+    assign code_rate_enable[s]     = code_rate_write && command_here;
+    assign secondary_top_enable[s] = secondary_write && command_here && command_register[1:0] == 2'd3;
+    assign sums_enable[s]          = config_here || (service_request && service_here);
+    assign close_enable[s]         = config_here || (service_request && service_here && service_complete);
+    assign accel_enable[s]         = config_here || (accel_write && command_here) ||
+                                     (service_request && service_here && service_complete && !svc_wins);
+    assign epoch_enable[s]         = config_here || (record_start && load_target == 4'(s));
+    assign last_enable[s]          = push_accept && command_here;
+
+    for (genvar w = 0; w < 3; w++) begin : g_word
+      assign secondary_enable[s * 3 + w] = secondary_write && command_here && command_register[1:0] == 2'(w);
+    end
+
+    trk_clock_gate u_tag_gate (
       .clk         (clk),
       .enable      (config_here),
       .test_enable (gates_open),
-      .gated_clk   (config_clk)
+      .gated_clk   (tag_clk)
     );
 
-    trk_clock_gate u_init_gate (
+    trk_clock_gate u_index_gate (
       .clk         (clk),
-      .enable      (init_write && command_here),
+      .enable      (sums_enable[s]),
       .test_enable (gates_open),
-      .gated_clk   (init_clk)
+      .gated_clk   (index_clk)
     );
 
-    trk_clock_gate u_code_rate_gate (
-      .clk         (clk),
-      .enable      (code_rate_write && command_here),
-      .test_enable (gates_open),
-      .gated_clk   (code_rate_clk)
-    );
-
-    trk_clock_gate u_track_gate (
-      .clk         (clk),
-      .enable      (config_here || (service_request && service_here)),
-      .test_enable (gates_open),
-      .gated_clk   (track_clk)
-    );
-
-    trk_clock_gate u_accel_gate (
-      .clk         (clk),
-      .enable      (config_here || (accel_write && command_here) ||
-                    (service_request && service_here && service_complete && !svc_wins)),
-      .test_enable (gates_open),
-      .gated_clk   (accel_clk)
-    );
-
-    trk_clock_gate u_epoch_gate (
-      .clk         (clk),
-      .enable      (config_here || (record_start && load_target == 4'(s))),
-      .test_enable (gates_open),
-      .gated_clk   (epoch_clk)
-    );
-
-    trk_clock_gate u_last_gate (
-      .clk         (clk),
-      .enable      (push_accept && command_here),
-      .test_enable (gates_open),
-      .gated_clk   (last_clk)
-    );
-
-    for (genvar w = 0; w < 4; w++) begin : g_word
-      trk_clock_gate u_secondary_gate (
-        .clk         (clk),
-        .enable      (secondary_write && command_here && command_register[1:0] == 2'(w)),
-        .test_enable (gates_open),
-        .gated_clk   (secondary_clk[w])
-      );
-    end
-
-    slot_config_t config_q;
-    logic [13:0]  init_q;
-    logic [31:0]  rate_q;
-    logic [31:0]  secondary0_q;
-    logic [31:0]  secondary1_q;
-    logic [31:0]  secondary2_q;
-    logic [3:0]   secondary3_q;
     logic [3:0]   tag_q;
-    logic [15:0]  epoch_q;
-    track_t       track_q;
-    logic [23:0]  accel_q;
+    logic [6:0]   index_q;
     logic [5:0]   head_q;
     logic [5:0]   tail_q;
-    logic [15:0]  last_q;
     logic [15:0]  drops_q;
     logic         pending_q;
     logic         wins_q;
     logic         configuring_q;
 
-    assign slot_config[s]    = config_q;
-    assign slot_code_init[s] = init_q;
-    assign slot_code_rate[s] = rate_q;
-    assign slot_secondary[s] = {secondary3_q, secondary2_q, secondary1_q, secondary0_q};
+    assign slot_secondary[s] = {secondary_top[s], secondary_words[s * 3 + 2], secondary_words[s * 3 + 1], secondary_words[s * 3]};
     assign slot_tag[s]       = tag_q;
-    assign slot_epoch[s]     = epoch_q;
-    assign slot_track[s]     = track_q;
-    assign slot_accel_int[s] = accel_q;
+    assign slot_track[s]     = {index_q, slot_sums[s], slot_close[s]};
     assign queue_head[s]     = head_q;
     assign queue_tail[s]     = tail_q;
-    assign queue_last[s]     = last_q;
     assign queue_drops[s]    = drops_q;
-    assign secondary_bit[s]  = slot_secondary[s][track_q.index];
-    assign slot_locked[s]    = track_q.locked;
+    assign secondary_bit[s]  = slot_secondary[s][index_q];
+    assign slot_locked[s]    = slot_close[s].locked;
     assign pending[s]        = pending_q;
     assign write_wins[s]     = wins_q;
     assign configuring[s]    = configuring_q;
 
-    always_ff @(posedge config_clk or negedge rst_n) begin
+    always_ff @(posedge tag_clk or negedge rst_n) begin
       if (!rst_n) begin
-        config_q.enable <= 1'b0;
-        config_q.system <= 1'b0;
-        config_q.length <= 7'd0;
-        config_q.start  <= 7'd0;
-        tag_q           <= 4'd0;
+        tag_q <= 4'd0;
       end else begin
-        config_q.enable <= command_word[0];
-        config_q.system <= command_word[1];
-        config_q.length <= clamped_length;
-        config_q.start  <= command_word[15:9];
-        tag_q           <= tag_next;
+        tag_q <= tag_next;
       end
     end
 
-    always_ff @(posedge init_clk or negedge rst_n) begin
+    always_ff @(posedge index_clk or negedge rst_n) begin
       if (!rst_n) begin
-        init_q <= 14'd0;
+        index_q <= 7'd0;
       end else begin
-        init_q <= command_word[13:0];
-      end
-    end
-
-    always_ff @(posedge code_rate_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        rate_q <= 32'd0;
-      end else begin
-        rate_q <= command_word[31:0];
-      end
-    end
-
-    always_ff @(posedge secondary_clk[0] or negedge rst_n) begin
-      if (!rst_n) begin
-        secondary0_q <= 32'd0;
-      end else begin
-        secondary0_q <= command_word[31:0];
-      end
-    end
-
-    always_ff @(posedge secondary_clk[1] or negedge rst_n) begin
-      if (!rst_n) begin
-        secondary1_q <= 32'd0;
-      end else begin
-        secondary1_q <= command_word[31:0];
-      end
-    end
-
-    always_ff @(posedge secondary_clk[2] or negedge rst_n) begin
-      if (!rst_n) begin
-        secondary2_q <= 32'd0;
-      end else begin
-        secondary2_q <= command_word[31:0];
-      end
-    end
-
-    always_ff @(posedge secondary_clk[3] or negedge rst_n) begin
-      if (!rst_n) begin
-        secondary3_q <= 4'd0;
-      end else begin
-        secondary3_q <= command_word[3:0];
-      end
-    end
-
-    always_ff @(posedge track_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        track_q <= '0;
-      end else begin
-        track_q <= track_next;
-      end
-    end
-
-    always_ff @(posedge accel_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        accel_q <= 24'd0;
-      end else begin
-        accel_q <= accel_int_next;
-      end
-    end
-
-    always_ff @(posedge epoch_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        epoch_q <= 16'd0;
-      end else begin
-        epoch_q <= epoch_next;
-      end
-    end
-
-    always_ff @(posedge last_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        last_q <= 16'd0;
-      end else begin
-        last_q <= push_epoch;
+        index_q <= index_new;
       end
     end
 
