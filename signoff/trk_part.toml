@@ -6,6 +6,10 @@ synth = "build/trk_part/results/1_synth.v"
 def = "build/trk_part/results/6_final.def"
 gds = "build/trk_part/results/6_final.gds"
 
+# the latch arrays' cell, with a model that follows its data only while open
+[sim]
+models = ["tb/sg13g2_dlhrq_1.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/trk_part_func.sdc"]
@@ -58,6 +62,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after floorplan"
+
+[[allow]]
+what = "latch"
+names = ["*g_entry*g_bit*u_latch*"]
+reason = "the dump store, the loop unit's per-slot state and the result buffer are latch arrays (trk_state_rf), each entry written through its own clock gate"
 
 [[crossing]]
 scheme = "reset"

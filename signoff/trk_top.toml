@@ -9,6 +9,10 @@ synth = "build/trk_top/results/1_synth.v"
 def = "build/trk_top/results/6_final.def"
 gds = "build/trk_top/results/6_final.gds"
 
+# the latch arrays' cell, with a model that follows its data only while open
+[sim]
+models = ["tb/sg13g2_dlhrq_1.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/trk_top_func.sdc"]
