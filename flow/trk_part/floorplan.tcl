@@ -30,13 +30,40 @@ set master [[$block findInst [lindex $memories 0]] getMaster]
 set mem_w [expr {[$master getHeight] / double($dbu)}]
 set mem_h [expr {[$master getWidth] / double($dbu)}]
 
+# pins on the north edge, grouped by bus, clk in the middle
+set pin_pitch 3.84
+set group_gap 11.52
+set west_groups {scan_in* {cmd_ready cmd_valid} cmd_data* {part_id* rst_n test_mode scan_en} {smp_mark smp_valid} smp_data*}
+set east_groups {{res_ready res_valid res_last} res_data* scan_out*}
+
+proc ports_in_order {pattern} {
+    set names {}
+    foreach pattern_word $pattern {
+        foreach port [get_ports $pattern_word] {
+            lappend names [get_full_name $port]
+        }
+    }
+    lsort -dictionary -unique $names
+}
+
+# half of the north edge that the wider side of the pins takes from clk
+proc pins_span {groups pitch gap} {
+    set span $gap
+    foreach group $groups {
+        set span [expr {$span + [llength [ports_in_order $group]] * $pitch + $gap}]
+    }
+    return $span
+}
+set pins_w [expr {2 * max([pins_span $west_groups $pin_pitch $group_gap], [pins_span $east_groups $pin_pitch $group_gap])}]
+
 # each memory's pins face a channel of standard cells to its east, which holds its wrapper
 # registers and carries its signals north. The core keeps PART_ASPECT (height over width)
-# unless the memories and channels of at least PART_MIN_CHANNEL need it wider.
+# unless the memories and channels of at least PART_MIN_CHANNEL, or the north-edge pins,
+# need it wider.
 set halo [lindex $::env(MACRO_PLACE_HALO) 0]
 set keepout [expr {(3 * $mem_w + 5 * $halo) * ($mem_h + $halo)}]
 set free_area [expr {$cell_area / $::env(PART_UTILIZATION)}]
-set least_w [expr {3 * $mem_w + 5 * $halo + 3 * $::env(PART_MIN_CHANNEL)}]
+set least_w [expr {max(3 * $mem_w + 5 * $halo + 3 * $::env(PART_MIN_CHANNEL), $pins_w - 20 * $site_w)}]
 set core_w [snap_up [expr {max($least_w, sqrt(($free_area + $keepout) / $::env(PART_ASPECT)))}] $site_w]
 set channel [expr {($core_w - 3 * $mem_w - 5 * $halo) / 3.0}]
 
@@ -67,23 +94,9 @@ foreach name $memories {
     set x [expr {$x + $mem_w + 2 * $halo + $channel}]
 }
 
-# pins on the north edge, grouped by bus, clk in the middle
-set pin_pitch 3.84
-set group_gap 11.52
-set west_groups {scan_in* {cmd_ready cmd_valid} cmd_data* {part_id* rst_n test_mode scan_en} {smp_mark smp_valid} smp_data*}
-set east_groups {{res_ready res_valid res_last} res_data* scan_out*}
+# pins on the north edge, clk in the middle
 set middle [expr {$die_w / 2.0}]
 set top_y $die_h
-
-proc ports_in_order {pattern} {
-    set names {}
-    foreach pattern_word $pattern {
-        foreach port [get_ports $pattern_word] {
-            lappend names [get_full_name $port]
-        }
-    }
-    lsort -dictionary -unique $names
-}
 
 place_pin -pin_name clk -layer Metal4 -location [list [snap_up $middle $site_w] $top_y] -force_to_die_boundary
 set x [expr {$middle - $group_gap}]
