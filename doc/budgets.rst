@@ -433,6 +433,75 @@ four. The latest path after the reductions is in the CORDIC, whose logic did
 not change, and the estimate moved between 0.07 and 0.18 ns over the
 intermediate netlists.
 
+Latch arrays in the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget above still left the outline at 7.613 mm2, so the widest state of
+the partition was moved from scan flops into latch arrays (``trk_state_rf``).
+A bit then costs a sg13g2_dlhrq_1 of 27.2 um2 instead of a sg13g2_sdfrbpq_1
+of 63.5 um2, and each entry adds one clock gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 12 12
+
+   * - Structure
+     - Write data
+     - Latches
+     - Flops added
+   * - dump store, 4 x 317
+     - ring stage 3, enabled from stage 2
+     - 1,268
+     - 0
+   * - loop unit's per-slot state, 4 x 331
+     - held command, staging registers, service and record registers
+     - 1,324
+     - 1
+   * - result buffer, 15 x 65
+     - beat register ``buffer_hold``
+     - 975
+     - 65
+
+The loop unit keeps in flops the fields that count on from their own value
+(tag, secondary-code index, queue pointers and drop count) and the epoch
+flags, 42 bits a slot. An entry opens in the cycle after its enable, so it
+can take a value only from a register that holds through that cycle. The
+records' beats change at every edge, which is why the result buffer alone
+needs a write-data register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Quantity
+     - Flops
+     - Latch arrays
+     - Change
+   * - flops (synthesized)
+     - 7,250
+     - 3,749
+     - -3,501
+   * - latches
+     - 0
+     - 3,567
+     - +3,567
+   * - clock gates
+     - 52
+     - 79
+     - +27
+   * - standard-cell area, flops as scan flops
+     - 695,379 um2
+     - 552,467 um2
+     - -142,912 um2
+   * - placed standard-cell area
+     - 0.754 mm2 (p21)
+     - 0.582 mm2
+     - -0.172 mm2
+
+At the smaller area the core would be narrower than the 165 pins of the
+north edge, so the partition's floorplan now holds the core at the pins'
+width (865.92 um) and takes the saving in height (1,372.14 um).
+
 Result queue depths
 -------------------
 

@@ -162,6 +162,22 @@ its asynchronous reset, but a two-state simulation does where the reset net
 starts low and never falls. Clock gates that synthesis adds for wide enables
 hold registers without a reset, and their test enable is ``scan_en`` alone.
 
+The widest state of a partition is held in latch arrays (``trk_state_rf``):
+the lane's dump store, the loop unit's per-slot state and the result buffer.
+An entry is a row of sg13g2_dlhrq_1 latches behind its own clock gate. It is
+open while ``clk`` is high in the cycle after its write enable, so readers
+see the new value from that cycle on, as from a register. Its write data must
+hold from that rising edge to the falling edge.
+
+The latches are in no scan chain. In shift mode every gate is open and each
+latch follows its write data, so scan neither loads nor observes their
+contents, and faults in the latches and in their read selects are left to
+functional tests. Every latch is cleared while the reset is asserted. The
+loop unit's arrays keep their gates shut in reset, so their entries read as
+zero after the release, as the flops did. The dump store and the result
+buffer open their gates in reset like the other gates of their units, and
+hold undefined values until first written, which no reader sees.
+
 Pipelines and fixed latencies
 -----------------------------
 
