@@ -75,7 +75,7 @@ modes = ["func"]
 reason = "reset from the spine, synchronized again inside the partition"
 
 # the top feeds the partition from its bottom bus at the south end of every TopMetal1 strap
-# (flow/trk_part/pdn.tcl: 10 um straps at a 40 um pitch, 22 a rail at 80% utilization), so
+# (flow/trk_part/pdn.tcl: 10 um straps at a 40 um pitch, 21 for VDD and 22 for VSS at 80% utilization), so
 # the climb to the lanes is counted here and the drop along the bus at the top. The top's
 # TopMetal2 also meets the straps along their length, so feeding them at the south ends
 # alone is the worst case.
@@ -90,7 +90,7 @@ sources.VDD = [
     ["TopMetal1", 354.8, 2.0], ["TopMetal1", 394.8, 2.0], ["TopMetal1", 434.8, 2.0], ["TopMetal1", 474.8, 2.0],
     ["TopMetal1", 514.8, 2.0], ["TopMetal1", 554.8, 2.0], ["TopMetal1", 594.8, 2.0], ["TopMetal1", 634.8, 2.0],
     ["TopMetal1", 674.8, 2.0], ["TopMetal1", 714.8, 2.0], ["TopMetal1", 754.8, 2.0], ["TopMetal1", 794.8, 2.0],
-    ["TopMetal1", 834.8, 2.0], ["TopMetal1", 874.8, 2.0],
+    ["TopMetal1", 834.8, 2.0],
 ]
 sources.VSS = [
     ["TopMetal1", 14.8, 2.0], ["TopMetal1", 54.8, 2.0], ["TopMetal1", 94.8, 2.0], ["TopMetal1", 134.8, 2.0],

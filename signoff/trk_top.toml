@@ -61,12 +61,12 @@ reason = "asynchronous resets, each released through a two-flop synchronizer in 
 # workload)
 from_ns = "virus_start_ns"
 sources.VDD = [
-    ["TopMetal2", 439.6, 6.0], ["TopMetal2", 1349.2, 6.0], ["TopMetal2", 2258.8, 6.0],
-    ["TopMetal2", 3168.4, 6.0], ["TopMetal2", 10.8, 2247.56],
+    ["TopMetal2", 439.6, 6.0], ["TopMetal2", 1339.12, 6.0], ["TopMetal2", 2238.64, 6.0],
+    ["TopMetal2", 3138.16, 6.0], ["TopMetal2", 10.8, 2087.56],
 ]
 sources.VSS = [
-    ["TopMetal2", 469.6, 18.06], ["TopMetal2", 1379.2, 18.06], ["TopMetal2", 2288.8, 18.06],
-    ["TopMetal2", 3198.4, 18.06], ["TopMetal2", 10.8, 2267.56],
+    ["TopMetal2", 469.6, 18.06], ["TopMetal2", 1369.12, 18.06], ["TopMetal2", 2268.64, 18.06],
+    ["TopMetal2", 3168.16, 18.06], ["TopMetal2", 10.8, 2067.56],
 ]
 
 
