@@ -1,6 +1,7 @@
 module trk_meas_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        in_valid,
   input  logic [63:0] in_data,
@@ -48,8 +49,12 @@ module trk_meas_out (
   logic        slot_written;
   logic        slot_released;
   logic        load_output;
-  logic [63:0] store [RECORDS][BEATS];
   logic [63:0] read_word;
+
+  logic                          gates_open;
+  logic [RECORDS-1:0][BEATS-1:0] store_enable;
+  logic [63:0]                   write_word;
+  logic [BEATS-1:0][63:0]        store [RECORDS];
 
   // record framing at the input
   assign first_beat    = in_valid && !in_record;
@@ -98,11 +103,38 @@ module trk_meas_out (
     end
   end
 
-  // record store
+  // record store, a latch array with one entry per beat
+  always_comb begin
+    for (int slot = 0; slot < RECORDS; slot++) begin
+      for (int beat = 0; beat < BEATS; beat++) begin
+        store_enable[slot][beat] = write_beat && write_slot == 2'(slot) && in_beat == 3'(beat);
+      end
+    end
+  end
+
+  // an entry opens in the cycle after its enable, when in_data and time_now have already
+  // moved on, so the beat is held in a register for that cycle
   always_ff @(posedge clk) begin
     if (write_beat) begin
-      store[write_slot][in_beat] <= write_data;
+      write_word <= write_data;
     end
+  end
+
+  // write gates open in shift and reset
+  assign gates_open = scan_en || !rst_n;
+
+  for (genvar slot = 0; slot < RECORDS; slot++) begin : g_record
+    trk_state_rf #(
+      .WIDTH (64),
+      .DEPTH (BEATS)
+    ) u_store (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .test_enable  (gates_open),
+      .write_enable (store_enable[slot]),
+      .write_data   (write_word),
+      .data         (store[slot])
+    );
   end
 
   assign slot_allocated = accept_record;

@@ -238,6 +238,7 @@ module trk_top (
   trk_meas_out u_meas_out (
     .clk        (clk_root),
     .rst_n      (clk_rst_n),
+    .scan_en    (scan_en),
     .in_valid   (meas_in_valid),
     .in_data    (meas_in_data),
     .in_last    (meas_in_last),

@@ -41,6 +41,11 @@ what = "latch"
 names = ["*lockup*"]
 reason = "lockup latches where a scan chain passes from pclk to clk registers"
 
+[[allow]]
+what = "latch"
+names = ["u_meas_out.g_record*"]
+reason = "the measurement buffer is a latch array, each entry written through its own clock gate in the cycle after its enable from a write-data register"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "prst_n"]
