@@ -1,9 +1,10 @@
 module trk_spine #(
-  parameter int RESULT_DEPTH = 12
+  parameter int RESULT_DEPTH = 7
 ) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_mode,
+  input  logic             scan_en,
 
   input  logic [7:0]       smp_data,
   input  logic             smp_valid,
@@ -46,7 +47,8 @@ module trk_spine #(
   localparam logic [7:0] TYPE_MEAS  = 8'd2;
   localparam logic [7:0] TYPE_READ  = 8'd3;
 
-  localparam int POINTER_BITS = $clog2(RESULT_DEPTH);
+  localparam int BODY_DEPTH   = RESULT_DEPTH - 1;
+  localparam int POINTER_BITS = $clog2(BODY_DEPTH);
   localparam int COUNT_BITS   = $clog2(RESULT_DEPTH + 1);
 
   // samples
@@ -85,15 +87,24 @@ module trk_spine #(
   logic [3:0]                   res_valid_q;
   logic [3:0]                   ready_d;
   logic [3:0]                   beat_in;
-  logic [64:0]                  fifo [4][RESULT_DEPTH];
+  logic                         gates_open;
+  logic [3:0][BODY_DEPTH-1:0]   body_enable;
+  logic [3:0][64:0]             body_word;
+  logic [BODY_DEPTH-1:0][64:0]  body [4];
+  logic [3:0][64:0]             body_oldest;
   logic [3:0][POINTER_BITS-1:0] write_pointer;
   logic [3:0][POINTER_BITS-1:0] read_pointer;
   logic [3:0][COUNT_BITS-1:0]   count;
+  logic [3:0]                   body_empty;
+  logic [3:0]                   head_load;
+  logic [3:0]                   bypass;
+  logic [3:0]                   body_write;
+  logic [3:0]                   body_read;
+  logic [3:0][64:0]             queue_head;
   logic [3:0]                   crowded;
   logic [3:0]                   waiting;
   logic [3:0]                   candidates;
   logic [3:0]                   pop;
-  logic [3:0][64:0]             fifo_head;
   logic                         go;
   logic [1:0]                   current;
   logic                         in_record;
@@ -260,11 +271,73 @@ module trk_spine #(
 
   assign beat_in = res_valid_q & ready_d;
 
-  // result queues
+  // result queues, each a head register and a body behind it
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      body_empty[p] = count[p] <= COUNT_BITS'(1);
+      head_load[p]  = pop[p] || count[p] == '0;
+      bypass[p]     = beat_in[p] && head_load[p] && body_empty[p];
+      body_write[p] = beat_in[p] && !bypass[p];
+      body_read[p]  = head_load[p] && !body_empty[p];
+    end
+  end
+
+  // body, a latch array for each queue
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int entry = 0; entry < BODY_DEPTH; entry++) begin
+        body_enable[p][entry] = body_write[p] && write_pointer[p] == POINTER_BITS'(entry);
+      end
+    end
+  end
+
+  // an entry opens in the cycle after its enable, when the capture register holds the next
+  // beat, so the beat waits in a write-data register for that cycle
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      if (beat_in[p]) begin
-        fifo[p][write_pointer[p]] <= {res_last_q[p], res_data_q[p]};
+      if (body_write[p]) begin
+        body_word[p] <= {res_last_q[p], res_data_q[p]};
+      end
+    end
+  end
+
+  // write gates open in shift and reset
+  assign gates_open = scan_en || !rst_n;
+
+  for (genvar queue = 0; queue < 4; queue++) begin : g_queue
+    trk_state_rf #(
+      .WIDTH (65),
+      .DEPTH (BODY_DEPTH)
+    ) u_body (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .test_enable  (gates_open),
+      .write_enable (body_enable[queue]),
+      .write_data   (body_word[queue]),
+      .data         (body[queue])
+    );
+  end
+
+  // body read by compare, not by index. An index past the last entry gives x, and although
+  // read_pointer never holds 6 or 7, the RTL proof cannot conclude while those values read x.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      body_oldest[p] = '0;
+      for (int entry = 0; entry < BODY_DEPTH; entry++) begin
+        if (read_pointer[p] == POINTER_BITS'(entry)) begin
+          body_oldest[p] = body[p][entry];
+        end
+      end
+    end
+  end
+
+  // head register
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (body_read[p]) begin
+        queue_head[p] <= body_oldest[p];
+      end else if (bypass[p]) begin
+        queue_head[p] <= {res_last_q[p], res_data_q[p]};
       end
     end
   end
@@ -276,38 +349,27 @@ module trk_spine #(
       count         <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        if (beat_in[p]) begin
-          write_pointer[p] <= write_pointer[p] == POINTER_BITS'(RESULT_DEPTH - 1) ? '0 : write_pointer[p] + 1'b1;
+        if (body_write[p]) begin
+          write_pointer[p] <= write_pointer[p] == POINTER_BITS'(BODY_DEPTH - 1) ? '0 : write_pointer[p] + 1'b1;
         end
-        if (pop[p]) begin
-          read_pointer[p] <= read_pointer[p] == POINTER_BITS'(RESULT_DEPTH - 1) ? '0 : read_pointer[p] + 1'b1;
+        if (body_read[p]) begin
+          read_pointer[p] <= read_pointer[p] == POINTER_BITS'(BODY_DEPTH - 1) ? '0 : read_pointer[p] + 1'b1;
         end
         count[p] <= count[p] + COUNT_BITS'(beat_in[p]) - COUNT_BITS'(pop[p]);
       end
     end
   end
 
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      fifo_head[p] = '0;
-      for (int entry = 0; entry < RESULT_DEPTH; entry++) begin
-        if (read_pointer[p] == POINTER_BITS'(entry)) begin
-          fifo_head[p] = fifo[p][entry];
-        end
-      end
-    end
-  end
-
-  // merge, with the queue chosen a cycle ahead so that a beat only passes
-  // a 4:1 mux on its way along the spine
+  // merge, with the queue chosen a cycle ahead. A beat leaves a head register
+  // near its partition and passes only a 4:1 mux on its way along the spine.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       pop[p] = go && current == 2'(p);
     end
   end
 
-  assign head_data  = fifo_head[current][63:0];
-  assign head_last  = fifo_head[current][64];
+  assign head_data  = queue_head[current][63:0];
+  assign head_last  = queue_head[current][64];
   assign head_type  = head_data[63:56];
   assign head_epoch = !in_record && head_type == TYPE_EPOCH;
   assign head_meas  = !in_record && head_type == TYPE_MEAS;

@@ -113,6 +113,7 @@ module trk_top (
     .clk            (clk_root),
     .rst_n          (clk_rst_n),
     .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .smp_data       (smp_data),
     .smp_valid      (smp_valid),
     .time_now       (time_now),

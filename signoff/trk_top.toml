@@ -43,8 +43,8 @@ reason = "lockup latches where a scan chain passes from pclk to clk registers"
 
 [[allow]]
 what = "latch"
-names = ["u_meas_out.g_record*"]
-reason = "the measurement buffer is a latch array, each entry written through its own clock gate in the cycle after its enable from a write-data register"
+names = ["u_meas_out.g_record*", "u_spine.g_queue*"]
+reason = "the measurement buffer and the bodies of the spine's result queues are latch arrays, each entry written through its own clock gate from a write-data register in the cycle after its enable"
 
 [[crossing]]
 scheme = "reset"
