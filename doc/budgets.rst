@@ -438,14 +438,10 @@ Result queue depths
 
 Each partition's results wait in a queue of the spine, above the partition,
 and the merge takes one beat per cycle from one queue for ``trk_proj``,
-``trk_apb`` and ``trk_meas_out``. The queues are 12 beats deep. The
-derivation below shows that 7 beats, with the oldest beat in a head register
-near its partition, would serve. That version was built and passed the
-bench, coverage and mutants, but the top's RTL proof after synthesis did not
-conclude within its 900 s budget, and it does not move the outline, which
-the upright's memories set. The queues therefore stay at 12 beats, and the
-spine's merge, which crosses the strip in one cycle, closes at sign-off (run
-record of 2026-12-22, Result queues and the spine's merge).
+``trk_apb`` and ``trk_meas_out``. Each queue is 7 beats deep, as derived
+below. Its oldest beat is held in a head register near its partition, so the
+merge's 4:1 mux reads only registers, and the 6 beats behind it are held in a
+latch array.
 
 ``part_res_ready`` is a spine register, set while the queue holds
 ``RESULT_DEPTH - 3`` beats or fewer, because three beats can then still be on
@@ -476,34 +472,53 @@ time.
 The measurement buffer in ``trk_meas_out`` always accepts, so no round trip
 applies. Its depth is the Interface chapter's promise of 4 records while
 ``meas_ready`` is 0, which the testbench checks by the drop count over a hold,
-and it cannot go down without changing the interface.
+and it cannot go down without changing the interface. Its 24 beats are
+held in a latch array.
+
+Both stores are latch arrays behind the wrapper ``trk_state_rf``, one
+sg13g2_dlhrq_1 a bit and one write clock gate an entry. An entry is open
+while the clock is high in the cycle after its write enable, so a reader
+sees the new beat in that cycle, as it would from a register written on the
+rising edge. The beat must hold until the falling edge, while its source (the
+spine's capture register, or ``in_data`` and ``time_now`` at the measurement
+buffer) has already moved on, so each array is written from a write-data
+register of one word. No entry is read in the cycle in which its enable is
+set, since a queue holds at most 6 beats when a beat arrives and the
+measurement buffer never reads the record that it is writing.
+
+The reset clears every entry. The synchronized reset is released while the
+clock is high and the gates, which the reset holds open, are still open, so
+the entries then take the word in their write-data register. An entry is
+never read before it is written, so neither value reaches a port.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 26 20 12 12 12
+   :widths: 18 24 18 10 12 18
 
    * - Queue
      - Worst burst
      - Round trip
      - Depth
      - Flops before
-     - Flops after
+     - Storage after
    * - spine result queue, one per partition
      - 7 beats per 27 cycles from each partition, 28 from all four
      - 6 cycles from a pop to the next beat counted
-     - 7 beats needed, 12 kept
+     - 7 beats
      - 3,120 (4 x 12 x 65)
-     - 3,120 (1,820 at 7 beats)
+     - 520 flops (head and write-data registers), 1,560 latches
    * - measurement buffer
      - 4 records held while ``meas_ready`` is 0
      - none
      - 4 x 6 beats
      - 1,536
-     - 1,536
+     - 64 flops (write-data register), 1,536 latches
 
-At trial synthesis the 7-beat version took the top from 38,362 cells (8,508
-registers, 1.185 mm2 with its macros) to 32,510 cells (7,196 registers,
-1.080 mm2), and the spine's registers from 3,991 to 2,679.
+With flops counted at the area of their scan twins, the two stores took the
+top's own cells at synthesis from 808,856 um2 (8,508 flops) to 537,035 um2
+(4,424 flops, 3,096 latches and 48 clock gates). The outline does not move
+below 7.599 mm2, because the upright is already held at the least height
+that holds its memories (run record of 2026-12-23).
 
 Power and static IR drop
 ------------------------

@@ -246,10 +246,10 @@ to 32 bits before a ``MEAS`` record leaves on ``meas_*``. The partition keeps
 a result buffer of 16 beats. The loop unit never waits on it: a record that
 finds no room is dropped whole and counted in ``RESULT_DROPS``. ``READ``
 records wait for room and are never dropped. The top
-merges the four partitions' results one beat per cycle from a queue of 12
-beats for each partition, serving queues that are more than half full
-first, and ``res_ready`` is 0 while a partition's queue holds 10 beats or
-more.
+merges the four partitions' results one beat per cycle from a queue of 7
+beats for each partition. Queues that hold 3 beats or more are served first,
+and ``res_ready`` is 0 while a partition's queue holds 5 beats or more. The
+Budgets chapter, section Result queue depths, derives the depth.
 Results are a small fraction of that rate, so the buffer only has to absorb
 the burst of epoch reports when every slot of a partition dumps within a
 few cycles.

@@ -153,7 +153,9 @@ Each SRAM wrapper holds its macro as ``u_macro``. Clock gates
 (``trk_clock_gate``, on sg13g2_slgcp_1), synchronizers (``trk_sync``, two
 flops) and the clock muxes (``trk_clock_mux``, one sg13g2_mux2_2 kept as a
 dont-touch cell) are wrappers too, so that no library cell is instantiated
-outside a wrapper.
+outside a wrapper. The latch arrays of the measurement buffer and of the
+spine's result queues are ``trk_state_rf`` wrappers, with one sg13g2_dlhrq_1
+a bit and one clock gate an entry (Budgets chapter, Result queue depths).
 
 A clock gate's test enable is ``scan_en`` or the unit's reset, so every gate
 is open in shift mode and while the reset is asserted. A register behind a
@@ -366,6 +368,14 @@ partition's first register takes the spine register's previous bit.
 No chain ends on the first stage of a synchronizer. The two stages are
 stitched together, first then second, so that the first stage drives only the
 second.
+
+The latch arrays (3,096 latches at the top) are in no chain. In shift and
+while the reset is asserted every write gate is open, so each entry follows
+its write-data register, which is scanned, whenever the clock is high, and the
+reset clears every entry. A scan test therefore reaches an array only through
+its write-data register and its read multiplexer with every entry holding the
+same word, so faults that only a difference between entries shows (storage,
+entry enables and read selects) are left to the functional test.
 
 Floorplan
 ---------
