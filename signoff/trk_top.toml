@@ -45,6 +45,11 @@ what = "latch"
 names = ["*lockup*"]
 reason = "lockup latches where a scan chain passes from pclk to clk registers"
 
+[[allow]]
+what = "latch"
+names = ["u_meas_out.g_record*", "u_spine.g_queue*"]
+reason = "the measurement buffer and the bodies of the spine's result queues are latch arrays, each entry written through its own clock gate from a write-data register in the cycle after its enable"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "prst_n"]
