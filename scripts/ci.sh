@@ -7,6 +7,7 @@ rm -rf "$out"
 mkdir -p "$out"
 failures=()
 listed_misses=()
+function_pids=()
 
 step() {
     local name=$1
@@ -37,21 +38,23 @@ verdict() {
 
 function_checks() {
     local level=$1
-    signoff run "signoff/$level.toml" -j 6 --only "$FUNCTION_CHECKS" --out "$out/signoff_$level" \
+    signoff run "signoff/$level.toml" -j 5 --only "$FUNCTION_CHECKS" --out "$out/signoff_$level" \
         | tee "$out/signoff_$level.txt"
     verdict "$out/signoff_$level.txt"
 }
 
 FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 
-# the bench of both levels runs beside the flow, on its own cores
-(
-    step function_trk_top function_checks trk_top
-    step function_trk_part function_checks trk_part
-    printf '%s\n' "${failures[@]}" > "$out/function.failures"
-    printf '%s\n' "${listed_misses[@]}" > "$out/function.listed"
-) &
-function_pid=$!
+# the benches of both levels run beside the flow and beside each other, on their own cores,
+# because every latch of the register files is a cell in the bench and the mutant runs are long
+for level in trk_top trk_part; do
+    (
+        step function_$level function_checks $level
+        printf '%s\n' "${failures[@]}" > "$out/function_$level.failures"
+        printf '%s\n' "${listed_misses[@]}" > "$out/function_$level.listed"
+    ) > "$out/function_$level.out" &
+    function_pids+=($!)
+done
 
 step layout make THREADS=8 route-part route-top
 step gate make THREADS=8 gate-part gate-top
@@ -60,13 +63,16 @@ step early make early-part early-top
 step equivalence_part make THREADS=4 LAST_STAGE=5_route equiv-part
 step equivalence_top make THREADS=4 LAST_STAGE=5_route equiv-top
 
-wait $function_pid
-while read -r name; do
-    [ -n "$name" ] && failures+=("$name")
-done < "$out/function.failures"
-while read -r name; do
-    [ -n "$name" ] && listed_misses+=("$name")
-done < "$out/function.listed"
+wait "${function_pids[@]}"
+for level in trk_top trk_part; do
+    cat "$out/function_$level.out"
+    while read -r name; do
+        [ -n "$name" ] && failures+=("$name")
+    done < "$out/function_$level.failures"
+    while read -r name; do
+        [ -n "$name" ] && listed_misses+=("$name")
+    done < "$out/function_$level.listed"
+done
 
 echo "=== summary"
 for name in "${listed_misses[@]}"; do
