@@ -23,30 +23,24 @@
     "sync": false
   },
   "bench": {
-    "top": "trk_tb",
-    "instance": "dut.u_part3",
+    "top": "trk_part_work_tb",
     "files": [
-      "rtl/trk_clock_mux.sv",
-      "rtl/trk_sram_256x32.sv",
-      "rtl/trk_clk_rst.sv",
-      "rtl/trk_apb.sv",
-      "rtl/trk_spine.sv",
-      "rtl/trk_pred_buf.sv",
-      "rtl/trk_proj.sv",
-      "rtl/trk_meas_out.sv",
-      "rtl/trk_top.sv",
       "model/trk_model_pkg.sv",
-      "tb/trk_tb_if.sv",
-      "tb/trk_bench_pkg.sv",
-      "tb/trk_tb.sv"
+      "tb/trk_part_work_if.sv",
+      "tb/trk_part_work_pkg.sv",
+      "tb/trk_part_work_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 7,
     "plusargs": [
       "+test=workload",
-      "+test=hold",
       "+test=resets",
+      "+test=registers",
+      "+test=queue",
+      "+test=epochs",
+      "+test=backpressure",
+      "+test=overruns",
       "+test=tracking"
     ],
     "timescale": "1ns/1ps"
