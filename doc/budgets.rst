@@ -668,11 +668,17 @@ RM_IHPSG13_1P_256x32_c2_bm_bist.txt of the PDK.
 Power-virus workload
 ~~~~~~~~~~~~~~~~~~~~
 
-The power virus is the top testbench's run ``test=workload``, which sign-off
-takes for power at both levels. The partition's netlist stands in that run as
-``dut.u_part3`` (``designs/trk_part.json``). All 16 channels (4 per partition at
-``LANES = 1``) track at 5 kHz of Doppler and 100 g on full-scale random
-samples, which arrive on every fourth clk cycle (32.74 MS/s).
+The power virus is the run ``test=workload`` of each level's design bench,
+which sign-off takes for power. At the top it is the top testbench's run, in
+which all 16 channels (4 per partition at ``LANES = 1``) track at 5 kHz of
+Doppler and 100 g on full-scale random samples, which arrive on every fourth
+clk cycle (32.74 MS/s). The partition's sign-off takes the run of the bench at
+the partition's own ports (``tb/trk_part_work_tb.sv``, ``designs/trk_part.json``),
+in which its 4 slots track in the same way and every epoch report is answered,
+back to back, with the correction that the projection unit computes for the
+epoch two ahead. The figures below up to the grid model come from the earlier
+partition workload, in which the partition's netlist stood in the top's run as
+``dut.u_part3``.
 
 An RTL simulation of the same run shows three phases. Reset and the channel
 set-up over APB take the first 49.8 us (6,526 cycles), during which the lanes
@@ -682,8 +688,9 @@ drain and checks fill the last 26 us with the rings still running. Sign-off
 runs p10 and t13 (sign-off command 1.6d) average the power over the whole run
 of 1,136.1 us, so the set-up phase dilutes it. The power window now opens at
 the first sample, which the run prints as the figure ``virus_start_ns``
-(50.1 us in the bench's own run), and lasts to the end of the run, since the
-rings keep running through the drain:
+(50.1 us in the top's run, 3.9 us in the partition's, which configures its
+slots over the command bus), and lasts to the end of the run, since the rings
+keep running through the drain:
 
 .. list-table::
    :header-rows: 1
