@@ -2326,7 +2326,7 @@ package trk_part_work_pkg;
       // rate writes to enabled channels, clear of their epochs; the staged rate-of-rate is not
       // slot 3's when its carrier rate is written
       wait_quiet(1, 400);
-      paused_write(1, REG_CARR_ACCEL, 32'h0000_0200);
+      paused_write(1, REG_CARR_ACCEL, 32'h0000_02A5);
       wait_quiet(2, 400);
       paused_write(2, REG_CODE_RATE, code_rate_value[2] - 32'h0000_4000);
       check_register(2, REG_CODE_RATE);
@@ -2424,7 +2424,8 @@ package trk_part_work_pkg;
                              rand_range(-800000, 800000)};
         c = random_config(FAST_RATE);
         c.carrier_rate = s % 2 ? -DOPPLER_5KHZ : DOPPLER_5KHZ;
-        c.carrier_accel = s / 2 ? -ACCEL_100G : ACCEL_100G;
+        // the low bits of a rate-of-rate change only by aiding or writes, so each slot starts with its own
+        c.carrier_accel = (s / 2 ? -1 : 1) * (ACCEL_100G + 'h95 + 8 * s);
         c.start_chip = s == 3 ? 10229 - 60 : (s == 2 ? 10229 - 35 : 10229 - 24);
         c.start_fraction = 0;
         configure(s, c);
