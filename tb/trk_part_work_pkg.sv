@@ -220,6 +220,8 @@ package trk_part_work_pkg;
         REG_CONFIG: begin
           config_value[slot] = config_readback(value);
           tag_value[slot] = tag_value[slot] + 4'd1;
+          next_epoch[slot] = 0;
+          epoch_open[slot] = 1'b0;
           model_event(slot, EVENT_CONFIG, longint'(value));
         end
         REG_CODE_INIT:    code_init_value[slot] = value & 32'h3fff;
@@ -650,7 +652,7 @@ package trk_part_work_pkg;
     longint            projection_ka = 0;
     longint            vehicle_velocity [3];
     longint            vehicle_accel [3];
-    int                quadrant = 0;
+    int                quadrant [SLOTS];
 
     function prediction_t prediction_at(input longint t0);
       prediction_t p;
@@ -696,8 +698,8 @@ package trk_part_work_pkg;
                   line_of_sight[slot][3], projection_kv, projection_ka, phase, accel);
         end
         AIDING_PHASE, AIDING_FULL: begin
-          quadrant++;
-          phase = longint'({2'(quadrant), 14'(rand64())});
+          quadrant[slot]++;
+          phase = longint'({2'(quadrant[slot]), 14'(rand64())});
           accel = aiding_mode[slot] == AIDING_FULL ? rand_range(-(1 << 18), 1 << 18) : 0;
         end
         default: return;
@@ -2296,6 +2298,29 @@ package trk_part_work_pkg;
       release_pause();
     endtask
 
+    // Slot 3 restarts near the end of its code for a first epoch of twenty samples, with its own
+    // correction for that epoch, until the counter-rotation has taken 64 angles over all four
+    // quadrants.
+    task rotation_rounds();
+      channel_config_t c;
+      int meas_before;
+      for (int angle = 0; angle < 256; angle += 4) begin
+        wait_quiet(3, 200);
+        c = random_config(HALF_RATE);
+        c.start_chip = 10220;
+        c.start_fraction = 0;
+        c.carrier_accel = 0;
+        sampler_hold++;
+        ticks(4);
+        configure(3, c);
+        ticks(8);
+        meas_before = meas_checked;
+        queue_correction(3, correction(tag_value[3], 0, {8'(angle + angle / 64), 8'(rand64())}));
+        sampler_hold--;
+        while (meas_checked == meas_before) tick();
+      end
+    endtask
+
     task test_tracking();
       channel_config_t c;
       vif.part_id = 2'd3;
@@ -2352,8 +2377,10 @@ package trk_part_work_pkg;
         reads++;
         wait_samples(1500);
       end
+      // the fourth epoch of slots 0 to 2 writes the upper half of the word that holds the second
+      wait_sample_time(35600);
       for (int s = 0; s < SLOTS; s++) history_sweep(s, 8);
-      wait_sample_time(36000);
+      rotation_rounds();
       stop_sampler();
       ticks(2000);
       wait_quiet(-1, 0);
