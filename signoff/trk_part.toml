@@ -28,10 +28,6 @@ top = "trk_part_tb"
 files = ["tb/trk_part_tb.sv"]
 plusargs = ["+test=resets", "+test=queue", "+test=epochs"]
 
-# only in the bench, where the partition stands in the top
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
 # partition buses are registered at both ends, so each side gets a share of the period
 [[timing.port]]
 name = ["part_id*", "smp_*", "cmd_*", "res_*"]
