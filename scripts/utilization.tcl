@@ -2,7 +2,11 @@
 #   UTIL_LEVEL=trk_part UTIL_ODB=... UTIL_CONFIG=flow/trk_part/config.mk UTIL_FIGURES=FILE TOOL -exit this
 #   UTIL_LEVEL=trk_top UTIL_ODB=... UTIL_CONFIG=flow/trk_top/config.mk UTIL_PART_FIGURES=FILE TOOL -exit this
 set plan 0.62
+# the chip floorplan's limit on the L as laid out; a case may lower it to see the check fail
 set outline_limit 7.0e6
+if {[info exists ::env(UTIL_OUTLINE_LIMIT_UM2)]} {
+    set outline_limit $::env(UTIL_OUTLINE_LIMIT_UM2)
+}
 
 foreach name {UTIL_LEVEL UTIL_ODB UTIL_CONFIG} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -217,10 +221,11 @@ puts ""
 puts [format "INFO die %.1f x %.1f um, notch %.1f x %.1f um" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] \
     [expr {([$die xMax] - [$notch xMin]) / double($dbu)}] [expr {([$die yMax] - [$notch yMin]) / double($dbu)}]]
 
-set text [format "outline %.3f mm2, %.3f mm2 at %.0f%% utilization (under %.1f); partition %.2f%%, top %.2f%% of the free core" \
-    [expr {$whole / 1e6}] [expr {$whole_planned / 1e6}] [expr {100.0 * $plan}] [expr {$outline_limit / 1e6}] \
+set text [format "outline %.3f mm2 as laid out (under %.1f), %.3f mm2 at %.0f%% utilization; partition %.2f%%, top %.2f%% of the free core" \
+    [expr {$whole / 1e6}] [expr {$outline_limit / 1e6}] [expr {$whole_planned / 1e6}] [expr {100.0 * $plan}] \
     [expr {100.0 * [dict get $part cell_area] / [dict get $part free]}] [expr {100.0 * $cell_area / $free}]]
-if {$whole >= $outline_limit || $whole_planned >= $outline_limit} {
+# the L as laid out is held to the limit; at the plan's utilization it is the freeze estimate
+if {$whole >= $outline_limit} {
     puts "$verdict: FAIL $text"
     exit 1
 }

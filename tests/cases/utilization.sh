@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # The utilization check on bad inputs made from the routed levels: a top without its notch,
-# and partition figures that lack the free core. Each must fail for its own reason.
+# partition figures that lack the free core, and a limit under the outline as laid out. Each
+# must fail for its own reason.
 # Usage: LAYOUT_SCRIPT='...' tests/cases/utilization.sh OUT_DIR
 set -uo pipefail
 cd "$(dirname "$0")/../.."
@@ -36,4 +37,9 @@ UTIL_LEVEL=trk_top UTIL_ODB=$build/trk_top/results/5_route.odb UTIL_CONFIG=flow/
     UTIL_PART_FIGURES=$out/utilization_trk_part_short.txt $LAYOUT_SCRIPT scripts/utilization.tcl > "$out/top_short.log" 2>&1
 expect_fail "$out/top_short.log" "has no free" $?
 
-echo "utilization case: PASS the check failed on both"
+UTIL_LEVEL=trk_top UTIL_ODB=$build/trk_top/results/5_route.odb UTIL_CONFIG=flow/trk_top/config.mk \
+    UTIL_PART_FIGURES=$out/utilization_trk_part.txt UTIL_OUTLINE_LIMIT_UM2=6.0e6 \
+    $LAYOUT_SCRIPT scripts/utilization.tcl > "$out/top_limit.log" 2>&1
+expect_fail "$out/top_limit.log" "as laid out \\(under 6.0\\)" $?
+
+echo "utilization case: PASS the check failed on all three"
