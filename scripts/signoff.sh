@@ -28,8 +28,26 @@ signoff_level() {
     grep -q '^SIGNOFF PASS' "$out/signoff_$1.txt"
 }
 
+# a release run holds the release bars, on the same layouts, in a folder of its own
+release_level() {
+    signoff run "signoff/$1.toml" -j "${RELEASE_CORES:-4}" --release --out "build/signoff_release/$1" \
+        | tee "$out/release_$1.txt"
+    grep -q '^SIGNOFF PASS' "$out/release_$1.txt"
+}
+
 step layout make THREADS=8 finish-part abstract-part finish-top
 step signoff_trk_part signoff_level trk_part
+
+# the release runs go beside the top's run, since the top's needs the partition's report
+release_pids=()
+for level in trk_part trk_top; do
+    (
+        failures=()
+        step release_$level release_level $level
+        printf '%s\n' "${failures[@]}" > "$out/release_$level.failures"
+    ) > "$out/release_$level.out" &
+    release_pids+=($!)
+done
 step signoff_trk_top signoff_level trk_top
 
 # own checks on what the sign-off runs and the layout left
@@ -46,6 +64,14 @@ step handoff make THREADS=4 handoff
 
 # the same checks on bad inputs, where each must fail
 step own_cases make THREADS=4 own-cases
+
+wait "${release_pids[@]}"
+for level in trk_part trk_top; do
+    cat "$out/release_$level.out"
+    while read -r name; do
+        [ -n "$name" ] && failures+=("$name")
+    done < "$out/release_$level.failures"
+done
 
 echo "=== summary"
 for name in "${failures[@]}"; do
