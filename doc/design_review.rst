@@ -6,7 +6,9 @@ through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock tree and power grid, and the design's own
 hazards. Each finding below is a case that failed, with the fix now in the
 design and the test or run that covers it. R1 to R11 are the findings of that
-review, and S1 to S4 came from a second reading.
+review, S1 to S4 came from a second reading, and L1 to L6 from working the
+latch arrays of release 1.2 through the same cases, with S5 from the reading
+of the partition's RTL that its own bench was written against.
 
 A finding is high when it gives a wrong result without any sign, a deadlock,
 or a missed target, and medium when it breaks a corner case or a stated
@@ -108,10 +110,10 @@ results are those of the four runs at the commit named in the README.
        Budgets chapter confirms the case.
      - first synthesis and the one-lane run (``runs/2026-12-21-first-
        synthesis.rst``, ``runs/2026-12-21-one-lane.rst``)
-     - open: 7.613 mm2 as laid out (run t23), from 8.922 mm2 (t13), with
-       the partition at 80% utilization and 415 fewer flops. The partition
-       row, the spine and the upright's memories set it
-       (``runs/2026-12-22-closure.rst``)
+     - closed: 6.851 mm2 as laid out (run t25), from 8.922 mm2 (t13) and
+       7.613 mm2 (t24), with the per-slot state of both levels in
+       ``trk_state_rf`` (``runs/2026-12-23-release-1.2.rst``). At the plan's
+       62% utilization the outline would be 7.688 mm2.
    * - R8
      - ``u_part3`` fed up a channel TopMetal1 strap (1.8 ohm over 1,600 um)
        drops about 20 mV, twice the top's 10.8 mV share, and the spine has no
@@ -209,3 +211,67 @@ results are those of the four runs at the commit named in the README.
      - ``+test=resets``; the two-flop synchronizer is a structure, since a
        zero-delay simulation cannot show the race
      - fixed in the RTL; the run passes
+   * - L1
+     - A latch entry is open in the cycle after its enable. Written from a
+       register that takes its next value at that edge (the ring's stage 3,
+       a record beat, the spine's capture register), it stores the wrong
+       word.
+     - high
+     - The dump store is enabled a cycle early, from stage 2, so that its
+       entry is open while stage 3 holds the slot. The result buffer, the
+       measurement buffer and the queue bodies take a write-data register.
+       No reader reads an entry in the cycle before its write.
+     - every bench run at both levels, with the partitions' outputs
+       identical to the flop design in every run; the RTL proofs
+     - closed
+   * - L2
+     - A field that counts on from its own value (tag, secondary-code
+       index, queue pointers, drop count) loops through its open latch.
+     - high
+     - Those fields stay in flops, 42 bits a slot.
+     - sign-off's ``structure`` check (no loop) at both levels
+     - closed
+   * - L3
+     - A flop that samples a latch on the edge that opens it must take the
+       old value. A latch model that follows its data at once gives the new
+       one, and the partition's resets test failed with it.
+     - medium
+     - The benches and the gate simulations use a model of sg13g2_dlhrq_1
+       that opens a step after its gate rises (``tb/sg13g2_dlhrq_1.sv``).
+     - ``gatesim`` at both levels, from three random starts and all ones
+     - closed
+   * - L4
+     - The reset holds clock gates open, so a latch array whose sources
+       have no reset takes undefined data in the half cycle of the release.
+     - medium
+     - The loop unit's arrays open in shift only, and read as zero after the
+       reset as its flops did. The dump store, result buffer and top arrays
+       are never read before their first write.
+     - ``+test=resets`` at both levels, ``make reset-x``
+     - closed
+   * - L5
+     - The latches are in no scan chain, so a stuck-at fault in an entry or
+       its read select is not seen by scan.
+     - medium
+     - None in the design. The Design specification states the test cost,
+       and the functional test and the benches cover the arrays.
+     - not covered by scan
+     - open, listed in the README
+   * - L6
+     - The 7-beat queue body of 6 entries is read with a 3-bit index. Its
+       values 6 and 7 read past the end, the RTL gives x there, and the top's
+       RTL proof stays undecided.
+     - medium
+     - The body is read by compare, with 0 for the two unused values.
+     - ``make equiv-top`` (equivalent in 5 s)
+     - closed
+   * - S5
+     - Samples at t, t + 2 and t + 4 are two overruns by the Interface
+       chapter. Read from the capture logic, not simulated, the RTL counts
+       one and refills the held sample at t + 4, so one slot integrates only
+       the last sample.
+     - medium
+     - None yet. The case breaks the sample bus's rule of one sample in any
+       four cycles, which the ADC/AGC neighbour keeps.
+     - not simulated; the benches test isolated early samples only
+     - open, listed in the README
