@@ -38,17 +38,20 @@ release_level() {
 step layout make THREADS=8 finish-part abstract-part finish-top
 step signoff_trk_part signoff_level trk_part
 
-# the release runs go beside the top's run, since the top's needs the partition's report
+# each level's release run follows its recording run, whose figures it compares, and goes
+# beside the next steps
 release_pids=()
-for level in trk_part trk_top; do
+release_beside() {
     (
         failures=()
-        step release_$level release_level $level
-        printf '%s\n' "${failures[@]}" > "$out/release_$level.failures"
-    ) > "$out/release_$level.out" &
+        step release_$1 release_level $1
+        printf '%s\n' "${failures[@]}" > "$out/release_$1.failures"
+    ) > "$out/release_$1.out" &
     release_pids+=($!)
-done
+}
+release_beside trk_part
 step signoff_trk_top signoff_level trk_top
+release_beside trk_top
 
 # own checks on what the sign-off runs and the layout left
 step scan_part make scan-part
