@@ -44,3 +44,10 @@ p20,trk_part,sign-off PASS (closing run; commit a2477bb),0.453,0.000,0.099,5348,
 t23,trk_top,sign-off PASS (closing run; commit a2477bb),0.520,0.000,0.128,10937,0,7.613
 p21,trk_part,sign-off PASS (closing run; commit 9daf6d6),0.453,0.000,0.099,5348,0,1.389
 t24,trk_top,sign-off PASS (closing run; notch pins open in the abstract; commit 9daf6d6),0.520,0.000,0.128,10937,0,7.613
+p21.1,trk_part,routing (an antenna diode on every input; commit 047fcd3),0.377,0.000,0.093,,0,1.389
+t24.1,trk_top,routing (stricter antenna reading: no net over 200; commit 047fcd3),0.458,0.000,0.096,,0,7.613
+p21.2,trk_part,routing (latch arrays; setup 0.000 at latch inputs by borrowing; commit e3cc676),0.000,0.000,0.101,4630,0,1.208
+t24.2,trk_top,routing (on the latch-array partition; commit 4877146),0.277,0.000,0.087,,0,6.870
+t24.3,trk_top,routing (top latch arrays on the partition of 1.1; branch build of a462a68),0.000,0.000,0.122,,0,7.599
+p21.3,trk_part,sign-off FAIL on record only (latch arrays with the top bench; commit 4877146),0.000,0.000,0.103,4630,0,1.208
+p22,trk_part,sign-off PASS (closing run; setup 0.000 at latch inputs by borrowing and +0.26 at flops; commit 2fa3945),0.000,0.000,0.103,4630,0,1.208
