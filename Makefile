@@ -274,6 +274,7 @@ own-cases: flat-cases $(BUILD)/trk_part/route.done $(BUILD)/trk_top/route.done
 	$(IR_PYTHON) tests/cases/ir_report.py $(CHECKS_DIR)/cases/ir_report
 	for kind in skip cross hold; do SCAN_SHIFT_WORK=$(BUILD)/scan_shift_cases bash tests/cases/scan_shift_broken.sh $$kind || exit 1; done
 	bash tests/cases/reset_x_bad.sh
+	LAYOUT_SCRIPT='$(layout_script)' BUILD=$(BUILD) bash tests/cases/floorplan_facing.sh $(CHECKS_DIR)/cases/floorplan
 	LAYOUT_SCRIPT='$(layout_script)' KIT_DIR=$(KIT_DIR) SRAM_DIR=$(SRAM_DIR) \
 		bash tests/cases/handoff_bad.sh $(HANDOFF) $(CHECKS_DIR)/cases/handoff
 

@@ -209,18 +209,44 @@ if {$level eq "trk_part"} {
     set row_top [[[lindex $parts 0] getBBox] yMax]
     set memories [lmap item [masters_of $macros RM_IHPSG13_1P_*] { lindex $item 1 }]
     need {[llength $memories] == 4} "four memories at the top ([llength $memories])"
-    set upright_right 0
+    # pins on the macro's south edge at R0 face the upright's logic: a band of rows 20 um deep
+    # beyond the halo in front of the pin edge lies in the core, clear of every other macro's
+    # halo and of hard blockages
+    set depth [expr {20 * $dbu}]
+    set reach [expr {$halo * $dbu}]
     foreach inst $memories {
         set box [$inst getBBox]
         need {[$box yMin] > $row_top} "[$inst getName] in the upright"
-        set upright_right [expr {max($upright_right, [$box xMax])}]
-        # pins on the macro's south edge face the upright's logic
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
         switch [$inst getOrient] {
-            R0 { need {[$box yMax] == [$core yMax]} "[$inst getName] on the north edge, pins facing south" }
-            R90 { need {[$box xMin] == [$core xMin]} "[$inst getName] on the west edge, pins facing east" }
-            R270 { need {[$box xMax] >= $upright_right - 1} "[$inst getName] on the upright's east edge, pins facing west" }
-            default { fail "[$inst getName] at [$inst getOrient], pins not facing the logic" }
+            R0 { set band [list $x0 [expr {$y0 - $reach - $depth}] $x1 [expr {$y0 - $reach}]]; set side south }
+            MX { set band [list $x0 [expr {$y1 + $reach}] $x1 [expr {$y1 + $reach + $depth}]]; set side north }
+            R90 { set band [list [expr {$x1 + $reach}] $y0 [expr {$x1 + $reach + $depth}] $y1]; set side east }
+            R270 { set band [list [expr {$x0 - $reach - $depth}] $y0 [expr {$x0 - $reach}] $y1]; set side west }
+            default { set band ""; set side "" }
         }
+        if {$band eq ""} {
+            fail "[$inst getName] at [$inst getOrient], pins on no known edge"
+            continue
+        }
+        lassign $band b0 b1 b2 b3
+        set clear [expr {$b0 >= [$core xMin] && $b2 <= [$core xMax] && $b1 >= [$core yMin] && $b3 <= [$core yMax]}]
+        foreach other $macros {
+            if {$other eq $inst} {
+                continue
+            }
+            set o [$other getBBox]
+            if {$b0 < [$o xMax] + $reach && $b2 > [$o xMin] - $reach && $b1 < [$o yMax] + $reach && $b3 > [$o yMin] - $reach} {
+                set clear 0
+            }
+        }
+        foreach blockage [$block getBlockages] {
+            set o [$blockage getBBox]
+            if {![$blockage isSoft] && $b0 < [$o xMax] && $b2 > [$o xMin] && $b1 < [$o yMax] && $b3 > [$o yMin]} {
+                set clear 0
+            }
+        }
+        need {$clear} "[$inst getName] at [$inst getOrient], pins facing $side onto free rows"
     }
 
     # the notch: a hard blockage and routing obstructions to the upper right corner

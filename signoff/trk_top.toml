@@ -67,11 +67,11 @@ reason = "asynchronous resets, each released through a two-flop synchronizer in 
 from_ns = "virus_start_ns"
 sources.VDD = [
     ["TopMetal2", 439.6, 6.0], ["TopMetal2", 1339.12, 6.0], ["TopMetal2", 2238.64, 6.0],
-    ["TopMetal2", 3138.16, 6.0], ["TopMetal2", 10.8, 2047.56],
+    ["TopMetal2", 3138.16, 6.0], ["TopMetal2", 10.8, 2007.56],
 ]
 sources.VSS = [
     ["TopMetal2", 469.6, 18.06], ["TopMetal2", 1369.12, 18.06], ["TopMetal2", 2268.64, 18.06],
-    ["TopMetal2", 3168.16, 18.06], ["TopMetal2", 10.8, 2067.56],
+    ["TopMetal2", 3168.16, 18.06], ["TopMetal2", 10.8, 1987.56],
 ]
 
 

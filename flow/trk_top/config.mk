@@ -16,6 +16,13 @@ include $(TRK_ROOT)/flow/common.mk
 export TOP_CHANNEL = 24
 export TOP_SPINE_HEIGHT = 160
 export TOP_UTILIZATION = 0.62
+# upright: the west channel with the pins, the channel between the second and third
+# prediction memories, the projection column before the line-of-sight table, and the least
+# height of the region under the memories (doc/integration.rst, Upright)
+export TOP_WEST_CHANNEL = 60
+export TOP_MEMORY_CHANNEL = 130
+export TOP_PROJECTION_COLUMN = 90
+export TOP_LOWER_REGION = 60
 export FOOTPRINT_TCL = $(TRK_ROOT)/flow/trk_top/floorplan.tcl
 export PDN_TCL = $(TRK_ROOT)/flow/trk_top/pdn.tcl
 export POST_PDN_TCL = $(TRK_ROOT)/flow/trk_top/pdn_taps.tcl

@@ -61,18 +61,25 @@ set margin_y [expr {2 * $row_h}]
 set leg_w [expr {4 * $part_w + 3 * $channel}]
 set spine_y [snap_up [expr {$margin_y + $part_h + $halo}] $row_h]
 
-# upright, with a 512x64 memory and the 256x32 table side by side along the north edge, pins
-# facing south, and one 512x64 down each of the west and east edges below them, pins facing in
-set upright_w [snap_up [expr {$buffer_long + $table_long + 3 * $halo}] $site_w]
-set upright_keepout [expr {($buffer_long + $halo) * ($buffer_short + $halo)
-    + ($table_long + 2 * $halo) * ($table_short + $halo)
-    + 2 * ($buffer_short + $halo) * ($buffer_long + $halo)}]
+# upright, west to east: a west channel with the pins, the prediction buffer's memories
+# standing on their short sides, the first pins west into that channel and the next two facing
+# each other across the memory channel, then the projection column and the line-of-sight
+# table on the notch's edge, pins west into that column. Every channel runs the upright's
+# full height, so wires between its logic cross no memory on Metal2 and Metal4, and a lower
+# region under the memories joins the channels and the spine.
+set west_w [snap_up $::env(TOP_WEST_CHANNEL) $site_w]
+set between_w [snap_up $::env(TOP_MEMORY_CHANNEL) $site_w]
+set column_w [snap_up $::env(TOP_PROJECTION_COLUMN) $site_w]
+set lower_least $::env(TOP_LOWER_REGION)
+set upright_w [snap_up [expr {$west_w + 3 * $buffer_short + $table_short + 7 * $halo + $between_w + $column_w}] $site_w]
+set upright_keepout [expr {3 * ($buffer_short + 2 * $halo) * ($buffer_long + $halo)
+    + ($table_short + $halo) * ($table_long + $halo)}]
 set spine_area [expr {$leg_w * $spine_h}]
 set free_area [expr {$cell_area / $::env(TOP_UTILIZATION)}]
 set upright_h [expr {($free_area - $spine_area + $upright_keepout) / $upright_w}]
-set least_h [expr {$buffer_short + $buffer_long + 3 * $halo}]
+set least_h [expr {$buffer_long + $halo + $lower_least}]
 if {$upright_h < $least_h} {
-    utl::warn FLW 932 [format "upright of %.0f um raised to %.0f um to hold its memories" $upright_h $least_h]
+    utl::warn FLW 932 [format "upright of %.0f um raised to %.0f um to hold its memories and west pins" $upright_h $least_h]
     set upright_h $least_h
 }
 set upright_h [snap_up $upright_h $row_h]
@@ -117,18 +124,23 @@ foreach name $partitions {
 }
 
 # memories of the upright
-lassign $buffers north west east
+lassign $buffers first second third
 set top_edge $core_top
-place_macro -macro_name $north -location [list $margin_x [expr {$top_edge - $buffer_short}]] -orientation R0 -exact
-place_macro -macro_name [lindex $tables 0] \
-    -location [list [expr {$margin_x + $buffer_long + 2 * $halo}] [expr {$top_edge - $table_short}]] -orientation R0 -exact
-set column_top [expr {$top_edge - $buffer_short - $halo}]
-place_macro -macro_name $west -location [list $margin_x [expr {$column_top - $buffer_long}]] -orientation R90 -exact
-place_macro -macro_name $east \
-    -location [list [expr {$margin_x + $upright_w - $buffer_short}] [expr {$column_top - $buffer_long}]] -orientation R270 -exact
+set memory_y [expr {$top_edge - $buffer_long}]
+set first_x [expr {$margin_x + $west_w + $halo}]
+set second_x [expr {$first_x + $buffer_short + $halo}]
+set third_x [expr {$second_x + $buffer_short + 2 * $halo + $between_w}]
+set table_x [expr {$margin_x + $upright_w - $table_short}]
+place_macro -macro_name $first -location [list $first_x $memory_y] -orientation R270 -exact
+place_macro -macro_name $second -location [list $second_x $memory_y] -orientation R90 -exact
+place_macro -macro_name $third -location [list $third_x $memory_y] -orientation R270 -exact
+place_macro -macro_name [lindex $tables 0] -location [list $table_x [expr {$top_edge - $table_long}]] -orientation R270 -exact
 foreach name [concat $buffers $tables] {
     [$block findInst $name] setPlacementStatus FIRM
 }
+utl::info FLW 935 [format "upright: west channel to %.2f um, memory channel %.2f to %.2f um, projection column %.2f to %.2f um, lower region to %.2f um" \
+    [expr {$first_x - $halo}] [expr {$second_x + $buffer_short + $halo}] [expr {$third_x - $halo}] \
+    [expr {$third_x + $buffer_short + $halo}] [expr {$table_x - $halo}] [expr {$memory_y - $halo}]]
 
 # pins
 # sample bus and clk on the notch's lower edge above the middle of the partition row
