@@ -9,6 +9,7 @@ proc ns {seconds} {
 }
 
 set rows {}
+set borrows {}
 set endpoints {}
 set failures {}
 set modes [setting FLAT_MODES {func shift}]
@@ -39,6 +40,23 @@ foreach mode $modes {
         report_checks -path_delay $side -group_path_count 1 -format full_clock -digits 3 \
             > $out/timing_${corner}_${mode}_$check_name.rpt
     }
+
+    # latches borrow time, so their inputs read 0.000 and hide how near the flip-flops are.
+    # Setup at flip-flops and ports comes first, then the latches' largest borrow, read as the
+    # worst latch slack once no borrowing is allowed.
+    set latch_pins [all_registers -level_sensitive -data_pins]
+    set edge_paths [find_timing_paths -path_delay max -to [concat [all_registers -edge_triggered -data_pins] [all_outputs]] \
+        -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $edge_paths] || ![llength $latch_pins]} {
+        refuse "$mode: no flip-flop or no latch input was found"
+    }
+    set edge_path [lindex $edge_paths 0]
+    set_max_time_borrow 0.0 [all_registers -level_sensitive]
+    set latch_paths [find_timing_paths -path_delay max -to $latch_pins -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    set borrow [expr {max(0.0, -[get_property [lindex $latch_paths 0] slack])}]
+    lappend borrows [format "%-6s flip-flops %7.3f ns at %s; largest latch borrow %.3f ns at %s" $mode \
+        [get_property $edge_path slack] [get_full_name [get_property $edge_path endpoint]] \
+        $borrow [get_full_name [get_property [lindex $latch_paths 0] endpoint]]]
 }
 
 if {![llength $rows]} {
@@ -56,6 +74,13 @@ foreach row $rows {
     say [format "%-6s %-6s %10s %10s %8d  %s" {*}$row]
 }
 say
+if {$corner eq "slow"} {
+    say "setup at flip-flops and outputs, and the latches' largest time borrow:"
+    foreach line $borrows {
+        say "  $line"
+    }
+    say
+}
 say [format "%-6s %-6s %10s  %s" mode check "slack ns" "startpoint -> endpoint"]
 foreach row $endpoints {
     lassign $row mode check_name slack start end
