@@ -253,10 +253,12 @@ results are those of the four runs at the commit named in the README.
      - The latches are in no scan chain, so a stuck-at fault in an entry or
        its read select is not seen by scan.
      - medium
-     - None in the design. The Design specification states the test cost,
-       and the functional test and the benches cover the arrays.
-     - not covered by scan
-     - open, listed in the README
+     - A built-in MATS+ march at each level, after the RTL freeze, with its
+       run, done and fail flags in the scan chains (Design specification,
+       section Latch-array test).
+     - ``make array-test`` on the RTL, ``make equiv-rtl`` for the function;
+       the test of the routed netlists at the ports
+     - open until the test of the routed netlists passes
    * - L6
      - The 7-beat queue body of 6 entries is read with a 3-bit index. Its
        values 6 and 7 read past the end, the RTL gives x there, and the top's

@@ -173,8 +173,8 @@ hold from that rising edge to the falling edge.
 
 The latches are in no scan chain. In shift mode every gate is open and each
 latch follows its write data, so scan neither loads nor observes their
-contents, and faults in the latches and in their read selects are left to
-functional tests. Every latch is cleared while the reset is asserted. The
+contents. Faults in the latches and in their read selects are found by the
+built-in march of section Latch-array test. Every latch is cleared while the reset is asserted. The
 loop unit's arrays keep their gates shut in reset, so their entries read as
 zero after the release, as the flops did. The dump store and the result
 buffer open their gates in reset like the other gates of their units, and
@@ -391,7 +391,275 @@ its write-data register, which is scanned, whenever the clock is high, and the
 reset clears every entry. A scan test therefore reaches an array only through
 its write-data register and its read multiplexer with every entry holding the
 same word, so faults that only a difference between entries shows (storage,
-entry enables and read selects) are left to the functional test.
+entry enables and read selects) are left to the march of section Latch-array
+test.
+
+Latch-array test
+----------------
+
+Each level tests its own latch arrays with a built-in march, because the
+latches are in no scan chain. The test was added to the RTL after the RTL
+freeze, for finding L5 of the review table. Its run, done and fail flags are
+scan flops, so a scan load starts the march and the next unload reads its
+result. In functional mode every test multiplexer selects its functional
+input, and the design behaves as release 1.2 (section Function in test
+mode below).
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Register
+     - Reset
+     - Next value
+   * - ``array_test_run``, one in ``trk_part`` and one in ``trk_top``
+     - 0
+     - ``test_mode && array_test_run``, so it is 0 in functional mode and
+       changes in test mode only by scan shift
+   * - ``ENGINE.array_test_done``
+     - 0
+     - set when the engine's march ends, then held
+   * - ``ENGINE.array_test_fail``
+     - 0
+     - set by any read that differs from the expected word, then held
+
+Every test multiplexer is selected by ``test_mode && array_test_run`` of its
+level. The engines are instances of ``trk_array_test``, one in each unit that
+holds arrays:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Level
+     - Engine (``ENGINE``)
+     - Arrays
+   * - ``trk_part``
+     - ``g_lane[0].u_lane.u_array_test``
+     - dump store ``g_lane[0].u_lane.u_store``
+   * - ``trk_part``
+     - ``u_loop.u_array_test``
+     - the ten per-slot arrays of ``u_loop``
+   * - ``trk_part``
+     - ``u_ctrl.u_array_test``
+     - result buffer ``u_ctrl.u_buffer``
+   * - ``trk_top``
+     - ``u_meas_out.u_array_test``
+     - measurement buffer ``u_meas_out.g_record[0..3].u_store``
+   * - ``trk_top``
+     - ``u_spine.u_array_test``
+     - result-queue bodies ``u_spine.g_queue[0..3].u_body``
+
+March
+~~~~~
+
+An engine's state registers reset to 0, which is the start of its march.
+While ``test_mode`` is 1, ``scan_en`` is 0 and the run register is 1, the
+engine takes one step per clock through MATS+ with a final read pass, over
+every entry of each array that it serves:
+
+1. up, write 0;
+2. up, read 0 and write 1;
+3. down, read 1 and write 0;
+4. up, read 0.
+
+The written word is all zeros or all ones, and every read compares each
+port's whole read word with the expected value. A step reads its entry and
+enables the write of the same entry in the next cycle, so no entry is read
+at the edge that opens it, which the functional design avoids too (section
+Hierarchy). Each element ends with one idle step, in which the last write of
+the element lands before the next element reads that entry. An engine over
+``N`` entries therefore takes ``4 * (N + 1)`` cycles, after which it sets
+``array_test_done``. The fail flag is written at the edge that ends the read,
+so it is complete when the done flag rises.
+
+Reads go through the functional read selects. The engine's next address is
+loaded into the register that already holds each read index, through its D
+input, so the read multiplexers and the logic behind them are unchanged. The
+dump store is read through ``sums_slot`` and ``state_slot``, which the loop
+unit drives from ``service_slot`` and ``record_slot``. These take the loop
+engine's address, and the lane's engine runs in step with it. That holds at
+``LANES = 1``, where both march over 4 slots. The loop unit's reads by
+command slot take the same address in the slot field of the partition
+control's command register.
+
+Writes go through multiplexers on the entry enables and the write data. An
+array that has a write-data register (result buffer, measurement buffer,
+queue bodies) takes the test word at that register's D input. The others
+take it at the array's data input, from an engine register that holds the
+word through the cycle in which the entry is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 13 27 32 14
+
+   * - Array
+     - Entries x bits
+     - Read selects loaded
+     - Read ports compared
+     - March
+   * - dump store
+     - 4 x 317
+     - ``u_loop.service_slot``, ``u_loop.record_slot``
+     - ``sums`` by ``sums_slot`` (132 bits), the state by ``state_slot``
+       (185 bits)
+     - 20 cycles, 0.8 us
+   * - loop state
+     - 4 slots x 331 (48 entries)
+     - ``service_slot``, ``record_slot``, slot field of ``u_ctrl.command``
+     - by command slot: configuration, code start, code rate, secondary
+       code, lock flag, epoch count and last queued epoch (195 bits); by
+       service slot: sums and loop-closure state, length, acceleration
+       integrator, epoch count, code rate and the secondary-code bit
+       (193 bits)
+     - 20 cycles, 0.8 us
+   * - result buffer
+     - 15 x 65
+     - ``read_pointer``
+     - ``buffer[read_pointer]`` (65 bits)
+     - 64 cycles, 2.56 us
+   * - measurement buffer
+     - 4 x 6 x 64
+     - ``read_slot``, ``read_beat``
+     - ``read_word`` (64 bits)
+     - 132 cycles, 5.28 us
+   * - result-queue bodies
+     - 4 x 6 x 65
+     - ``read_pointer[0..3]``
+     - ``body_oldest[0..3]`` (4 x 65 bits)
+     - 28 cycles, 1.12 us
+
+The measurement buffer's engine counts over 32 addresses, record in the upper
+two bits and beat in the lower three. Beats 6 and 7 do not exist, so they
+write nothing and their reads are not compared. The loop unit's secondary
+code is three 32-bit entries and one 4-bit entry a slot, all written at the
+slot's step. The service slot's length read gives 1 for a stored length of
+0, so it is compared with 1 in the passes that expect zeros.
+
+Test sequence
+~~~~~~~~~~~~~
+
+The test runs on ``scan_clk``, which the clock-root muxes select in test mode.
+``rst_n`` is held high through the test, and ``test_mode`` bypasses the reset
+synchronizers.
+
+1. Set ``test_mode`` to 1, pulse ``rst_n`` low, then hold it high, and set
+   ``scan_en`` to 1.
+2. Shift in a load in which every scan flop is 0 except the run registers:
+   the partition's own at ``trk_part``, and at ``trk_top`` the top's and
+   those of the four partitions.
+3. Set ``scan_en`` to 0 and apply ``ARRAY_TEST_CYCLES`` clocks of
+   ``scan_clk``.
+4. Set ``scan_en`` to 1, shift out, and check that every
+   ``array_test_done`` is 1 and every ``array_test_fail`` is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 22 22
+
+   * - Level
+     - Longest march
+     - ``ARRAY_TEST_CYCLES``
+     - At 25 MHz
+   * - ``trk_part``
+     - result buffer, 64 cycles
+     - 80
+     - 3.2 us
+   * - ``trk_top``
+     - measurement buffer, 132 cycles
+     - 160
+     - 6.4 us
+
+The engines have no pipeline beyond the fail flag, and a done flag holds, so
+the clocks past the longest march change nothing. The shift of the load and
+the unload takes far longer than the march.
+
+Reach
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Structure
+     - ``trk_part``
+     - ``trk_top``
+   * - storage bits, each at 0 and at 1
+     - 3,567 of 3,567
+     - 3,096 of 3,096
+   * - entry enables (clock gates)
+     - 67 of 67
+     - 48 of 48
+   * - read ports, each over every entry
+     - 16 (dump store 2, loop state 13, result buffer 1)
+     - 5 (measurement buffer 1, queue bodies 4)
+
+By the known properties of MATS+, the march detects every stuck-at fault of a
+storage bit, of an entry enable (a gate that never opens, or one that is
+always open and so takes other entries' writes) and of a read select (a
+multiplexer that reads another entry or none). The final read pass also
+detects a bit that cannot fall from 1 to 0. These figures hold for each fault
+alone.
+
+The march does not reach:
+
+* the functional write-enable decode and write data ahead of the test
+  multiplexers, which the test selects away;
+* coupling and pattern-sensitive faults between bits, which need the varied
+  backgrounds and orders of a longer march;
+* the latches' timing at 130.944 MHz, because the march runs on
+  ``scan_clk`` at 25 MHz;
+* the lane's reads of the loop unit's code-start array, which are selected by
+  the ring phase and not by a register that the march loads;
+* every bit select of the secondary-code bit read but the one at the slot's
+  code index, which the scan load sets to 0;
+* faults in the compare logic that hide a difference. The flags are scanned,
+  but the compare trees start at latch outputs that scan cannot set.
+
+Function in test mode
+~~~~~~~~~~~~~~~~~~~~~
+
+With ``test_mode`` at 0 the run register stays 0, every engine stays in its
+reset state and every test multiplexer passes its functional input. The RTL
+is then equivalent, register for register, to the RTL of release 1.2, and
+``make equiv-rtl`` proves it at both levels. No port and no behaviour seen
+at the ports changes in functional mode.
+
+Area
+~~~~
+
+The estimate counts an engine's 12 to 18 flops as scan flops (63.5 um2), a
+compare at about 7.3 um2 a read bit (a 4-input AND tree and a 4-input OR
+tree), and a multiplexer at about 10 um2 a write-data bit or entry enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Part
+     - ``trk_part``
+     - ``trk_top``, own logic
+   * - engines and run register
+     - 42 flops, 3,600 um2
+     - 32 flops, 2,600 um2
+   * - compare of the read ports
+     - 770 bits, 5,600 um2
+     - 324 bits, 2,400 um2
+   * - write data and entry enables
+     - 599 and 67, 6,700 um2
+     - 324 and 48, 3,700 um2
+   * - total
+     - 15,900 um2 (2.6% of the placed cells)
+     - 8,700 um2
+
+A partition grows by about 13 um in height for every 0.01 mm2 of cells
+(Budgets chapter, Area recovery), so the estimate adds about 21 um to its
+height and 0.075 mm2 to the L, about 6.93 mm2 against the 7 mm2 limit. The
+top's cells do not move the outline, because the upright is held at the
+height of its memories.
 
 Floorplan
 ---------
