@@ -467,12 +467,14 @@ every entry of each array that it serves:
 4. up, read 0.
 
 The written word is all zeros or all ones, and every read compares each
-port's whole read word with the expected value. A step reads its entry and
-enables the write of the same entry in the next cycle, so no entry is read
-at the edge that opens it, which the functional design avoids too (section
-Hierarchy). Each element ends with one idle step, in which the last write of
-the element lands before the next element reads that entry. An engine over
-``N`` entries therefore takes ``4 * (N + 1)`` cycles, after which it sets
+port's whole read word with the expected value. An entry that is read and
+written takes two cycles, the read and then the write. The entry opens at the
+edge that ends its write cycle, where nothing is compared, so no read is
+taken at the edge that opens an entry, which the functional design avoids
+too (section Hierarchy). A read in the next cycle sees the new word, so a
+read select that picks the entry written just before is caught as well. The
+first and last elements take one cycle an entry. An engine over ``N``
+entries therefore takes ``6 * N`` cycles, after which it sets
 ``array_test_done``. The fail flag is written at the edge that ends the read,
 so it is complete when the done flag rises.
 
@@ -506,7 +508,7 @@ word through the cycle in which the entry is open.
      - ``u_loop.service_slot``, ``u_loop.record_slot``
      - ``sums`` by ``sums_slot`` (132 bits), the state by ``state_slot``
        (185 bits)
-     - 20 cycles, 0.8 us
+     - 24 cycles, 0.96 us
    * - loop state
      - 4 slots x 331 (48 entries)
      - ``service_slot``, ``record_slot``, slot field of ``u_ctrl.command``
@@ -515,22 +517,22 @@ word through the cycle in which the entry is open.
        service slot: sums and loop-closure state, length, acceleration
        integrator, epoch count, code rate and the secondary-code bit
        (193 bits)
-     - 20 cycles, 0.8 us
+     - 24 cycles, 0.96 us
    * - result buffer
      - 15 x 65
      - ``read_pointer``
      - ``buffer[read_pointer]`` (65 bits)
-     - 64 cycles, 2.56 us
+     - 90 cycles, 3.6 us
    * - measurement buffer
      - 4 x 6 x 64
      - ``read_slot``, ``read_beat``
      - ``read_word`` (64 bits)
-     - 132 cycles, 5.28 us
+     - 192 cycles, 7.68 us
    * - result-queue bodies
      - 4 x 6 x 65
      - ``read_pointer[0..3]``
      - ``body_oldest[0..3]`` (4 x 65 bits)
-     - 28 cycles, 1.12 us
+     - 36 cycles, 1.44 us
 
 The measurement buffer's engine counts over 32 addresses, record in the upper
 two bits and beat in the lower three. Beats 6 and 7 do not exist, so they
@@ -565,13 +567,13 @@ synchronizers.
      - ``ARRAY_TEST_CYCLES``
      - At 25 MHz
    * - ``trk_part``
-     - result buffer, 64 cycles
-     - 80
-     - 3.2 us
+     - result buffer, 90 cycles
+     - 100
+     - 4.0 us
    * - ``trk_top``
-     - measurement buffer, 132 cycles
-     - 160
-     - 6.4 us
+     - measurement buffer, 192 cycles
+     - 200
+     - 8.0 us
 
 The engines have no pipeline beyond the fail flag, and a done flag holds, so
 the clocks past the longest march change nothing. The shift of the load and
@@ -631,7 +633,7 @@ at the ports changes in functional mode.
 Area
 ~~~~
 
-The estimate counts an engine's 12 to 18 flops as scan flops (63.5 um2), a
+The estimate counts an engine's 8 to 10 flops as scan flops (63.5 um2), a
 compare at about 7.3 um2 a read bit (a 4-input AND tree and a 4-input OR
 tree), and a multiplexer at about 10 um2 a write-data bit or entry enable.
 
@@ -643,8 +645,8 @@ tree), and a multiplexer at about 10 um2 a write-data bit or entry enable.
      - ``trk_part``
      - ``trk_top``, own logic
    * - engines and run register
-     - 42 flops, 3,600 um2
-     - 32 flops, 2,600 um2
+     - 26 flops, 2,400 um2
+     - 19 flops, 1,700 um2
    * - compare of the read ports
      - 770 bits, 5,600 um2
      - 324 bits, 2,400 um2
@@ -652,12 +654,12 @@ tree), and a multiplexer at about 10 um2 a write-data bit or entry enable.
      - 599 and 67, 6,700 um2
      - 324 and 48, 3,700 um2
    * - total
-     - 15,900 um2 (2.6% of the placed cells)
-     - 8,700 um2
+     - 14,700 um2 (2.4% of the placed cells)
+     - 7,800 um2
 
 A partition grows by about 13 um in height for every 0.01 mm2 of cells
-(Budgets chapter, Area recovery), so the estimate adds about 21 um to its
-height and 0.075 mm2 to the L, about 6.93 mm2 against the 7 mm2 limit. The
+(Budgets chapter, Area recovery), so the estimate adds about 19 um to its
+height and 0.069 mm2 to the L, about 6.92 mm2 against the 7 mm2 limit. The
 top's cells do not move the outline, because the upright is held at the
 height of its memories.
 
