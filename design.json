@@ -4,6 +4,7 @@
     "rtl/trk_sync.sv",
     "rtl/trk_clock_gate.sv",
     "rtl/trk_state_rf.sv",
+    "rtl/trk_array_test.sv",
     "rtl/trk_clock_mux.sv",
     "rtl/trk_sram_512x64.sv",
     "rtl/trk_sram_256x32.sv",

@@ -2,6 +2,8 @@ module trk_lane (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
+  input  logic              test_mode,
+  input  logic              test_run,
 
   // ring position and the held sample
   input  logic [1:0]        phase,
@@ -411,9 +413,23 @@ module trk_lane (
   assign store_input.time_stamp    = dump_time;
   assign store_input.time_valid    = dump_time_valid;
 
+  // array test, in step with the loop unit's engine, whose slot registers select the reads
+  logic                       test_select;
+  logic [1:0]                 march_slot;
+  logic                       march_write;
+  logic                       march_value;
+  logic                       march_ones;
+  logic                       march_error;
+  logic [$bits(store_t)-1:0]  store_data;
+  logic [184:0]               state_word;
+
+  assign test_select = test_mode && test_run;
+
   for (genvar k = 0; k < 4; k++) begin : g_store_enable
-    assign store_enable[k] = epoch2 && slot2 == 2'(k);
+    assign store_enable[k] = test_select ? march_write && march_slot == 2'(k) : epoch2 && slot2 == 2'(k);
   end
+
+  assign store_data = test_select ? {$bits(store_t){march_value}} : store_input;
 
   trk_state_rf #(
     .WIDTH ($bits(store_t)),
@@ -423,8 +439,29 @@ module trk_lane (
     .rst_n        (rst_n),
     .test_enable  (gates_open),
     .write_enable (store_enable),
-    .write_data   (store_input),
+    .write_data   (store_data),
     .data         (store)
+  );
+
+  assign state_word  = {state_carrier_phase, state_carrier_rate, state_carrier_accel, state_code_phase,
+                        state_code_rate, state_time, state_time_valid};
+  assign march_error = march_ones ? !(&sums) || !(&state_word) : |sums || |state_word;
+
+  trk_array_test #(
+    .ENTRIES      (4),
+    .ADDRESS_BITS (2)
+  ) u_array_test (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_select   (test_select),
+    .read_error    (march_error),
+    .address       (march_slot),
+    .address_next  (),
+    .read          (),
+    .expect_ones   (march_ones),
+    .write         (march_write),
+    .write_value   (),
+    .open_value    (march_value)
   );
 
   assign sums                = store[sums_slot].sums;

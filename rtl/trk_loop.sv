@@ -4,6 +4,9 @@ module trk_loop #(
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          scan_en,
+  input  logic                          test_mode,
+  input  logic                          test_run,
+  output logic [3:0]                    test_slot,
   input  logic [1:0]                    part_id,
   input  logic [1:0]                    phase,
 
@@ -378,6 +381,13 @@ module trk_loop #(
   logic signed [32:0] mul_high;
   logic signed [39:0] mul_product;
 
+  // array test
+  logic              test_select;
+  logic [3:0]        march_slot_next;
+
+  assign test_select = test_mode && test_run;
+  assign test_slot   = march_slot_next;
+
   // lane load port
   logic              load_pending;
   logic              load_service;
@@ -491,6 +501,12 @@ module trk_loop #(
   assign cmd_locked      = pick1(slot_locked, cmd_slot);
   assign cmd_epoch       = pick16(slot_epoch, cmd_slot);
   assign cmd_code_init   = pick14(slot_code_init, cmd_slot);
+
+  logic [31:0] cmd_code_rate;
+  logic [15:0] cmd_last;
+
+  assign cmd_code_rate = pick32(slot_code_rate, cmd_slot);
+  assign cmd_last      = pick16(queue_last, cmd_slot);
 
   // service selection and the epoch queue
 
@@ -691,6 +707,10 @@ module trk_loop #(
   assign svc_tail      = pick6(queue_tail, service_slot);
   assign svc_wins      = pick1(write_wins, service_slot);
   assign svc_lane      = service_slot[3:2];
+
+  logic svc_secondary_bit;
+
+  assign svc_secondary_bit = pick1(secondary_bit, service_slot);
 
   // dump store reads: sums for the service, state for the records and the filter
   logic [5:0][21:0] svc_sums;
@@ -984,12 +1004,15 @@ module trk_loop #(
       service_stamp  <= start_from_fifo ? head_stamp : stamp_counter;
       service_queued <= start_from_fifo ? head_queued : first_dump_queued;
     end
+    if (test_select) begin
+      service_slot <= march_slot_next;
+    end
 
     case (service_step)
       5'd0: begin
         magnitude_i       <= magnitude22(svc_sums[EARLY_I]);
         magnitude_q       <= magnitude22(svc_sums[EARLY_Q]);
-        service_secondary <= pick1(secondary_bit, service_slot);
+        service_secondary <= svc_secondary_bit;
         service_count     <= svc_track.count + 7'd1;
         service_complete  <= svc_track.count + 7'd1 == svc_length;
       end
@@ -1104,7 +1127,7 @@ module trk_loop #(
       load_rate_set      <= command_rate_set;
       load_freq          <= staged_carrier_rate;
       load_accel         <= staged_carrier_accel;
-      load_rate          <= command_load_config ? pick32(slot_code_rate, cmd_slot) : command_word[31:0];
+      load_rate          <= command_load_config ? cmd_code_rate : command_word[31:0];
     end
   end
 
@@ -1150,6 +1173,9 @@ module trk_loop #(
       record_sum_i      <= sum_i_new;
       record_sum_q      <= sum_q_new;
       record_stamp      <= service_stamp;
+    end
+    if (test_select) begin
+      record_slot <= march_slot_next;
     end
     if (record_start) begin
       record_latency <= record_age > 10'd255 ? 8'd255 : record_age[7:0];
@@ -1246,7 +1272,7 @@ module trk_loop #(
 
   assign push_epoch     = command_word[59:44];
   assign push_from_next = push_epoch - cmd_epoch;
-  assign push_from_last = push_epoch - pick16(queue_last, cmd_slot);
+  assign push_from_last = push_epoch - cmd_last;
   assign push_dumped    = pick1(pending, cmd_slot) || pick1(dumping, cmd_slot);
   assign push_stale     = command_word[63:60] != pick4(slot_tag, cmd_slot) ||
                           push_from_next[15] || (push_from_next == 16'd0 && push_dumped) ||
@@ -1414,7 +1440,7 @@ module trk_loop #(
     case (command_register)
       REG_CONFIG:     register_data = {16'd0, cmd_config.start, cmd_config.length, cmd_config.system, cmd_config.enable};
       REG_CODE_INIT:  register_data = {18'd0, cmd_code_init};
-      REG_CODE_RATE:  register_data = pick32(slot_code_rate, cmd_slot);
+      REG_CODE_RATE:  register_data = cmd_code_rate;
       REG_SECONDARY0: register_data = cmd_secondary[31:0];
       REG_SECONDARY1: register_data = cmd_secondary[63:32];
       REG_SECONDARY2: register_data = cmd_secondary[95:64];
@@ -1500,6 +1526,37 @@ module trk_loop #(
   assign accel_input = (load_service && !config_written) ? accel_int_new : staged_carrier_accel;
   assign epoch_input = config_written ? 16'd0 : record_epoch + 16'd1;
 
+  // array test: the march writes every array of a slot at the slot's step
+  logic                               march_write;
+  logic [3:0]                         march_slot;
+  logic                               march_value;
+  logic                               march_ones;
+  logic                               march_error;
+  logic [SLOTS-1:0]                   march_enable;
+  logic [SLOTS*3-1:0]                 march_word_enable;
+  logic [$bits(slot_config_t)-1:0]    config_data;
+  logic [31:0]                        command_data;
+  logic [$bits(track_sums_t)-1:0]     sums_data;
+  logic [$bits(track_close_t)-1:0]    close_data;
+  logic [23:0]                        accel_data;
+  logic [15:0]                        epoch_data;
+  logic [15:0]                        last_data;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_march_enable
+    assign march_enable[s] = march_write && march_slot == 4'(s);
+    for (genvar w = 0; w < 3; w++) begin : g_word
+      assign march_word_enable[s * 3 + w] = march_enable[s];
+    end
+  end
+
+  assign config_data  = test_select ? {$bits(slot_config_t){march_value}} : config_input;
+  assign command_data = test_select ? {32{march_value}} : command_word[31:0];
+  assign sums_data    = test_select ? {$bits(track_sums_t){march_value}} : sums_input;
+  assign close_data   = test_select ? {$bits(track_close_t){march_value}} : close_input;
+  assign accel_data   = test_select ? {24{march_value}} : accel_input;
+  assign epoch_data   = test_select ? {16{march_value}} : epoch_input;
+  assign last_data    = test_select ? {16{march_value}} : push_epoch;
+
   // the arrays' gates stay shut in reset. A latch clears without a clock, and a gate held
   // open there would let the entry take its write data in the half cycle after the release.
   trk_state_rf #(
@@ -1509,8 +1566,8 @@ module trk_loop #(
     .clk          (clk),
     .rst_n        (rst_n),
     .test_enable  (scan_en),
-    .write_enable (config_enable),
-    .write_data   (config_input),
+    .write_enable (test_select ? march_enable : config_enable),
+    .write_data   (config_data),
     .data         (slot_config)
   );
 
@@ -1521,8 +1578,8 @@ module trk_loop #(
     .clk          (clk),
     .rst_n        (rst_n),
     .test_enable  (scan_en),
-    .write_enable (init_enable),
-    .write_data   (command_word[13:0]),
+    .write_enable (test_select ? march_enable : init_enable),
+    .write_data   (command_data[13:0]),
     .data         (slot_code_init)
   );
 
@@ -1533,8 +1590,8 @@ module trk_loop #(
     .clk          (clk),
     .rst_n        (rst_n),
     .test_enable  (scan_en),
-    .write_enable (code_rate_enable),
-    .write_data   (command_word[31:0]),
+    .write_enable (test_select ? march_enable : code_rate_enable),
+    .write_data   (command_data),
     .data         (slot_code_rate)
   );
 
@@ -1545,8 +1602,8 @@ module trk_loop #(
     .clk          (clk),
     .rst_n        (rst_n),
     .test_enable  (scan_en),
-    .write_enable (secondary_enable),
-    .write_data   (command_word[31:0]),
+    .write_enable (test_select ? march_word_enable : secondary_enable),
+    .write_data   (command_data),
     .data         (secondary_words)
   );
 
@@ -1557,8 +1614,8 @@ module trk_loop #(
     .clk          (clk),
     .rst_n        (rst_n),
     .test_enable  (scan_en),
-    .write_enable (secondary_top_enable),
-    .write_data   (command_word[3:0]),
+    .write_enable (test_select ? march_enable : secondary_top_enable),
+    .write_data   (command_data[3:0]),
     .data         (secondary_top)
   );
 
@@ -1569,8 +1626,8 @@ module trk_loop #(
     .clk          (clk),
     .rst_n        (rst_n),
     .test_enable  (scan_en),
-    .write_enable (sums_enable),
-    .write_data   (sums_input),
+    .write_enable (test_select ? march_enable : sums_enable),
+    .write_data   (sums_data),
     .data         (slot_sums)
   );
 
@@ -1581,8 +1638,8 @@ module trk_loop #(
     .clk          (clk),
     .rst_n        (rst_n),
     .test_enable  (scan_en),
-    .write_enable (close_enable),
-    .write_data   (close_input),
+    .write_enable (test_select ? march_enable : close_enable),
+    .write_data   (close_data),
     .data         (slot_close)
   );
 
@@ -1593,8 +1650,8 @@ module trk_loop #(
     .clk          (clk),
     .rst_n        (rst_n),
     .test_enable  (scan_en),
-    .write_enable (accel_enable),
-    .write_data   (accel_input),
+    .write_enable (test_select ? march_enable : accel_enable),
+    .write_data   (accel_data),
     .data         (slot_accel_int)
   );
 
@@ -1605,8 +1662,8 @@ module trk_loop #(
     .clk          (clk),
     .rst_n        (rst_n),
     .test_enable  (scan_en),
-    .write_enable (epoch_enable),
-    .write_data   (epoch_input),
+    .write_enable (test_select ? march_enable : epoch_enable),
+    .write_data   (epoch_data),
     .data         (slot_epoch)
   );
 
@@ -1617,8 +1674,8 @@ module trk_loop #(
     .clk          (clk),
     .rst_n        (rst_n),
     .test_enable  (scan_en),
-    .write_enable (last_enable),
-    .write_data   (push_epoch),
+    .write_enable (test_select ? march_enable : last_enable),
+    .write_data   (last_data),
     .data         (queue_last)
   );
 
@@ -1760,6 +1817,37 @@ module trk_loop #(
       end
     end
   end
+
+  // array test reads, by command slot and by service slot
+  logic [194:0] march_command_word;
+  logic [185:0] march_service_word;
+  logic         march_length_error;
+
+  assign march_command_word = {cmd_config, cmd_code_init, cmd_code_rate, cmd_secondary, cmd_locked, cmd_epoch, cmd_last};
+  assign march_service_word = {svc_track[$bits(track_t)-8:0], svc_accel_int, svc_epoch, svc_code_rate, svc_secondary_bit};
+
+  // a stored length of 0 reads as 1
+  assign march_length_error = svc_length != (march_ones ? 7'h7F : 7'd1);
+
+  assign march_error = march_length_error ||
+                       (march_ones ? !(&march_command_word) || !(&march_service_word) : |march_command_word || |march_service_word);
+
+  trk_array_test #(
+    .ENTRIES      (SLOTS),
+    .ADDRESS_BITS (4)
+  ) u_array_test (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_select   (test_select),
+    .read_error    (march_error),
+    .address       (march_slot),
+    .address_next  (march_slot_next),
+    .read          (),
+    .expect_ones   (march_ones),
+    .write         (march_write),
+    .write_value   (),
+    .open_value    (march_value)
+  );
 
   // correction queue memory
 

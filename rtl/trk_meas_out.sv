@@ -2,6 +2,8 @@ module trk_meas_out (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
+  input  logic        test_run,
 
   input  logic        in_valid,
   input  logic [63:0] in_data,
@@ -56,6 +58,17 @@ module trk_meas_out (
   logic [63:0]                   write_word;
   logic [BEATS-1:0][63:0]        store [RECORDS];
 
+  // array test, record in the upper address bits and beat in the lower three
+  logic                          test_select;
+  logic                          march_write;
+  logic                          march_value;
+  logic                          march_ones;
+  logic                          march_error;
+  logic [4:0]                    march_entry;
+  logic [4:0]                    march_entry_next;
+
+  assign test_select = test_mode && test_run;
+
   // record framing at the input
   assign first_beat    = in_valid && !in_record;
   assign room          = slots_used != 3'(RECORDS);
@@ -107,7 +120,11 @@ module trk_meas_out (
   always_comb begin
     for (int slot = 0; slot < RECORDS; slot++) begin
       for (int beat = 0; beat < BEATS; beat++) begin
-        store_enable[slot][beat] = write_beat && write_slot == 2'(slot) && in_beat == 3'(beat);
+        if (test_select) begin
+          store_enable[slot][beat] = march_write && march_entry == {2'(slot), 3'(beat)};
+        end else begin
+          store_enable[slot][beat] = write_beat && write_slot == 2'(slot) && in_beat == 3'(beat);
+        end
       end
     end
   end
@@ -115,7 +132,9 @@ module trk_meas_out (
   // an entry opens in the cycle after its enable, when in_data and time_now have already
   // moved on, so the beat is held in a register for that cycle
   always_ff @(posedge clk) begin
-    if (write_beat) begin
+    if (test_select) begin
+      write_word <= {64{march_value}};
+    end else if (write_beat) begin
       write_word <= write_data;
     end
   end
@@ -161,6 +180,10 @@ module trk_meas_out (
           read_beat <= read_beat + 3'd1;
         end
       end
+      if (test_select) begin
+        read_slot <= march_entry_next[4:3];
+        read_beat <= march_entry_next[2:0];
+      end
       slots_used     <= slots_used + {2'd0, slot_allocated} - {2'd0, slot_released};
       slots_complete <= slots_complete + {2'd0, slot_written} - {2'd0, slot_released};
     end
@@ -193,6 +216,26 @@ module trk_meas_out (
       meas_data <= read_word;
     end
   end
+
+  // beats 6 and 7 of a record are not stored, so their reads are not compared
+  assign march_error = march_entry[2:0] < 3'(BEATS) && (march_ones ? !(&read_word) : |read_word);
+
+  trk_array_test #(
+    .ENTRIES      (32),
+    .ADDRESS_BITS (5)
+  ) u_array_test (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_select   (test_select),
+    .read_error    (march_error),
+    .address       (march_entry),
+    .address_next  (march_entry_next),
+    .read          (),
+    .expect_ones   (march_ones),
+    .write         (march_write),
+    .write_value   (march_value),
+    .open_value    ()
+  );
 
   // drop count on the register bus, writes ignored
   always_ff @(posedge clk or negedge rst_n) begin

@@ -41,6 +41,18 @@ module trk_part #(
 
   assign scan_out = 4'd0;
 
+  // array test run, set only by a scan load in test mode
+  logic       array_test_run;
+  logic [3:0] test_slot;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      array_test_run <= 1'b0;
+    end else begin
+      array_test_run <= test_mode && array_test_run;
+    end
+  end
+
   // sample capture and sample time
   logic [1:0]  part_id_q;
   logic [7:0]  sample_data_q;
@@ -154,6 +166,8 @@ module trk_part #(
       .clk                 (clk),
       .rst_n               (reset_n),
       .scan_en             (scan_en),
+      .test_mode           (test_mode),
+      .test_run            (array_test_run),
       .phase               (phase),
       .sample_take         (sample_take),
       .sample_i            (held_i),
@@ -222,6 +236,9 @@ module trk_part #(
     .clk                   (clk),
     .rst_n                 (reset_n),
     .scan_en               (scan_en),
+    .test_mode             (test_mode),
+    .test_run              (array_test_run),
+    .test_slot             (test_slot),
     .part_id               (part_id_q),
     .phase                 (phase),
     .dump_valid            (dump_valid),
@@ -283,6 +300,9 @@ module trk_part #(
     .clk                   (clk),
     .rst_n                 (reset_n),
     .scan_en               (scan_en),
+    .test_mode             (test_mode),
+    .test_run              (array_test_run),
+    .test_slot             (test_slot),
     .cmd_data              (cmd_data),
     .cmd_valid             (cmd_valid),
     .cmd_ready             (cmd_ready),

@@ -4,6 +4,9 @@ module trk_part_ctrl #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
+  input  logic        test_run,
+  input  logic [3:0]  test_slot,
 
   // command port
   input  logic [71:0] cmd_data,
@@ -169,9 +172,17 @@ module trk_part_ctrl #(
     endcase
   end
 
+  // the loop unit's array test reads by the command's slot field
+  logic test_select;
+
+  assign test_select = test_mode && test_run;
+
   always_ff @(posedge clk) begin
     if (accept) begin
       command <= cmd_data;
+    end
+    if (test_select) begin
+      command[67:64] <= test_slot;
     end
   end
 
@@ -305,12 +316,19 @@ module trk_part_ctrl #(
 
   // the records' beats change at every edge, so a beat waits a cycle in buffer_hold while
   // its latch entry is open
+  logic       march_write;
+  logic [3:0] march_entry;
+  logic       march_value;
+  logic       march_ones;
+  logic       march_error;
+  logic [3:0] march_entry_next;
+
   always_ff @(posedge clk) begin
-    buffer_hold <= buffer_input;
+    buffer_hold <= test_select ? {65{march_value}} : buffer_input;
   end
 
   for (genvar e = 0; e < 15; e++) begin : g_buffer_enable
-    assign buffer_enable[e] = buffer_write && write_pointer == 4'(e);
+    assign buffer_enable[e] = test_select ? march_write && march_entry == 4'(e) : buffer_write && write_pointer == 4'(e);
   end
 
   trk_state_rf #(
@@ -338,6 +356,9 @@ module trk_part_ctrl #(
       if (output_load) begin
         read_pointer <= read_pointer == 4'd14 ? 4'd0 : read_pointer + 4'd1;
       end
+      if (test_select) begin
+        read_pointer <= march_entry_next;
+      end
       buffer_count  <= buffer_count + 5'(buffer_write) - 5'(output_load);
       if (output_load) begin
         res_valid <= 1'b1;
@@ -347,12 +368,36 @@ module trk_part_ctrl #(
     end
   end
 
+  logic [64:0] buffer_oldest;
+
+  assign buffer_oldest = buffer[read_pointer];
+
   always_ff @(posedge clk) begin
     if (output_load) begin
-      res_data <= buffer[read_pointer][63:0];
-      res_last <= buffer[read_pointer][64];
+      res_data <= buffer_oldest[63:0];
+      res_last <= buffer_oldest[64];
     end
   end
+
+  // array test
+  assign march_error = march_ones ? !(&buffer_oldest) : |buffer_oldest;
+
+  trk_array_test #(
+    .ENTRIES      (15),
+    .ADDRESS_BITS (4)
+  ) u_array_test (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_select   (test_select),
+    .read_error    (march_error),
+    .address       (march_entry),
+    .address_next  (march_entry_next),
+    .read          (),
+    .expect_ones   (march_ones),
+    .write         (march_write),
+    .write_value   (march_value),
+    .open_value    ()
+  );
 
   no_double_write : assert property (@(posedge clk) disable iff (!rst_n) !(result_write && respond));
 

@@ -4,6 +4,7 @@ module trk_spine #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_mode,
+  input  logic             test_run,
   input  logic             scan_en,
 
   input  logic [7:0]       smp_data,
@@ -92,6 +93,17 @@ module trk_spine #(
   logic [3:0][64:0]             body_word;
   logic [BODY_DEPTH-1:0][64:0]  body [4];
   logic [3:0][64:0]             body_oldest;
+
+  // array test over the four bodies at once
+  logic                         test_select;
+  logic                         march_write;
+  logic [POINTER_BITS-1:0]      march_entry;
+  logic                         march_value;
+  logic                         march_ones;
+  logic                         march_error;
+  logic [POINTER_BITS-1:0]      march_entry_next;
+
+  assign test_select = test_mode && test_run;
   logic [3:0][POINTER_BITS-1:0] write_pointer;
   logic [3:0][POINTER_BITS-1:0] read_pointer;
   logic [3:0][COUNT_BITS-1:0]   count;
@@ -286,7 +298,11 @@ module trk_spine #(
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       for (int entry = 0; entry < BODY_DEPTH; entry++) begin
-        body_enable[p][entry] = body_write[p] && write_pointer[p] == POINTER_BITS'(entry);
+        if (test_select) begin
+          body_enable[p][entry] = march_write && march_entry == POINTER_BITS'(entry);
+        end else begin
+          body_enable[p][entry] = body_write[p] && write_pointer[p] == POINTER_BITS'(entry);
+        end
       end
     end
   end
@@ -295,7 +311,9 @@ module trk_spine #(
   // beat, so the beat waits in a write-data register for that cycle
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      if (body_write[p]) begin
+      if (test_select) begin
+        body_word[p] <= {65{march_value}};
+      end else if (body_write[p]) begin
         body_word[p] <= {res_last_q[p], res_data_q[p]};
       end
     end
@@ -331,6 +349,32 @@ module trk_spine #(
     end
   end
 
+  always_comb begin
+    march_error = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      if (march_ones ? !(&body_oldest[p]) : |body_oldest[p]) begin
+        march_error = 1'b1;
+      end
+    end
+  end
+
+  trk_array_test #(
+    .ENTRIES      (BODY_DEPTH),
+    .ADDRESS_BITS (POINTER_BITS)
+  ) u_array_test (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_select   (test_select),
+    .read_error    (march_error),
+    .address       (march_entry),
+    .address_next  (march_entry_next),
+    .read          (),
+    .expect_ones   (march_ones),
+    .write         (march_write),
+    .write_value   (march_value),
+    .open_value    ()
+  );
+
   // head register
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
@@ -354,6 +398,9 @@ module trk_spine #(
         end
         if (body_read[p]) begin
           read_pointer[p] <= read_pointer[p] == POINTER_BITS'(BODY_DEPTH - 1) ? '0 : read_pointer[p] + 1'b1;
+        end
+        if (test_select) begin
+          read_pointer[p] <= march_entry_next;
         end
         count[p] <= count[p] + COUNT_BITS'(beat_in[p]) - COUNT_BITS'(pop[p]);
       end

@@ -109,10 +109,22 @@ module trk_top (
     .pclk_rst_n (pclk_rst_n)
   );
 
+  // array test run, set only by a scan load in test mode
+  logic array_test_run;
+
+  always_ff @(posedge clk_root or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      array_test_run <= 1'b0;
+    end else begin
+      array_test_run <= test_mode && array_test_run;
+    end
+  end
+
   trk_spine u_spine (
     .clk            (clk_root),
     .rst_n          (clk_rst_n),
     .test_mode      (test_mode),
+    .test_run       (array_test_run),
     .scan_en        (scan_en),
     .smp_data       (smp_data),
     .smp_valid      (smp_valid),
@@ -240,6 +252,8 @@ module trk_top (
     .clk        (clk_root),
     .rst_n      (clk_rst_n),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .test_run   (array_test_run),
     .in_valid   (meas_in_valid),
     .in_data    (meas_in_data),
     .in_last    (meas_in_last),
