@@ -120,3 +120,39 @@ EQ_LAYOUT_KEYS_trk_part := "registers: paired"
 EQ_LAYOUT_KEYS_trk_top := "mode: replace" "reset: {$(EQ_RESET_trk_top)}" "reset_cycles: 3"
 EQ_CLOCKS_trk_part := 'clk'
 EQ_CLOCKS_trk_top := 'clk', 'pclk', 'scan_clk'
+
+# the present RTL against a release's RTL in functional mode: the release's RTL as the golden
+# and the synthesized netlist of the present RTL as the candidate, guided by the hints of that
+# synthesis and with test_mode and scan_en held at 0. Together with the RTL proof above, which
+# takes the same netlist to the present RTL, this takes the present RTL to the release's.
+# $(call equivalence_release,TOP,DIR,RELEASE SOURCES,BLACKBOXES,SYNTHESIZED NETLIST,HINTS)
+define equivalence_release
+	rm -rf $(2) && mkdir -p $(2)/in
+	$(GATESYN) ref --top $(1) $(foreach b,$(4),--blackbox $(b)) \
+		$(foreach l,$(EQ_LIBS),--lib $(l)) --findings $(2)/findings.txt \
+		-o $(2)/in/ref.v $(3) > $(2)/ref.log 2>&1 || { tail -5 $(2)/ref.log; exit 1; }
+	! grep -E '^(undriven|z) ' $(2)/findings.txt
+	cp $(5) $(2)/in/net.v
+	cp -r $(6) $(2)/in/hints
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/ref.v', 'in/ref.v.boxes']" \
+		"  - ['in/net.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: '$(1)'" \
+		"verilog_design2_top: '$(1)'" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(foreach l,$(EQ_LIBS),'$(l)'))]" \
+		"mode: replace" \
+		"golden_x: $(EQ_GOLDEN_X_$(1))" \
+		"coarse_cells: true" \
+		"control_rule: off" \
+		"clock: [$(EQ_CLOCKS_$(1))]" \
+		"constants: {scan_en: 0, test_mode: 0}" \
+		"reset: {$(EQ_RESET_$(1))}" \
+		"reset_cycles: 3" \
+		"unset_registers: chosen_after_reset" \
+		"hints: ['in/hints']" \
+		"threads: $(THREADS)" \
+		"budget_wall_s: 900" > $(2)/job.yaml
+	sed -n 's/^# the job needs //p' $(6)/hints.lec >> $(2)/job.yaml
+	cd $(2) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -3 $(2)/eqcheck.log; exit $$status
+endef
