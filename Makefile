@@ -24,6 +24,7 @@ TOP_RESULTS = $(call orfs_results,trk_top)
 
 .PHONY: ci gate-part gate-top all synth-part place-part cts-part route-part abstract-part equiv-part early-part \
         finish-part finish-top synth-top place-top cts-top route-top equiv-top early-top check pictures ci-flow \
+        equiv-rtl equiv-rtl-part equiv-rtl-top array-test \
         handoff clean FORCE \
         flat-timing flat-clock flat-cases scan-part scan-top \
         hold-area utilization ir-sum ir-report reset-x own-cases signoff
@@ -157,6 +158,19 @@ equiv-part: $(BUILD)/trk_part/place.done
 equiv-top: $(BUILD)/trk_top/place.done
 	$(call prove_level,trk_top,trk_part)
 LAST_STAGE ?= 3_place
+
+# the present RTL against that of release 1.2, with test_mode at 0, through the synthesized netlist
+RELEASE ?= 2fa3945
+RELEASE_RTL ?= $(BUILD)/release_rtl/$(RELEASE)
+release_files = $(addprefix $(abspath $(RELEASE_RTL))/,$(shell git show $(RELEASE):$(1) | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))'))
+$(RELEASE_RTL)/rtl:
+	mkdir -p $(RELEASE_RTL)
+	git archive $(RELEASE) rtl | tar -x -C $(RELEASE_RTL)
+equiv-rtl-part: $(BUILD)/trk_part/synth.done | $(RELEASE_RTL)/rtl
+	$(call equivalence_release,trk_part,$(realpath $(BUILD))/trk_part/equivalence_release,$(call release_files,designs/trk_part.json),,$(BUILD)/trk_part/synth/trk_part.v,$(BUILD)/trk_part/synth/hints)
+equiv-rtl-top: $(BUILD)/trk_top/synth.done | $(RELEASE_RTL)/rtl
+	$(call equivalence_release,trk_top,$(realpath $(BUILD))/trk_top/equivalence_release,$(call release_files,design.json),trk_part,$(BUILD)/trk_top/synth/trk_top.v,$(BUILD)/trk_top/synth/hints)
+equiv-rtl: equiv-rtl-part equiv-rtl-top
 
 # layout pictures for runs/
 IMAGE_LEFS = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
