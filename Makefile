@@ -25,7 +25,7 @@ TOP_RESULTS = $(call orfs_results,trk_top)
 .PHONY: ci gate-part gate-top all synth-part place-part cts-part route-part abstract-part equiv-part early-part \
         finish-part finish-top synth-top place-top cts-top route-top equiv-top early-top check pictures ci-flow \
         handoff clean FORCE \
-        flat-timing flat-clock flat-cases scan-part scan-top \
+        flat-timing flat-clock flat-cases scan-part scan-top array-test-part array-test-top \
         hold-area utilization ir-sum ir-report reset-x own-cases signoff
 all: place-top
 
@@ -203,6 +203,18 @@ scan-part: $(BUILD)/trk_part/final.done
 scan-top: $(BUILD)/trk_top/final.done
 	SCAN_SHIFT_PART=$(BUILD)/trk_part/results/6_final.v SCAN_SHIFT_TOP=$(BUILD)/trk_top/results/6_final.v \
 		SCAN_SHIFT_WORK=$(BUILD)/scan_shift scripts/scan_shift.sh trk_top
+
+# march test of the latch arrays on each level's routed netlist, once without a fault and once
+# for each fault forced into an array, with the level's ARRAY_TEST_CYCLES of the Design
+# specification as its capture clocks. The runs go side by side on two simulator threads each.
+ARRAY_GATES_JOBS ?= $(shell expr $(THREADS) / 2 \| 1)
+ARRAY_GATES_SETTINGS = ARRAY_GATES_WORK=$(BUILD)/array_test_gates ARRAY_GATES_JOBS=$(ARRAY_GATES_JOBS) SIM_THREADS=2
+array-test-part: $(BUILD)/trk_part/final.done
+	$(ARRAY_GATES_SETTINGS) ARRAY_GATES_CYCLES=80 ARRAY_GATES_PART=$(BUILD)/trk_part/results/6_final.v \
+		scripts/array_test_gates.sh trk_part
+array-test-top: $(BUILD)/trk_top/final.done
+	$(ARRAY_GATES_SETTINGS) ARRAY_GATES_CYCLES=160 ARRAY_GATES_PART=$(BUILD)/trk_part/results/6_final.v \
+		ARRAY_GATES_TOP=$(BUILD)/trk_top/results/6_final.v scripts/array_test_gates.sh trk_top
 
 # flat timing and clock tree of both levels, from the full sign-off runs' netlists and parasitics
 FLAT = $(BUILD)/flat
