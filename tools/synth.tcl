@@ -27,6 +27,9 @@ set_flatten_separator .
 # registers keep their names and count, so that every register of the RTL has its flip-flop
 set_register_policy keep
 set_keep_registers
+# the march's fail flags are read only through the scan chains, which are stitched after
+# synthesis, so they are held here or they go as unread registers
+set_dont_touch {*.array_test_fail}
 
 # clock gates: the wrapped ones in the RTL stay, and wide enables get more of the same cell
 set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8 -max_bits 32
