@@ -28,6 +28,14 @@ top = "trk_part_tb"
 files = ["tb/trk_part_tb.sv"]
 plusargs = ["+test=resets", "+test=queue", "+test=epochs"]
 
+# samples closer than the bus allows, at the partition's own ports: the overrun count and
+# the samples that each slot integrates
+[[extra_bench]]
+top = "trk_part_burst_tb"
+files = ["tb/trk_burst_pkg.sv", "tb/trk_part_burst_tb.sv"]
+plusargs = ["+test=burst"]
+timescale = "1ns/1ps"
+
 # partition buses are registered at both ends, so each side gets a share of the period
 [[timing.port]]
 name = ["part_id*", "smp_*", "cmd_*", "res_*"]

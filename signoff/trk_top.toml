@@ -75,6 +75,14 @@ sources.VSS = [
 ]
 
 
+# samples closer than the bus allows, at the sample-bus ports: the overrun count of every
+# partition and the samples that each slot integrates
+[[extra_bench]]
+top = "trk_burst_tb"
+files = ["tb/trk_burst_pkg.sv", "tb/trk_burst_tb.sv"]
+plusargs = ["+test=burst"]
+timescale = "1ns/1ps"
+
 # APB handshake between pclk and clk
 [[crossing]]
 scheme = "synchroniser"
