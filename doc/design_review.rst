@@ -267,11 +267,16 @@ results are those of the four runs at the commit named in the README.
      - closed
    * - S5
      - Samples at t, t + 2 and t + 4 are two overruns by the Interface
-       chapter. Read from the capture logic, not simulated, the RTL counts
-       one and refills the held sample at t + 4, so one slot integrates only
-       the last sample.
+       chapter. The RTL counts one, because an overrun is judged against the
+       sample that started the slots' round, so the sample at t + 4 starts a
+       new round and every slot integrates it, after A or B.
      - medium
-     - None yet. The case breaks the sample bus's rule of one sample in any
-       four cycles, which the ADC/AGC neighbour keeps.
-     - not simulated; the benches test isolated early samples only
-     - open, listed in the README
+     - The Interface chapter (Sample bus) now states what the capture logic
+       does, with the count and the samples of each slot for six bursts. The
+       RTL is unchanged, since the case breaks the bus's rule of one sample
+       in any four cycles, which the ADC/AGC neighbour keeps.
+     - ``+test=burst`` of ``tb/trk_burst_tb.sv`` at the sample-bus ports and
+       of ``tb/trk_part_burst_tb.sv`` at the partition's: the count of every
+       partition and the samples of every slot for those bursts. Against the
+       former chapter both runs failed on the count and on the slots.
+     - fixed in the specification; both runs pass

@@ -50,10 +50,38 @@ Samples are 4-bit two's complement values, I in ``smp_data[7:4]`` and Q in
 ``smp_data[3:0]``, so each component lies in -8 to 7. A sample is taken in
 every cycle in which ``smp_valid`` is 1. The sample rate is one quarter of the
 ``clk`` rate (32.736 MS/s), and ``smp_valid`` must not be 1 in more than one
-cycle of any four consecutive cycles. A sample that arrives less than four
-cycles after the previous one is an overrun: it is counted in ``OVERRUNS``
-and replaces the held sample, so the slots that had not yet taken the held
-sample integrate the new one instead, and the others skip it.
+cycle of any four consecutive cycles.
+
+Each partition holds the newest sample, and the four slots of a lane take it
+one a cycle, in ring order, in the four cycles after it arrives. A sample
+that arrives when every slot has taken the held sample starts such a round.
+This is the case when it arrives four cycles or more after the sample that
+started the previous round. A sample that arrives earlier is an overrun. It
+is counted in ``OVERRUNS`` and replaces the held sample, but it starts no
+round, so the slots that have not yet taken the held sample in the current
+round integrate the overrun instead, and the others skip it. Note that an
+overrun is judged against the sample that started the round, not against the
+previous sample: in a burst at ``t``, ``t + 2`` and ``t + 4`` the sample at
+``t + 4`` starts a new round and is not counted.
+
+Which slot takes a round's sample first depends on the position of the lane
+ring when the sample arrives. A round that starts ``k`` cycles after another
+begins ``k`` slots further round the ring. The table gives the outcome of
+some bursts, each preceded by a sample four cycles or more before its first
+one and followed by none for four cycles. The samples of a burst are named
+A, B, C, D and E in order of arrival, and the slots are listed in the order
+in which they take the held sample.
+
+=======================  ==========  ==========  ==========  ==========  ==========
+Samples at               Overruns    First slot  Second      Third       Fourth
+=======================  ==========  ==========  ==========  ==========  ==========
+t, t+2, t+4              1           A, C        A, C        B, C        B, C
+t, t+1, t+2, t+3         3           A           B           C           D
+t, t+2, t+4, t+6         2           A, C        A, C        B, D        B, D
+t, t+3, t+6              1           A, C        A, C        A, C        B, C
+t, t+1, t+4, t+5, t+8    2           A, C, E     B, D, E     B, D, E     B, D, E
+t, t+3, t+4, t+7         2           A, C        A, C        A, C        B, D
+=======================  ==========  ==========  ==========  ==========  ==========
 
 Every sample is given a 32-bit sample time ``T`` at the capture register: the
 first sample taken after ``rst_n`` is released has ``T = 0`` and every later

@@ -50,20 +50,20 @@ package trk_burst_pkg;
   endfunction
 
   // what the Interface chapter states: a sample is an overrun when it arrives less than
-  // four cycles after the previous one. Ring position r is the slot that takes the held
-  // sample r cycles after the first sample of the burst, modulo 4.
+  // four cycles after the last sample that was not one. Ring position r is the slot that
+  // takes the held sample r cycles after the first sample of the burst, modulo 4.
   function automatic expected_t burst_expected(input int offsets [$]);
     expected_t result;
     logic [3:0] pending;
     int held;
-    int last_arrival;
+    int last_fresh;
     int next;
 
     result.overruns = 0;
     for (int r = 0; r < 4; r++) result.taken[r] = '0;
     pending    = 4'd0;
     held       = -1;
-    last_arrival = -4;
+    last_fresh = -4;
     next       = 0;
 
     for (int c = 0; c <= offsets[offsets.size() - 1] + 4; c++) begin
@@ -71,12 +71,12 @@ package trk_burst_pkg;
       pending[c % 4] = 1'b0;
       if (next < offsets.size() && offsets[next] == c) begin
         held = next;
-        if (c - last_arrival < 4) begin
+        if (c - last_fresh < 4) begin
           result.overruns++;
         end else begin
-          pending = 4'hF;
+          last_fresh = c;
+          pending    = 4'hF;
         end
-        last_arrival = c;
         next++;
       end
     end
