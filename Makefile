@@ -210,10 +210,10 @@ scan-top: $(BUILD)/trk_top/final.done
 ARRAY_GATES_JOBS ?= $(shell expr $(THREADS) / 2 \| 1)
 ARRAY_GATES_SETTINGS = ARRAY_GATES_WORK=$(BUILD)/array_test_gates ARRAY_GATES_JOBS=$(ARRAY_GATES_JOBS) SIM_THREADS=2
 array-test-part: $(BUILD)/trk_part/final.done
-	$(ARRAY_GATES_SETTINGS) ARRAY_GATES_CYCLES=80 ARRAY_GATES_PART=$(BUILD)/trk_part/results/6_final.v \
+	$(ARRAY_GATES_SETTINGS) ARRAY_GATES_CYCLES=100 ARRAY_GATES_PART=$(BUILD)/trk_part/results/6_final.v \
 		scripts/array_test_gates.sh trk_part
 array-test-top: $(BUILD)/trk_top/final.done
-	$(ARRAY_GATES_SETTINGS) ARRAY_GATES_CYCLES=160 ARRAY_GATES_PART=$(BUILD)/trk_part/results/6_final.v \
+	$(ARRAY_GATES_SETTINGS) ARRAY_GATES_CYCLES=200 ARRAY_GATES_PART=$(BUILD)/trk_part/results/6_final.v \
 		ARRAY_GATES_TOP=$(BUILD)/trk_top/results/6_final.v scripts/array_test_gates.sh trk_top
 
 # flat timing and clock tree of both levels, from the full sign-off runs' netlists and parasitics
