@@ -15,7 +15,7 @@ include tools/tools.mk
 
 RTL_FILES = $(filter %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 FLOW_COMMON = flow/common.mk flow/tracks.tcl flow/tapcell.tcl flow/fastroute.tcl flow/extract_wires.tcl \
-              flow/scan_swap.tcl flow/scan_stitch.tcl flow/post_cts.tcl flow/report_stage.tcl
+              flow/scan_swap.tcl flow/scan_stitch.tcl flow/post_cts.tcl flow/report_stage.tcl flow/eco_setup.tcl
 
 orfs_results = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 orfs_reports = $(BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(1)/base
@@ -171,6 +171,10 @@ equiv-rtl-part: $(BUILD)/trk_part/synth.done | $(RELEASE_RTL)/rtl
 equiv-rtl-top: $(BUILD)/trk_top/synth.done | $(RELEASE_RTL)/rtl
 	$(call equivalence_release,trk_top,$(realpath $(BUILD))/trk_top/equivalence_release,$(call release_files,design.json),trk_part,$(BUILD)/trk_top/synth/trk_top.v,$(BUILD)/trk_top/synth/hints)
 equiv-rtl: equiv-rtl-part equiv-rtl-top
+
+# the latch arrays' march in RTL simulation, all engines of the top
+array-test:
+	bash scripts/array_test.sh
 
 # layout pictures for runs/
 IMAGE_LEFS = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \

@@ -19,3 +19,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(TRK_ROOT)/flow/trk_part/pin_diodes.tcl
 # routing: signals up to Metal5, TopMetal1 for the grid
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# repair on extracted wires after detailed routing, as at the top (flow/trk_top/config.mk).
+# With the latch arrays' march, an and-or gate of the response path drove 106 fF of route at
+# 2.1 ns of slew in sign-off while the flow's estimates met.
+export POST_DETAIL_ROUTE_TCL = $(TRK_ROOT)/flow/eco_setup.tcl
+export ECO_SETUP_MARGIN = 0.1
+export ECO_MAX_WIRE_LENGTH = 800
+export ECO_HOLD_MARGIN = 0.1

@@ -47,7 +47,7 @@ export SETUP_SLACK_MARGIN = 0.15
 # since the first pass sizes its buffers on estimated wires. The wires are extracted as at
 # sign-off (flow/extract_wires.tcl), and the setup margin covers the rest of the difference
 # between the two extraction engines, about 3% of wire capacitance.
-export POST_DETAIL_ROUTE_TCL = $(TRK_ROOT)/flow/trk_top/eco_setup.tcl
+export POST_DETAIL_ROUTE_TCL = $(TRK_ROOT)/flow/eco_setup.tcl
 export ECO_SETUP_MARGIN = 0.1
 export ECO_MAX_WIRE_LENGTH = 800
 export ECO_HOLD_MARGIN = 0.1

@@ -1,6 +1,7 @@
-# the spine's merge logic passes on global routing estimates but misses on the extracted
-# routes, because it is spread along the strip and weak gates drive routes of a millimetre
-# whose slew the estimates understate. Only the nets of the cells that change are routed again.
+# logic spread along long routes passes on global routing estimates but misses on the
+# extracted routes, because weak gates drive routes of a millimetre whose slew the estimates
+# understate (the top's spine, the partition's command and response logic). Only the nets of
+# the cells that change are routed again.
 set block [ord::get_db_block]
 write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
 
