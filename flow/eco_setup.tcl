@@ -93,7 +93,7 @@ if {[info exists ::env(ECO_REPAIR_OPTIONS)]} {
 
 # buffers stay and pins keep their nets, so a net changes only through a cell that was
 # added, resized or moved, or where its route was taken above
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) \
     -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $eco_margin {*}$repair_options -skip_buffer_removal -skip_pin_swap \
     -skip_gate_cloning
@@ -108,7 +108,7 @@ route_changed $placed $long_nets
 # routes
 set placed [placed_cells]
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$repair_options
 detailed_placement
 route_changed $placed {}

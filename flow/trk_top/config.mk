@@ -51,3 +51,5 @@ export POST_DETAIL_ROUTE_TCL = $(TRK_ROOT)/flow/eco_setup.tcl
 export ECO_SETUP_MARGIN = 0.1
 export ECO_MAX_WIRE_LENGTH = 800
 export ECO_HOLD_MARGIN = 0.1
+export ECO_SLEW_MARGIN = 15
+export ECO_CAP_MARGIN = 15
