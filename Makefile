@@ -15,7 +15,7 @@ include tools/tools.mk
 
 RTL_FILES = $(filter %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 FLOW_COMMON = flow/common.mk flow/tracks.tcl flow/tapcell.tcl flow/fastroute.tcl flow/extract_wires.tcl \
-              flow/scan_swap.tcl flow/scan_stitch.tcl flow/post_cts.tcl flow/report_stage.tcl flow/eco_setup.tcl
+              flow/scan_swap.tcl flow/scan_stitch.tcl flow/post_cts.tcl flow/report_stage.tcl flow/eco_setup.tcl flow/keep_flags.tcl
 
 orfs_results = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 orfs_reports = $(BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(1)/base

@@ -29,6 +29,7 @@ export MACRO_PLACE_HALO = 10 10
 export MAKE_TRACKS = $(TRK_ROOT)/flow/tracks.tcl
 export TAPCELL_TCL = $(TRK_ROOT)/flow/tapcell.tcl
 export FASTROUTE_TCL = $(TRK_ROOT)/flow/fastroute.tcl
+export PRE_FLOORPLAN_TCL = $(TRK_ROOT)/flow/keep_flags.tcl
 export POST_FLOORPLAN_TCL = $(TRK_ROOT)/flow/scan_swap.tcl
 
 # placement

@@ -27,6 +27,8 @@ foreach inst [$block getInsts] {
             lappend connections [[$iterm getMTerm] getName] $net
         }
     }
+    # a flop held through the floorplan (flow/keep_flags.tcl) is swapped all the same
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
     set scan_inst [odb::dbInst_create $block $scan_master $name]
     foreach {pin net} $connections {
