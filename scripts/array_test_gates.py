@@ -134,7 +134,7 @@ def check_flags(level, flags, modules):
     engines = defaultdict(dict)
     for kind, name, _, _ in flags:
         if kind != "run":
-            engines[re.sub(r"array_test_(done|fail)", "array_test_*", name)][kind] = name
+            engines[re.sub(r"array_test_(done|fail).*$", "array_test_*", name)][kind] = name
     if not engines:
         problems.append("no array_test_done or array_test_fail flop")
     for engine, pair in sorted(engines.items()):
