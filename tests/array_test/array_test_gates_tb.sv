@@ -2,7 +2,7 @@
 
 module array_test_gates_tb;
 
-`ifdef ARRAY_TEST_TOP
+`ifdef ARRAY_GATES_TOP
   localparam int CHAINS = 20;
 `else
   localparam int CHAINS = 4;
@@ -16,7 +16,7 @@ module array_test_gates_tb;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
 
-`ifdef ARRAY_TEST_TOP
+`ifdef ARRAY_GATES_TOP
   trk_top dut (
     .clk         (1'b0),
     .pclk        (1'b0),
