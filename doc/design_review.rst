@@ -8,7 +8,9 @@ hazards. Each finding below is a case that failed, with the fix now in the
 design and the test or run that covers it. R1 to R11 are the findings of that
 review, S1 to S4 came from a second reading, and L1 to L6 from working the
 latch arrays of release 1.2 through the same cases, with S5 from the reading
-of the partition's RTL that its own bench was written against.
+of the partition's RTL that its own bench was written against. T1 to T3 come
+from working the latch-array test and the redrawn upright of release 1.3
+through the same cases before their runs.
 
 A finding is high when it gives a wrong result without any sign, a deadlock,
 or a missed target, and medium when it breaks a corner case or a stated
@@ -256,9 +258,11 @@ results are those of the four runs at the commit named in the README.
      - A built-in MATS+ march at each level, after the RTL freeze, with its
        run, done and fail flags in the scan chains (Design specification,
        section Latch-array test).
-     - ``make array-test`` on the RTL, ``make equiv-rtl`` for the function;
-       the test of the routed netlists at the ports
-     - open until the test of the routed netlists passes
+     - ``make array-test`` on the RTL, ``make equiv-rtl`` for the function,
+       ``make array-test-part`` and ``array-test-top`` on the routed
+       netlists at the ports, each with faults forced into every kind of
+       array
+     - closed
    * - L6
      - The 7-beat queue body of 6 entries is read with a 3-bit index. Its
        values 6 and 7 read past the end, the RTL gives x there, and the top's
@@ -282,3 +286,33 @@ results are those of the four runs at the commit named in the README.
        partition and the samples of every slot for those bursts. Against the
        former chapter both runs failed on the count and on the slots.
      - fixed in the specification; both runs pass
+   * - T1
+     - A march that reads an entry and writes it in the same cycle opens the
+       entry at the edge that ends the cycle. A read select stuck on the
+       entry written just before then reads the old word, which still
+       matches, and the fault escapes.
+     - medium
+     - An entry that is read and written takes two cycles, the read and then
+       the write, so every compare follows a completed write.
+     - ``make array-test`` with a stuck read select (``service_slot``,
+       ``sums_slot``); the read-select faults of the routed netlists
+     - closed
+   * - T2
+     - The march's fail flags are read only by the scan chains, which are
+       stitched after placement, so synthesis and the floorplan remove them as
+       unread registers and the test reads nothing.
+     - high
+     - Synthesis and a hook before the floorplan hold the fail flags.
+     - the good runs of ``make array-test-part`` and ``array-test-top``,
+       which fail when a flag is missing
+     - closed
+   * - T3
+     - An upright of about 1,000 um with the three prediction memories lying
+       flat leaves the strip between two of them joined to the rest only by
+       the projection column, 386 nets over 291 tracks.
+     - high
+     - The memories stand on their short sides behind full-height channels
+       (Integration chapter, section Upright).
+     - global routing of t26 (failed) and of the closing layout; the
+       floorplan check's pin-facing rule
+     - closed
