@@ -659,9 +659,12 @@ tree), and a multiplexer at about 10 um2 a write-data bit or entry enable.
 
 A partition grows by about 13 um in height for every 0.01 mm2 of cells
 (Budgets chapter, Area recovery), so the estimate adds about 19 um to its
-height and 0.069 mm2 to the L, about 6.92 mm2 against the 7 mm2 limit. The
-top's cells do not move the outline, because the upright is held at the
-height of its memories.
+height and 0.069 mm2 to the L. Synthesis measured less: 9,936 um2 more in the
+partition (30,393 to 31,136 cells) and 6,570 um2 more in the top's own logic
+(26,265 to 26,948 cells). The partition of the closing run (p24) is
+875.52 x 1,394.82 um, 15.12 um higher than in release 1.2, and the top's
+extra cells fill the redrawn upright, whose height is held by its memories
+and west pins (Integration chapter, section Upright).
 
 Floorplan
 ---------
