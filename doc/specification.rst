@@ -662,7 +662,7 @@ A partition grows by about 13 um in height for every 0.01 mm2 of cells
 height and 0.069 mm2 to the L. Synthesis measured less: 9,936 um2 more in the
 partition (30,393 to 31,136 cells) and 6,570 um2 more in the top's own logic
 (26,265 to 26,948 cells). The partition of the closing run (p24) is
-875.52 x 1,394.82 um, 15.12 um higher than in release 1.2, and the top's
+875.52 x 1,409.94 um, 30.24 um higher than in release 1.2, and the top's
 extra cells fill the redrawn upright, whose height is held by its memories
 and west pins (Integration chapter, section Upright).
 
