@@ -104,6 +104,8 @@ def inside(rect, notch):
 
 def judge(block, rect, kind, what, name):
     """List a shape that lies in the notch, and keep the nearest one below it and beside it."""
+    # on the DEF's grid, so that a cell that abuts the notch is not put 0.0000000002 um inside
+    rect = tuple(round(value, 6) for value in rect)
     if inside(rect, block.notch):
         block.intrusions[(kind, what)].append(name)
         return
