@@ -27,7 +27,7 @@ TOP_RESULTS = $(call orfs_results,trk_top)
         equiv-rtl equiv-rtl-part equiv-rtl-top array-test \
         handoff clean FORCE \
         flat-timing flat-clock flat-cases scan-part scan-top array-test-part array-test-top \
-        hold-area utilization ir-sum ir-report reset-x own-cases signoff
+        hold-area utilization ir-sum ir-report reset-x own-cases signoff mutant-proofs
 all: place-top
 
 # input stamps
@@ -296,6 +296,10 @@ ir-report:
 reset-x:
 	scripts/reset_x.sh
 
+# proofs that a surviving mutant changes nothing that the block's readers take
+mutant-proofs:
+	bash tests/formal/sram_read_issued.sh $(BUILD)/formal/sram_read_issued
+
 # each own check on bad inputs, where it must fail
 own-cases: flat-cases $(BUILD)/trk_part/route.done $(BUILD)/trk_top/route.done
 	LAYOUT_SCRIPT='$(layout_script)' BUILD=$(BUILD) bash tests/cases/hold_area.sh $(CHECKS_DIR)/cases
@@ -304,6 +308,7 @@ own-cases: flat-cases $(BUILD)/trk_part/route.done $(BUILD)/trk_top/route.done
 	$(IR_PYTHON) tests/cases/ir_report.py $(CHECKS_DIR)/cases/ir_report
 	for kind in skip cross hold; do SCAN_SHIFT_WORK=$(BUILD)/scan_shift_cases bash tests/cases/scan_shift_broken.sh $$kind || exit 1; done
 	bash tests/cases/reset_x_bad.sh
+	bash tests/cases/read_issued_bad.sh
 	LAYOUT_SCRIPT='$(layout_script)' BUILD=$(BUILD) bash tests/cases/floorplan_facing.sh $(CHECKS_DIR)/cases/floorplan
 	LAYOUT_SCRIPT='$(layout_script)' KIT_DIR=$(KIT_DIR) SRAM_DIR=$(SRAM_DIR) \
 		bash tests/cases/handoff_bad.sh $(HANDOFF) $(CHECKS_DIR)/cases/handoff
