@@ -299,6 +299,7 @@ reset-x:
 # proofs that a surviving mutant changes nothing that the block's readers take
 mutant-proofs:
 	bash tests/formal/sram_read_issued.sh $(BUILD)/formal/sram_read_issued
+	bash tests/formal/apb_slot.sh $(BUILD)/formal/apb_slot
 
 # each own check on bad inputs, where it must fail
 own-cases: flat-cases $(BUILD)/trk_part/route.done $(BUILD)/trk_top/route.done
@@ -309,6 +310,7 @@ own-cases: flat-cases $(BUILD)/trk_part/route.done $(BUILD)/trk_top/route.done
 	for kind in skip cross hold; do SCAN_SHIFT_WORK=$(BUILD)/scan_shift_cases bash tests/cases/scan_shift_broken.sh $$kind || exit 1; done
 	bash tests/cases/reset_x_bad.sh
 	bash tests/cases/read_issued_bad.sh
+	bash tests/cases/apb_slot_bad.sh
 	LAYOUT_SCRIPT='$(layout_script)' BUILD=$(BUILD) bash tests/cases/floorplan_facing.sh $(CHECKS_DIR)/cases/floorplan
 	LAYOUT_SCRIPT='$(layout_script)' KIT_DIR=$(KIT_DIR) SRAM_DIR=$(SRAM_DIR) \
 		bash tests/cases/handoff_bad.sh $(HANDOFF) $(CHECKS_DIR)/cases/handoff
