@@ -300,6 +300,7 @@ reset-x:
 mutant-proofs:
 	bash tests/formal/sram_read_issued.sh $(BUILD)/formal/sram_read_issued
 	bash tests/formal/apb_slot.sh $(BUILD)/formal/apb_slot
+	bash tests/formal/loop_history.sh $(BUILD)/formal/loop_history
 
 # each own check on bad inputs, where it must fail
 own-cases: flat-cases $(BUILD)/trk_part/route.done $(BUILD)/trk_top/route.done
@@ -311,6 +312,7 @@ own-cases: flat-cases $(BUILD)/trk_part/route.done $(BUILD)/trk_top/route.done
 	bash tests/cases/reset_x_bad.sh
 	bash tests/cases/read_issued_bad.sh
 	bash tests/cases/apb_slot_bad.sh
+	bash tests/cases/loop_history_bad.sh
 	LAYOUT_SCRIPT='$(layout_script)' BUILD=$(BUILD) bash tests/cases/floorplan_facing.sh $(CHECKS_DIR)/cases/floorplan
 	LAYOUT_SCRIPT='$(layout_script)' KIT_DIR=$(KIT_DIR) SRAM_DIR=$(SRAM_DIR) \
 		bash tests/cases/handoff_bad.sh $(HANDOFF) $(CHECKS_DIR)/cases/handoff
