@@ -1,6 +1,6 @@
 #!/bin/bash
-# the floorplan check on the placed top with the third prediction memory turned to face the
-# second one's back: the check must fail on that memory and on nothing else
+# the floorplan check on the placed top with the second prediction memory turned to face the
+# first one's back: the check must fail on that memory and on nothing else
 set -euo pipefail
 work=$1
 mkdir -p "$work"
@@ -9,12 +9,12 @@ odb="$BUILD/trk_top/results/3_place.odb"
 
 cat > "$work/turn.tcl" <<TCL
 read_db $odb
-set inst [[ord::get_db_block] findInst u_pred_buf.u_sram2.u_macro]
+set inst [[ord::get_db_block] findInst u_pred_buf.u_sram1.u_macro]
 \$inst setPlacementStatus PLACED
 set box [\$inst getBBox]
 set x [\$box xMin]
 set y [\$box yMin]
-\$inst setOrient MX
+\$inst setOrient R270
 \$inst setLocation \$x \$y
 \$inst setPlacementStatus FIRM
 write_db $work/turned.odb
@@ -27,7 +27,7 @@ CHECK_LEVEL=trk_top CHECK_ODB="$work/turned.odb" CHECK_CONFIG=flow/trk_top/confi
 status=$?
 set -e
 failures=$(grep '^FAIL' "$work/check.log" || true)
-if [ "$status" -ne 0 ] && [ "$(wc -l <<< "$failures")" -eq 1 ] && grep -q 'u_sram2.u_macro at MX, pins facing north' <<< "$failures"; then
+if [ "$status" -ne 0 ] && [ "$(wc -l <<< "$failures")" -eq 1 ] && grep -q 'u_sram1.u_macro at R270, pins facing west' <<< "$failures"; then
     echo "floorplan_facing: PASS the check fails on the turned memory alone"
     exit 0
 fi
