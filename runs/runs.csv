@@ -51,3 +51,8 @@ t24.2,trk_top,routing (on the latch-array partition; commit 4877146),0.277,0.000
 t24.3,trk_top,routing (top latch arrays on the partition of 1.1; branch build of a462a68),0.000,0.000,0.122,,0,7.599
 p21.3,trk_part,sign-off FAIL on record only (latch arrays with the top bench; commit 4877146),0.000,0.000,0.103,4630,0,1.208
 p22,trk_part,sign-off PASS (closing run; setup 0.000 at latch inputs by borrowing and +0.26 at flops; commit 2fa3945),0.000,0.000,0.103,4630,0,1.208
+t26,trk_top,global routing failed (upright with flat memories around a strip; 386 nets over 291 tracks; a first draw, not committed),-0.835,-1.862,-0.291,,,6.506
+t27,trk_top,sign-off trial FAIL on record only (upright redrawn on the partition of 1.2; commit af5e43c; not recorded),0.000,0.000,0.140,0,0,6.502
+p23,trk_part,sign-off timing FAIL -1.084 ns (march in the RTL; response path weak gate on a long route; commit aaec835),-1.084,-4.714,0.103,,0,1.221
+p24,trk_part,sign-off PASS and release PASS (closing run; commit 261d6fc),0.000,0.000,0.143,,0,1.234
+t28,trk_top,sign-off PASS and release PASS (closing run; commit 261d6fc),0.000,0.000,0.117,,0,6.610
