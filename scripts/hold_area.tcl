@@ -63,8 +63,11 @@ if {[info exists ::env(HOLD_LOGS)] && $::env(HOLD_LOGS) ne ""} {
                 incr logged $count
                 puts [format "INFO %s: %d hold buffers inserted" [file tail $log] $count]
             }
-            # remove_buffers takes every buffer out, hold buffers of an earlier repair included
-            if {[regexp {RSZ-00(26|59)\] Removed ([0-9]+) buffers} $line -> code removed] && $logged > 0} {
+            # remove_buffers takes every buffer out, hold buffers of an earlier repair included.
+            # The setup repair's own removals (RSZ-0059) take only buffers on the paths that it
+            # mends, so they leave the count as it is, and a hold buffer that they took would show
+            # as a mismatch below.
+            if {[regexp {RSZ-0026\] Removed ([0-9]+) buffers} $line -> removed] && $logged > 0} {
                 puts [format "INFO %s: buffers removed, %d earlier hold buffers no longer counted" [file tail $log] $logged]
                 set logged 0
             }
