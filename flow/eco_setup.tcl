@@ -113,5 +113,22 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$repair_options
 detailed_placement
 route_changed $placed {}
 
+# last passes: setup on the extracted routes
+# the slew repair and the routes of the second pass leave paths a few tens of picoseconds
+# short on the extracted wires, so setup is repaired there once or twice more, each time
+# with hold after it and the changed nets routed again
+set setup_passes 0
+while {[sta::worst_slack_cmd max] < 0 && $setup_passes < 2} {
+    incr setup_passes
+    utl::info FLW 954 "eco: setup pass $setup_passes from [sta::format_time [sta::worst_slack_cmd max] 4] ns"
+    set placed [placed_cells]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco_margin {*}$repair_options -skip_buffer_removal -skip_pin_swap \
+        -skip_gate_cloning
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$repair_options
+    detailed_placement
+    route_changed $placed {}
+}
+
 utl::info FLW 952 "eco: worst setup slack [sta::format_time [sta::worst_slack_cmd max] 4] ns,\
     hold [sta::format_time [sta::worst_slack_cmd min] 4] ns on extracted wires"
