@@ -72,10 +72,20 @@ set_output_delay {*}$outside -max [expr {$scan_share * $period}] [get_ports scan
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # reset
-# rst_n is asserted asynchronously and released through the partition's own synchronizer
-# (bypassed in shift mode), so it gets a bound within one period instead of a clocked budget.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] $period
-set_false_path -hold -from [get_ports rst_n]
+if {$mode eq "shift"} {
+    # test_mode bypasses the synchronizer, so rst_n reaches every register. The tester drives
+    # it in step with scan_clk like every top port, and the top brings its release to this pin
+    # within 15 ns of the clock edge there, which leaves the falling-edge registers 5 ns less
+    # uncertainty for the partition's own reset tree. Removal stays checked.
+    set reset_arrival 15.0
+    set_input_delay {*}$outside -max $reset_arrival [get_ports rst_n]
+    set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+} else {
+    # rst_n is asserted asynchronously and released through the partition's own synchronizer,
+    # so it gets a bound within one period instead of a clocked budget
+    set_max_delay -ignore_clock_latency -from [get_ports rst_n] $period
+    set_false_path -hold -from [get_ports rst_n]
+}
 
 # memories
 if {$mode ne "shift"} {

@@ -137,6 +137,17 @@ if {$mode eq "shift" || $scan_timed} {
         set_output_delay {*}$shift_outside -max [expr {0.25 * $shift_period}] $ports
         set_output_delay {*}$shift_outside -min 0.0 $ports
     }
+
+    # the spine's share of the shift-mode reset
+    # the partitions' falling-edge registers take rst_n half a period after the edge, and each
+    # partition's own constraints assume its release at the pin 15 ns after the clock edge
+    # reaches the partition, so the top must bring it there by then. Only the partitions' views
+    # have the pin as an endpoint; with the partitions read in full the path runs to their
+    # registers.
+    set reset_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "is_hierarchical == false" u_part*] -filter "name == rst_n"]
+    if {[llength $reset_pins]} {
+        set_max_delay -from [get_ports rst_n] -rise_to $reset_pins 15.0
+    }
 }
 
 if {$mode ne "shift"} {
