@@ -170,6 +170,18 @@ set pin_y [expr {$notch_y - 2.0}]
 place_pin -pin_name clk -layer Metal4 -location [list $middle $pin_y]
 place_row {{smp_valid} smp_data*} [expr {$middle + $group_gap}] $pin_y $pin_pitch 0 Metal4
 
+# the notch pins are reached on Metal4 from below. A via dropped onto a pin from Metal5 puts
+# its landing above the pin's top, where the abstract's obstruction then closes the pin from
+# the notch, so Metal3 and Metal5 are closed over the pins up to the notch's edge.
+set notch_pins [get_ports {clk smp_valid smp_data*}]
+set pin_xs [lmap port $notch_pins { set box [[$block findBTerm [get_full_name $port]] getBBox]; expr {([$box xMin] + [$box xMax]) / 2} }]
+set pin_left [expr {[tcl::mathfunc::min {*}$pin_xs] - [um $pin_pitch]}]
+set pin_right [expr {[tcl::mathfunc::max {*}$pin_xs] + [um $pin_pitch]}]
+foreach name {Metal3 Metal5} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] \
+        $pin_left [um [expr {$pin_y - 1.0}]] $pin_right [um $notch_y]
+}
+
 # the rest on the upright's west edge, from the top down: prediction, measurement, APB with
 # pclk, then resets, test controls and scan
 set west_groups {pred_data* {pred_last pred_valid pred_ready} meas_data* {meas_last meas_valid meas_ready}
