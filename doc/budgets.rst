@@ -1312,3 +1312,55 @@ at the edge of its window. The partition keeps 4.35 ns after uncertainty for
 its side of 0.6 ns, so its input and output registers can sit anywhere near
 the north edge. The output direction is the mirror image, with the
 partition's output register, the wire, and the capture register in the spine.
+
+Reset in shift mode
+-------------------
+
+In shift mode ``test_mode`` bypasses every reset synchronizer, so ``rst_n``
+drives the asynchronous reset of every clk register at both levels, and
+``prst_n`` that of every pclk register. The tester drives both as it drives
+every other port in shift mode (Design specification, section Clocks, resets
+and modes): each may change up to 10 ns after a rising edge of ``scan_clk``,
+and is held high while the chains shift. Its release must then reach every
+register before that register's next active edge, with the removal check
+kept. For a falling-edge register (the memory input registers) and for a
+latch array's entry, whose gate closes on the falling edge, that edge comes
+half a period later, at 20 ns. This is the tightest case, and it lies in
+``u_part3``, at the far end of the spine from the ``rst_n`` pin on the
+upright's west edge.
+
+The path is split at the partition pin. The partition's constraints give the
+outside 15 ns after the clock edge at the partition, and the top's
+constraints require the release at every partition's ``rst_n`` pin by 15 ns
+after the edge reaches that partition's ``clk`` pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part of the path, slow corner
+     - Budget
+   * - tester, after the edge at the top's port registers
+     - 10.0 ns
+   * - the top's port registers' mean clock arrival less the partition
+       ``clk`` pin's (1.6 ns in t28), and the wire from the port through the
+       bypass mux along the spine to the pin
+     - 5.0 ns
+   * - **release at the partition pin, after the edge there**
+     - **15.0 ns**
+   * - partition pin to its farthest falling-edge register or latch, with
+       recovery
+     - 4.77 ns
+   * - setup uncertainty
+     - 0.23 ns
+   * - **whole path, against half of 40 ns**
+     - **20.0 ns**
+
+The partition's own constraints measure the 15 ns from the mean clock
+arrival at its port registers, which lies after the edge at its pin, so the
+partition's side is checked with that much to spare. Before this budget the
+partition bounded ``rst_n`` in shift by one period from the pin, unclocked and
+without removal, and the top checked the pin only against the view's arcs of
+the synchronizer's first stage, a full period away. Neither level saw the
+half-period capture, and on the layouts of release 1.3 the flat path missed by
+0.480 ns (run record of release 1.4).

@@ -350,6 +350,13 @@ section Resets.
      - 1
      - scan_clk at 25 MHz at both roots
 
+In shift mode the tester treats ``rst_n`` and ``prst_n`` as it treats the
+other ports. Each may change up to 10 ns after a rising edge of ``scan_clk``,
+and both are held high (released) while the chains shift, because with the
+synchronizers bypassed a low reset clears every register of its domain. A
+reset is applied between loads, and the first shift clock after its release
+follows the rules of the Budgets chapter, section Reset in shift mode.
+
 Both levels have full scan and clock gating. The scan chains are:
 
 .. list-table::
