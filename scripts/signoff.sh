@@ -68,6 +68,7 @@ step array_test_rtl make array-test
 step array_test_part make THREADS=4 array-test-part
 step array_test_top make THREADS=4 array-test-top
 step handoff make THREADS=4 handoff
+step mutant_proofs make mutant-proofs
 
 # the same checks on bad inputs, where each must fail
 step own_cases make THREADS=4 own-cases
