@@ -10,7 +10,8 @@ review, S1 to S4 came from a second reading, and L1 to L6 from working the
 latch arrays of release 1.2 through the same cases, with S5 from the reading
 of the partition's RTL that its own bench was written against. T1 to T3 come
 from working the latch-array test and the redrawn upright of release 1.3
-through the same cases before their runs.
+through the same cases before their runs, and U1 to U4 from reading the
+closing run of release 1.3 against its own checks.
 
 A finding is high when it gives a wrong result without any sign, a deadlock,
 or a missed target, and medium when it breaks a corner case or a stated
@@ -316,3 +317,48 @@ results are those of the four runs at the commit named in the README.
      - global routing of t26 (failed) and of the closing layout; the
        floorplan check's pin-facing rule
      - closed
+   * - U1
+     - In shift mode ``rst_n`` bypasses the synchronizers and its release
+       must reach a partition's falling-edge registers half a period after
+       the edge. The top gave it 10 ns outside, the partition bounded it by
+       a full period from its pin without a clock, and neither level saw the
+       path, which missed by 0.480 ns flat at ``u_part3``.
+     - high
+     - The Budgets chapter, section Reset in shift mode, splits the path at
+       the partition pin. The partition's ``rst_n`` is a clocked input in
+       shift with removal kept, and the top must bring it to every partition
+       pin 15 ns after the edge there.
+     - ``make flat-timing``, both modes and corners, and each level's shift
+       timing in sign-off
+     - closed
+   * - U2
+     - The repair after detailed routing mended setup only in its first
+       pass, so the slew repair and the routes of its second pass left paths
+       short on the flow's extraction (-0.063 ns in the partition, -0.022 ns
+       in the top), which gives about 3.7% more wire capacitance than
+       sign-off's.
+     - medium
+     - Setup is repaired once or twice more on the extracted routes, with
+       hold after it.
+     - the flow's gate at both levels, with no row in ``signoff/pending``
+     - closed
+   * - U3
+     - The router reached ``smp_valid`` with a via from Metal5, whose landing
+       above the pin became an obstruction in the top's abstract and closed
+       the pin from the notch, where the ADC/AGC connects.
+     - high
+     - Metal3 and Metal5 are closed over the notch pins up to the notch's
+       edge, so the pins are reached on Metal4 from below.
+     - ``make handoff`` (read-back of the abstract) and its bad case in
+       ``own-cases``
+     - closed
+   * - U4
+     - The hold-buffer check cleared its count of earlier hold buffers on
+       every message of removed buffers, including the setup repair's own,
+       so it counted 626 hold buffers in the logs against 645 in the
+       partition's database.
+     - medium
+     - Only ``remove_buffers`` clears the count.
+     - ``make hold-area`` at both levels and its bad cases in ``own-cases``
+     - closed
+
