@@ -159,16 +159,24 @@ equiv-top: $(BUILD)/trk_top/place.done
 	$(call prove_level,trk_top,trk_part)
 LAST_STAGE ?= 3_place
 
-# the present RTL against that of release 1.2, with test_mode at 0, through the synthesized netlist
-RELEASE ?= 2fa3945
+# the present RTL against that of release 1.3, with test_mode at 0, through the synthesized netlist.
+# The golden is a copy of the release's RTL in which the correction read's retry register is
+# held at 0, as the proof on the release's own RTL shows it to be (Integration chapter).
+RELEASE ?= 261d6fc
 RELEASE_RTL ?= $(BUILD)/release_rtl/$(RELEASE)
-release_files = $(addprefix $(abspath $(RELEASE_RTL))/,$(shell git show $(RELEASE):$(1) | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))'))
+RELEASE_GOLDEN = $(BUILD)/release_rtl/$(RELEASE)-golden
+release_files = $(addprefix $(abspath $(RELEASE_GOLDEN))/,$(shell git show $(RELEASE):$(1) | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))'))
 $(RELEASE_RTL)/rtl:
 	mkdir -p $(RELEASE_RTL)
 	git archive $(RELEASE) rtl | tar -x -C $(RELEASE_RTL)
-equiv-rtl-part: $(BUILD)/trk_part/synth.done | $(RELEASE_RTL)/rtl
+$(RELEASE_GOLDEN)/rtl: | $(RELEASE_RTL)/rtl
+	bash tests/formal/corr_read_grant.sh $(BUILD)/formal/corr_read_grant_release $(RELEASE_RTL)/rtl
+	rm -rf $(RELEASE_GOLDEN) && mkdir -p $(RELEASE_GOLDEN)
+	cp -r $(RELEASE_RTL)/rtl $(RELEASE_GOLDEN)/
+	python3 tests/formal/corr_read_golden.py $(RELEASE_GOLDEN)/rtl/trk_loop.sv
+equiv-rtl-part: $(BUILD)/trk_part/synth.done | $(RELEASE_GOLDEN)/rtl
 	$(call equivalence_release,trk_part,$(realpath $(BUILD))/trk_part/equivalence_release,$(call release_files,designs/trk_part.json),,$(BUILD)/trk_part/synth/trk_part.v,$(BUILD)/trk_part/synth/hints)
-equiv-rtl-top: $(BUILD)/trk_top/synth.done | $(RELEASE_RTL)/rtl
+equiv-rtl-top: $(BUILD)/trk_top/synth.done | $(RELEASE_GOLDEN)/rtl
 	$(call equivalence_release,trk_top,$(realpath $(BUILD))/trk_top/equivalence_release,$(call release_files,design.json),trk_part,$(BUILD)/trk_top/synth/trk_top.v,$(BUILD)/trk_top/synth/hints)
 equiv-rtl: equiv-rtl-part equiv-rtl-top
 
@@ -297,10 +305,12 @@ reset-x:
 	scripts/reset_x.sh
 
 # proofs that a surviving mutant changes nothing that the block's readers take
-mutant-proofs:
+mutant-proofs: | $(RELEASE_RTL)/rtl
 	bash tests/formal/sram_read_issued.sh $(BUILD)/formal/sram_read_issued
 	bash tests/formal/apb_slot.sh $(BUILD)/formal/apb_slot
 	bash tests/formal/loop_history.sh $(BUILD)/formal/loop_history
+	bash tests/formal/corr_read_grant.sh $(BUILD)/formal/corr_read_grant
+	bash tests/formal/corr_read_grant.sh $(BUILD)/formal/corr_read_grant_release $(RELEASE_RTL)/rtl
 
 # each own check on bad inputs, where it must fail
 own-cases: flat-cases $(BUILD)/trk_part/route.done $(BUILD)/trk_top/route.done
@@ -313,6 +323,7 @@ own-cases: flat-cases $(BUILD)/trk_part/route.done $(BUILD)/trk_top/route.done
 	bash tests/cases/read_issued_bad.sh
 	bash tests/cases/apb_slot_bad.sh
 	bash tests/cases/loop_history_bad.sh
+	bash tests/cases/corr_read_grant_bad.sh
 	LAYOUT_SCRIPT='$(layout_script)' BUILD=$(BUILD) bash tests/cases/floorplan_facing.sh $(CHECKS_DIR)/cases/floorplan
 	LAYOUT_SCRIPT='$(layout_script)' KIT_DIR=$(KIT_DIR) SRAM_DIR=$(SRAM_DIR) \
 		bash tests/cases/handoff_bad.sh $(HANDOFF) $(CHECKS_DIR)/cases/handoff
