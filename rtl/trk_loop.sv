@@ -345,7 +345,6 @@ module trk_loop #(
   logic [9:0]        service_stamp;
   logic              service_queued;
   logic [4:0]        service_step;
-  logic              service_read_wanted;
   logic              service_secondary;
   logic              service_complete;
   logic [6:0]        service_count;
@@ -684,7 +683,6 @@ module trk_loop #(
   logic [3:0]  svc_tag;
   logic [31:0] svc_code_rate;
   logic [5:0]  svc_head;
-  logic [5:0]  svc_tail;
   logic        svc_wins;
   logic [1:0]  svc_lane;
 
@@ -704,7 +702,6 @@ module trk_loop #(
   assign svc_tag       = pick4(slot_tag, service_slot);
   assign svc_code_rate = pick32(slot_code_rate, service_slot);
   assign svc_head      = pick6(queue_head, service_slot);
-  assign svc_tail      = pick6(queue_tail, service_slot);
   assign svc_wins      = pick1(write_wins, service_slot);
   assign svc_lane      = service_slot[3:2];
 
@@ -764,7 +761,6 @@ module trk_loop #(
   logic        correction_wait;
   logic        service_pop;
   logic        service_read_now;
-  logic [3:0]  service_read_slot;
   logic [5:0]  start_queue_count;
   logic        corr_free;
   logic        corr_grant_read;
@@ -775,16 +771,19 @@ module trk_loop #(
   assign entry_epoch    = corr_rdata[59:44];
   assign entry_match    = entry_epoch == svc_epoch;
 
-  assign correction_wait = service_read_wanted || corr_inflight || (corr_request && !corr_write);
+  assign correction_wait = corr_inflight || (corr_request && !corr_write);
   assign service_pop     = service_active && service_step == STEP_CORRECTION && corr_rvalid && entry_match && !service_kill;
 
   assign start_queue_count = pick6(queue_tail, start_slot) - pick6(queue_head, start_slot);
-  assign service_read_slot = service_start ? start_slot : service_slot;
-  assign service_read_now  = service_start ? start_queue_count != 6'd0 :
-                             service_active && service_read_wanted && svc_tail != svc_head;
+  assign service_read_now  = service_start && start_queue_count != 6'd0;
   assign corr_free         = !corr_request || (corr_request && corr_ready);
-  assign corr_grant_read   = service_read_now && corr_free;
+  // The memory is busy only in the cycle after it takes an access, a service starts with no
+  // read in flight, and the partition control passes corrections at least four cycles apart,
+  // so the read of a starting service always finds the memory free and needs no retry.
+  assign corr_grant_read   = service_read_now;
   assign corr_grant_push   = command_state == COMMAND_PUSH && corr_free && !service_read_now && !push_stale;
+
+  correction_read_free : assert property (@(posedge clk) disable iff (!rst_n) service_read_now |-> corr_free);
 
   // counter-rotation table
 
@@ -971,17 +970,14 @@ module trk_loop #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      service_active      <= 1'b0;
-      service_step        <= 5'd0;
-      service_read_wanted <= 1'b0;
+      service_active <= 1'b0;
+      service_step   <= 5'd0;
     end else begin
-      service_read_wanted <= service_read_now && !corr_grant_read;
       if (service_start) begin
         service_active <= 1'b1;
         service_step   <= 5'd0;
       end else if (service_kill || service_request) begin
-        service_active      <= 1'b0;
-        service_read_wanted <= 1'b0;
+        service_active <= 1'b0;
       end else if (service_active) begin
         if (service_step == STEP_CORRECTION) begin
           if (corr_rvalid) begin
@@ -1876,11 +1872,11 @@ module trk_loop #(
 
   logic [4:0] read_head;
 
-  assign read_head = 5'(pick6(queue_head, service_read_slot));
+  assign read_head = 5'(pick6(queue_head, start_slot));
 
   always_ff @(posedge clk) begin
     if (corr_grant_read) begin
-      corr_address <= {service_read_slot, read_head};
+      corr_address <= {start_slot, read_head};
     end else if (corr_grant_push) begin
       corr_address <= {cmd_slot, cmd_tail[4:0]};
     end
