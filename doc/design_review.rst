@@ -10,12 +10,14 @@ review, S1 to S4 came from a second reading, and L1 to L6 from working the
 latch arrays of release 1.2 through the same cases, with S5 from the reading
 of the partition's RTL that its own bench was written against. T1 to T3 come
 from working the latch-array test and the redrawn upright of release 1.3
-through the same cases before their runs.
+through the same cases before their runs. M1 comes from the partition's
+mutant draw of release 1.3.
 
 A finding is high when it gives a wrong result without any sign, a deadlock,
-or a missed target, and medium when it breaks a corner case or a stated
-bound. A finding stays open until the run that covers it has passed. The bench
-results are those of the four runs at the commit named in the README.
+or a missed target, medium when it breaks a corner case or a stated bound,
+and low when it costs logic or test coverage but no result. A finding stays
+open until the run that covers it has passed. The bench results are those of
+the four runs at the commit named in the README.
 
 .. list-table::
    :header-rows: 1
@@ -315,4 +317,20 @@ results are those of the four runs at the commit named in the README.
        (Integration chapter, section Upright).
      - global routing of t26 (failed) and of the closing layout; the
        floorplan check's pin-facing rule
+     - closed
+   * - M1
+     - The loop unit keeps a correction read that finds the queue memory busy
+       in a retry register and asks again. A starting service would find the
+       memory busy only behind a read in flight or two pushes one or two
+       cycles apart, and the partition control passes pushes at least four
+       cycles apart, so the retry never fires and the mutant on its slot
+       compare survives.
+     - low
+     - The retry is removed after the freeze. The read of a starting service
+       is granted in the cycle in which it is asked for, with an assertion
+       that the memory is free (Integration chapter, section Correction read
+       at a service start).
+     - ``make mutant-proofs`` on the present RTL and on that of release 1.3;
+       ``make own-cases`` with a memory busy for four cycles; ``make
+       equiv-rtl`` against release 1.3; the partition and top benches
      - closed

@@ -222,7 +222,9 @@ epoch, so the path from dump to load is:
      - 27
 
 The 13 cycles between 27 and 40 are margin for retiming. The epoch's service
-reads its slot's queue once. A correction is checked against the channel's
+reads its slot's queue once, in the cycle in which it starts, and the queue
+memory is always free then, so the read is granted at once (Integration
+chapter, section Correction read at a service start). A correction is checked against the channel's
 epoch count and the last queued entry as it is written, so the queue holds
 only entries in epoch order that a later epoch can use, and no stale entry
 ever stands ahead of an epoch's own. Epochs that arrive
@@ -626,8 +628,8 @@ Function in test mode
 
 With ``test_mode`` at 0 the run register stays 0, every engine stays in its
 reset state and every test multiplexer passes its functional input. The RTL
-is then equivalent, register for register, to the RTL of release 1.2, and
-``make equiv-rtl`` proves it at both levels. No port and no behaviour seen
+is then equivalent, register for register, to the RTL of release 1.2, as
+``make equiv-rtl`` proved at both levels for release 1.3. No port and no behaviour seen
 at the ports changes in functional mode.
 
 Area
