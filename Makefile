@@ -24,7 +24,7 @@ TOP_RESULTS = $(call orfs_results,trk_top)
 
 .PHONY: ci gate-part gate-top all synth-part place-part cts-part route-part abstract-part equiv-part early-part \
         finish-part finish-top synth-top place-top cts-top route-top equiv-top early-top check pictures ci-flow \
-        equiv-rtl equiv-rtl-part equiv-rtl-top array-test \
+        equiv-rtl equiv-rtl-part equiv-rtl-top array-test march-bench \
         handoff clean FORCE \
         flat-timing flat-clock flat-cases scan-part scan-top array-test-part array-test-top \
         hold-area utilization ir-sum ir-report reset-x own-cases signoff mutant-proofs
@@ -176,6 +176,11 @@ equiv-rtl: equiv-rtl-part equiv-rtl-top
 array-test:
 	bash scripts/array_test.sh
 
+# the test sequence in test mode at the ports of both levels, then function on scan_clk
+march-bench:
+	bash scripts/march_bench.sh part
+	bash scripts/march_bench.sh top
+
 # layout pictures for runs/
 IMAGE_LEFS = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
              $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
@@ -313,6 +318,7 @@ own-cases: flat-cases $(BUILD)/trk_part/route.done $(BUILD)/trk_top/route.done
 	bash tests/cases/read_issued_bad.sh
 	bash tests/cases/apb_slot_bad.sh
 	bash tests/cases/loop_history_bad.sh
+	python3 tests/cases/march_bench_bad.py $(BUILD)/march_bench_bad
 	LAYOUT_SCRIPT='$(layout_script)' BUILD=$(BUILD) bash tests/cases/floorplan_facing.sh $(CHECKS_DIR)/cases/floorplan
 	LAYOUT_SCRIPT='$(layout_script)' KIT_DIR=$(KIT_DIR) SRAM_DIR=$(SRAM_DIR) \
 		bash tests/cases/handoff_bad.sh $(HANDOFF) $(CHECKS_DIR)/cases/handoff

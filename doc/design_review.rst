@@ -10,7 +10,8 @@ review, S1 to S4 came from a second reading, and L1 to L6 from working the
 latch arrays of release 1.2 through the same cases, with S5 from the reading
 of the partition's RTL that its own bench was written against. T1 to T3 come
 from working the latch-array test and the redrawn upright of release 1.3
-through the same cases before their runs.
+through the same cases before their runs. T4 came from the top's mutant draw
+of release 1.3.
 
 A finding is high when it gives a wrong result without any sign, a deadlock,
 or a missed target, and medium when it breaks a corner case or a stated
@@ -315,4 +316,19 @@ results are those of the four runs at the commit named in the README.
        (Integration chapter, section Upright).
      - global routing of t26 (failed) and of the closing layout; the
        floorplan check's pin-facing rule
+     - closed
+   * - T4
+     - The run register's next value inverted: in test mode it rises without
+       a load and the march starts on its own. The top's bench runs only
+       register reads and predictions in test mode, a single read word passes
+       each result queue by its head register, and no measurement record
+       reaches the measurement buffer, so the mutant survived the top's draw.
+     - medium
+     - A testbench at each level applies the test sequence at the ports and
+       then runs every channel on ``scan_clk`` in test mode, with four
+       records meeting on the spine (Design specification, section Function
+       in test mode).
+     - ``trk_part_march_tb`` and ``trk_march_tb`` (``+test=march``) in
+       sign-off's coverage and mutants, and on copies of the RTL with the run
+       register inverted or a stuck array bit (``make own-cases``)
      - closed

@@ -630,6 +630,37 @@ is then equivalent, register for register, to the RTL of release 1.2, and
 ``make equiv-rtl`` proves it at both levels. No port and no behaviour seen
 at the ports changes in functional mode.
 
+In test mode the run register holds the value that the last load left, and
+a reset clears it. With ``test_mode`` at 1, ``scan_en`` at 0 and the run
+register at 0, every engine again stays in its reset state and every test
+multiplexer passes its functional input, so the level works as in
+functional mode, clocked by ``scan_clk``.
+
+The RTL has no scan chains, because they are stitched in the layout flow,
+so a load reaches no register there and the run register stays 0 through
+the whole test sequence. The flags are read only through the chains, so a
+testbench of the RTL cannot read them, and the march's result is judged on
+the routed netlists (Integration chapter). The RTL testbenches
+``trk_part_march_tb`` and ``trk_march_tb`` check the rule above instead, so
+that a run register that rises without a load is seen at the ports:
+
+1. The test sequence, with an all-zero load and unload of 1,100 shift cycles
+   each, longer than the longest chain (1,098 cycles at the top).
+2. A reset in test mode, then every built channel configured at half a
+   chip per sample, with its first epoch 60 + 80 * ``slot`` samples later,
+   and its code rate read back.
+3. 400 samples at one every 4 cycles of ``scan_clk``.
+
+Every channel must then send exactly one measurement record, taken from its
+own state (configuration tag 1, epoch 0, not aided, carrier rate, aiding
+phase and acceleration 0, and the code rate written). The partition's bench
+also expects one epoch report a slot. At the top the four partitions' records
+for one slot meet on the spine, so each result queue holds a record in its
+body, and the records must carry the sequence numbers 0 to 15 with no drop.
+A test multiplexer that opens in these runs takes the arrays' write enables,
+write data and read selects from their units, and the records or the read
+words come out wrong.
+
 Area
 ~~~~
 

@@ -36,6 +36,14 @@ files = ["tb/trk_burst_pkg.sv", "tb/trk_part_burst_tb.sv"]
 plusargs = ["+test=burst"]
 timescale = "1ns/1ps"
 
+# the latch-array test's port sequence in test mode, then commands and samples on scan_clk:
+# without a scan load the run register stays 0, so no engine may disturb the arrays or their readers
+[[extra_bench]]
+top = "trk_part_march_tb"
+files = ["tb/trk_part_march_tb.sv"]
+plusargs = ["+test=march"]
+timescale = "1ns/1ps"
+
 # partition buses are registered at both ends, so each side gets a share of the period
 [[timing.port]]
 name = ["part_id*", "smp_*", "cmd_*", "res_*"]

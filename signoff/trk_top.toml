@@ -83,6 +83,14 @@ files = ["tb/trk_burst_pkg.sv", "tb/trk_burst_tb.sv"]
 plusargs = ["+test=burst"]
 timescale = "1ns/1ps"
 
+# the latch-array test's port sequence in test mode, then measurements on scan_clk: without
+# a scan load the run registers stay 0, so no engine may disturb the arrays or their readers
+[[extra_bench]]
+top = "trk_march_tb"
+files = ["tb/trk_march_tb.sv"]
+plusargs = ["+test=march"]
+timescale = "1ns/1ps"
+
 # APB handshake between pclk and clk
 [[crossing]]
 scheme = "synchroniser"
