@@ -11,8 +11,8 @@ latch arrays of release 1.2 through the same cases, with S5 from the reading
 of the partition's RTL that its own bench was written against. T1 to T3 come
 from working the latch-array test and the redrawn upright of release 1.3
 through the same cases before their runs. U1 to U4 come from reading the
-closing run of release 1.3 against its own checks, and M1 from the
-partition's mutant draw of release 1.3.
+closing run of release 1.3 against its own checks, T4 from the top's mutant
+draw of release 1.3 and M1 from the partition's.
 
 A finding is high when it gives a wrong result without any sign, a deadlock,
 or a missed target, medium when it breaks a corner case or a stated bound,
@@ -319,6 +319,21 @@ the four runs at the commit named in the README.
      - global routing of t26 (failed) and of the closing layout; the
        floorplan check's pin-facing rule
      - closed
+   * - T4
+     - The run register's next value inverted: in test mode it rises without
+       a load and the march starts on its own. The top's bench runs only
+       register reads and predictions in test mode, a single read word passes
+       each result queue by its head register, and no measurement record
+       reaches the measurement buffer, so the mutant survived the top's draw.
+     - medium
+     - A testbench at each level applies the test sequence at the ports and
+       then runs every channel on ``scan_clk`` in test mode, with four
+       records meeting on the spine (Design specification, section Function
+       in test mode).
+     - ``trk_part_march_tb`` and ``trk_march_tb`` (``+test=march``) in
+       sign-off's coverage and mutants, and on copies of the RTL with the run
+       register inverted or a stuck array bit (``make own-cases``)
+     - closed
    * - U1
      - In shift mode ``rst_n`` bypasses the synchronizers and its release
        must reach a partition's falling-edge registers half a period after
@@ -378,4 +393,3 @@ the four runs at the commit named in the README.
      - ``make mutant-proofs`` on the present RTL and on that of release 1.3;
        ``make own-cases`` with a memory busy for four cycles; ``make
        equiv-rtl`` against release 1.3; the partition and top benches
-     - closed
