@@ -115,8 +115,10 @@ route_changed $placed {}
 
 # last passes: setup on the extracted routes
 # the slew repair and the routes of the second pass leave paths a few tens of picoseconds
-# short on the extracted wires, so setup is repaired there once or twice more, each time
-# with hold after it and the changed nets routed again
+# short on the extracted wires, so setup is repaired there once or twice more and the
+# changed nets routed again. Hold is repaired in these passes only where it fails, because
+# every hold repair also pads the endpoints that meet hold narrowly, and a third round of
+# that padding took 380 buffers in the partition.
 set setup_passes 0
 while {[sta::worst_slack_cmd max] < 0 && $setup_passes < 2} {
     incr setup_passes
@@ -125,7 +127,9 @@ while {[sta::worst_slack_cmd max] < 0 && $setup_passes < 2} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $eco_margin {*}$repair_options -skip_buffer_removal -skip_pin_swap \
         -skip_gate_cloning
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$repair_options
+    if {[sta::worst_slack_cmd min] < 0} {
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$repair_options
+    }
     detailed_placement
     route_changed $placed {}
 }
