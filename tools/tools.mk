@@ -26,7 +26,11 @@ endef
 # layout: the stock flow of OpenROAD-flow-scripts, run on laypnr
 # $(call layout_flow,LEVEL) followed by the flow's targets
 # ECO_REPAIR_OPTIONS: laypnr's repair on a routed database changes a few cells at a time
-LAYOUT_TOOL_OPTIONS := OPENROAD_EXE=$(LAYPNR) PNR_TOOL=laypnr ECO_REPAIR_OPTIONS=-few_cells
+# ECO_HOLD_OPTIONS: its hold repair there mends the ends that miss the margin and pads no
+# end that meets it, since each call otherwise pads the narrowly met ends with up to 0.6%
+# of the cell area (RSZ-9495)
+LAYOUT_TOOL_OPTIONS := OPENROAD_EXE=$(LAYPNR) PNR_TOOL=laypnr ECO_REPAIR_OPTIONS=-few_cells \
+	ECO_HOLD_OPTIONS=-hold_missed_only
 define layout_flow
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(abspath $(BUILD))/$(1)/orfs \
