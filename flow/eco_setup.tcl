@@ -90,6 +90,11 @@ set repair_options {}
 if {[info exists ::env(ECO_REPAIR_OPTIONS)]} {
     set repair_options $::env(ECO_REPAIR_OPTIONS)
 }
+# hold is mended where it misses the margin, and ends that meet it get no padding
+set hold_options {}
+if {[info exists ::env(ECO_HOLD_OPTIONS)]} {
+    set hold_options $::env(ECO_HOLD_OPTIONS)
+}
 
 # buffers stay and pins keep their nets, so a net changes only through a cell that was
 # added, resized or moved, or where its route was taken above
@@ -98,7 +103,7 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MA
 repair_timing -setup -setup_margin $eco_margin {*}$repair_options -skip_buffer_removal -skip_pin_swap \
     -skip_gate_cloning
 # buffers on long nets make some paths faster, in shift too
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$repair_options
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$repair_options {*}$hold_options
 detailed_placement
 route_changed $placed $long_nets
 
@@ -109,16 +114,14 @@ route_changed $placed $long_nets
 set placed [placed_cells]
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$repair_options
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$repair_options {*}$hold_options
 detailed_placement
 route_changed $placed {}
 
 # last passes: setup on the extracted routes
 # the slew repair and the routes of the second pass leave paths a few tens of picoseconds
 # short on the extracted wires, so setup is repaired there once or twice more and the
-# changed nets routed again. Hold is repaired in these passes only where it fails, because
-# every hold repair also pads the endpoints that meet hold narrowly, and a third round of
-# that padding took 380 buffers in the partition.
+# changed nets routed again. Hold is repaired in these passes only where it fails.
 set setup_passes 0
 while {[sta::worst_slack_cmd max] < 0 && $setup_passes < 2} {
     incr setup_passes
@@ -128,7 +131,7 @@ while {[sta::worst_slack_cmd max] < 0 && $setup_passes < 2} {
     repair_timing -setup -setup_margin $eco_margin {*}$repair_options -skip_buffer_removal -skip_pin_swap \
         -skip_gate_cloning
     if {[sta::worst_slack_cmd min] < 0} {
-        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$repair_options
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$repair_options {*}$hold_options
     }
     detailed_placement
     route_changed $placed {}
