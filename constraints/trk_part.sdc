@@ -84,7 +84,12 @@ if {$mode eq "shift"} {
     # rst_n is asserted asynchronously and released through the partition's own synchronizer,
     # so it gets a bound within one period instead of a clocked budget
     set_max_delay -ignore_clock_latency -from [get_ports rst_n] $period
-    set_false_path -hold -from [get_ports rst_n]
+    if {$mode eq "flow"} {
+        # the flow keeps the removal check of shift mode, so that its hold repair covers it
+        set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+    } else {
+        set_false_path -hold -from [get_ports rst_n]
+    }
 }
 
 # memories
