@@ -145,8 +145,11 @@ if {$mode eq "shift" || $scan_timed} {
     # have the pin as an endpoint; with the partitions read in full the path runs to their
     # registers.
     set reset_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "is_hierarchical == false" u_part*] -filter "name == rst_n"]
+    # The flow asks 0.5 ns more of its repair, because its timing of the path in both modes
+    # at once read 0.2 ns more slack than the shift mode alone on one trial.
+    set reset_arrival [expr {$mode eq "shift" ? 15.0 : 14.5}]
     if {[llength $reset_pins]} {
-        set_max_delay -from [get_ports rst_n] -rise_to $reset_pins 15.0
+        set_max_delay -from [get_ports rst_n] -rise_to $reset_pins $reset_arrival
     }
 }
 
