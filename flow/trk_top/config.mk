@@ -50,6 +50,8 @@ export SETUP_SLACK_MARGIN = 0.15
 export POST_DETAIL_ROUTE_TCL = $(TRK_ROOT)/flow/eco_setup.tcl
 export ECO_SETUP_MARGIN = 0.1
 export ECO_MAX_WIRE_LENGTH = 800
-export ECO_HOLD_MARGIN = 0.1
+# the hold repair mends only the ends under this margin and pads no other, so the margin
+# is what the layout keeps in hand against sign-off's reading
+export ECO_HOLD_MARGIN = 0.15
 export ECO_SLEW_MARGIN = 15
 export ECO_CAP_MARGIN = 15
