@@ -8,7 +8,7 @@ flow's gate carried two listed setup misses. Release 1.4 closes each at its
 cause, removes the loop unit's correction-read retry after a proof that it
 never fires, and adds test-mode benches that catch the top's surviving mutant
 on the march's run register. The closing run is ``make signoff`` on a clean
-checkout of commit @RELEASE@ (@PRUN@ and @TRUN@).
+checkout of commit 30dce8c (p28 and t32).
 
 Reset in shift mode
 -------------------
@@ -55,19 +55,19 @@ port does, and is held high while the chains shift.
    * - Path, slow corner, shift
      - p24 and t28
      - trial (flow's wires)
-     - @PRUN@ and @TRUN@
+     - p28 and t32
    * - top, ``rst_n`` port to ``u_part3/rst_n``
      - 5.86 ns, -2.692 ns against 15 ns
      - 3.12 ns, +0.144 ns
-     - @TOPRST@
+     - 2.69 ns, +0.637 ns (sign-off's wires)
    * - partition, pin to registers, against 15 ns
      - +0.984 ns
      - +0.948 ns
-     - @PARTRST@
+     - +1.245 ns; removal at the synchronizer +0.610 ns (slow corner)
    * - flat, flip-flops and latch entries
      - -0.480 ns (TNS -18.0 ns)
      - +2.525 ns at ``u_part3/u_loop.u_hist0.macro_read``
-     - @FLATRST@
+     - +2.873 ns at ``u_part0/u_loop.u_hist0.macro_enable``
 
 The partition's flow constraints keep the removal check of shift mode as
 well, so that the flow's hold repair covers the synchronizer's first stage,
@@ -93,15 +93,15 @@ session with each level's two parasitics files:
    * - Path
      - flow's extraction
      - sign-off's extraction
-     - @PRUN@ and @TRUN@, flow's
+     - p28 and t32, flow's
    * - partition, ``corr_address[5]`` (p24)
      - -0.063 ns
      - +0.061 ns
-     - @PARTGATE@
+     - path no longer among the worst; gate passes, 0.000 ns at latch inputs
    * - top, ``mul_b[31]`` (t28)
      - -0.022 ns
      - +0.102 ns
-     - @TOPGATE@
+     - path no longer among the worst; gate passes, 0.000 ns at latch inputs
 
 Both extractions use the kit's one rule file and the same cut resistances.
 The flow's extractor, that of the layout tool, cuts the routes into about
@@ -140,15 +140,15 @@ miss the 0.1 ns margin and pads no other (``ECO_HOLD_OPTIONS`` in
    * - Hold buffers, share of cell area
      - p24 and t28
      - first layout of 1.4 (padded)
-     - @PRUN@ and @TRUN@
+     - p28 and t32
    * - partition
      - 645, 0.751%
      - 1,109, 1.266%
-     - @PARTHOLD@
+     - 823, 1.107%
    * - top
      - 598, 1.077%
      - 521, 0.909%
-     - @TOPHOLD@
+     - 639, 1.206%
 
 The notch pins of the top's abstract
 ------------------------------------
@@ -169,7 +169,7 @@ An abstract without bloat keeps every pin open but holds 1.9 million
 obstruction shapes (86 MB) against 41,000. The top's floorplan instead closes
 Metal3 and Metal5 over the ten notch pins up to the notch's edge, so the
 router reaches each pin on Metal4 from below, as it already did for the
-other nine. The read-back then finds all ten open (@TRUN@), and its bad
+other nine. The read-back then finds all ten open (t32), and its bad
 case with an obstruction over the clk pin's gap still fails it.
 
 The correction-read retry
@@ -205,4 +205,90 @@ on the routed netlists (``make array-test-part``, ``array-test-top``). See
 Closing run
 -----------
 
-@CLOSING@
+``make signoff`` on a clean checkout of commit 30dce8c (SIGNOFF_CORES = 10,
+RELEASE_CORES = 4) rebuilt both levels in 187 s, ran the sign-off command on
+each, each level's release run after its recording run, and the project's own
+checks, in 125 minutes. The layouts are byte for byte those of the last trial, whose flow
+gate passed at both levels; ``.ci/run`` on a clean clone of 0c8f29f (the
+release commit and this record's first version) with an empty HOME passed 8
+of 8 steps in 24 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS trk_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS trk_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   release trk_part: SIGNOFF PASS trk_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   release trk_top: SIGNOFF PASS trk_top: 31 passed; not applicable: frozen, rebuilt, faults
+   flat_clock: FAIL insertion 2.720 ns, skew 0.412 ns, partition insertion 1.649 ns
+   and skew 0.334 ns, port registers 0.116 ns, shift gap 0.988 ns
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - p24, t28 (release 1.3)
+     - p28, t32 (release 1.4)
+   * - setup, slow corner, func
+     - 0.000 ns at latch inputs; +0.048 ns at flip-flops flat, largest
+       latch borrow 2.688 ns
+     - 0.000 ns at latch inputs; +0.127 ns at flip-flops flat, largest
+       latch borrow 2.739 ns
+   * - flat timing, shift, slow corner
+     - -0.480 ns
+     - +2.873 ns at flip-flops
+   * - hold, fast corner (sign-off; flat)
+     - +0.143 ns, +0.117 ns; +0.117 ns
+     - +0.148 ns, +0.141 ns; +0.141 ns
+   * - power (sign-off, workload)
+     - 31.80 mW, 155.5 mW
+     - 32.85 mW, 159.7 mW
+   * - synthesized cells
+     - 32,303, 26,955
+     - 32,738, 26,955
+   * - partition die, top die, L
+     - 875.52 x 1,409.94 um, 3,583.7 x 2,457.0 um, 6.610 mm2
+     - 875.52 x 1,413.72 um, 3,583.7 x 2,460.8 um, 6.624 mm2
+   * - flat clock: insertion, skew, partition share, port registers, shift gap
+     - 2.582, 0.456, 1.382 and 0.156, 0.221, 0.300 ns
+     - 2.720, 0.412, 1.649 and 0.334, 0.116, 0.988 ns
+   * - hold buffers, partition and top
+     - 0.751%, 1.077%
+     - 1.107%, 1.206%
+   * - IR at 1.25x, summed (VDD, VSS)
+     - 0.785%, 0.609%
+     - 0.780%, 0.613%
+   * - mutants, design bench alone (all, control)
+     - 29/30 and 20/20, 27/30 and 19/20
+     - 29/30 and 20/20, 27/30 and 19/20
+   * - mutants at the top, every bench of the level (all; control)
+     - 27/30, survivors 14, 17, 31; 19/20, survivor 98
+     - 28/30, survivors 14, 31; 19/20, survivor 98
+   * - coverage, lines and branches
+     - 97.4% and 94.7%, 97.1% and 94.7%
+     - 97.4% and 94.7%, 97.1% and 94.7%
+   * - scan shift, reset-x, RTL proof, RTL march, gate-level march, IR report,
+       utilization, summed IR, hold area, hand-off read-back, mutant proofs,
+       own cases
+     - hold area, hand-off and flat timing failed
+     - pass
+
+What failed in the run is the flat clock check alone. Both misses are
+against the budget's own shares, not the block's targets. The partition's
+tree came out of clock tree synthesis with 1,320 buffers and 0.134 ns of
+skew on the flow's estimate (1,237 and 0.096 ns in p24), and the count and
+kind of its clock cells did not change after that, so the extra skew comes
+from the tree as built on this placement and not from the repair after
+routing. In shift mode the top's clk tree reaches its registers at 4.29 to
+4.82 ns and the pclk tree at 3.83 to 3.88 ns; the scan clock passes about
+1.7 ns of single-drive buffering between its pin and the clk mux. Neither
+was mended in this release, and ``signoff/pending`` lists the item.
+
+Three figures moved the wrong way within their limits: the hold buffers,
+because the hold repair after routing now mends to a 0.15 ns margin instead
+of padding up to 0.6% of the area at a 0.1 ns margin; the outline, by one
+row of the partition (3.78 um); and the summed VSS drop by 0.004%. The top's
+own shift hold at the APB read-data outputs reads +0.029 ns on the flow's
+wires, an end that the flow's hold repair did not reach; sign-off's worst
+hold at the top is +0.141 ns. The stricter antenna deck was not run on t32.
+

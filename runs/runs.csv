@@ -56,3 +56,11 @@ t27,trk_top,sign-off trial FAIL on record only (upright redrawn on the partition
 p23,trk_part,sign-off timing FAIL -1.084 ns (march in the RTL; response path weak gate on a long route; commit aaec835),-1.084,-4.714,0.103,,0,1.221
 p24,trk_part,sign-off PASS and release PASS (closing run; commit 261d6fc),0.000,0.000,0.143,,0,1.234
 t28,trk_top,sign-off PASS and release PASS (closing run; commit 261d6fc),0.000,0.000,0.117,,0,6.610
+p25,trk_part,route and flow's gate (trial with the shift-mode reset budget and the extra setup passes; commit 706b7ca; hold buffers 0.724%),0.000,0.000,0.134,,0,
+t29,trk_top,route and flow's gate (trial on p25; u_part3 reset path +0.144 ns on the flow's wires; hold buffers 1.522%),0.000,0.000,0.108,,0,
+p26,trk_part,route; sign-off stopped (first layout of the closing attempt on 0fa1828; 900 hold buffers padded after routing for 4 failing ends; 1.266%),0.000,0.000,0.111,,0,
+t30,trk_top,route; sign-off not started (on p26; hold buffers 0.909%),0.000,0.000,0.117,,0,
+p27,trk_part,flow's gate FAIL shift hold -0.008 ns (hold repair without padding and the flow's removal check cut; commit c0fc587),0.000,0.000,-0.008,,0,
+t31,trk_top,flow's gate FAIL shift setup -0.101 ns at u_part0/rst_n (flow's reset bound equal to shift's; commit 7b3b237),-0.101,-0.101,0.108,,0,
+p28,trk_part,sign-off PASS and release PASS (closing run; commit 30dce8c),0.000,0.000,0.148,,0,1.238
+t32,trk_top,sign-off PASS and release PASS (closing run; commit 30dce8c; flat clock check FAIL),0.000,0.000,0.141,,0,6.624
