@@ -393,3 +393,4 @@ the four runs at the commit named in the README.
      - ``make mutant-proofs`` on the present RTL and on that of release 1.3;
        ``make own-cases`` with a memory busy for four cycles; ``make
        equiv-rtl`` against release 1.3; the partition and top benches
+     - closed

@@ -1,5 +1,5 @@
 Release 1.4: the shift-mode reset across the levels, the flow and sign-off in agreement
-=====================================================================================
+=======================================================================================
 
 Release 1.3 (commit 261d6fc, runs p24 and t28) passed the sign-off command at
 both levels and in both release runs, but ``make signoff`` failed flat timing
