@@ -1261,7 +1261,8 @@ module trk_loop #(
   assign push_grant      = push_accept || (command_state == COMMAND_PUSH && push_stale);
 
   // an entry that no later epoch can use is discarded before it reaches the queue: another
-  // configuration, an epoch already dumped or passed, or out of order behind the last entry
+  // configuration (by its tag, or marked stale at the top), an epoch already dumped or passed,
+  // or out of order behind the last entry
   logic [15:0] push_from_next;
   logic [15:0] push_from_last;
   logic        push_dumped;
@@ -1270,7 +1271,7 @@ module trk_loop #(
   assign push_from_next = push_epoch - cmd_epoch;
   assign push_from_last = push_epoch - cmd_last;
   assign push_dumped    = pick1(pending, cmd_slot) || pick1(dumping, cmd_slot);
-  assign push_stale     = command_word[63:60] != pick4(slot_tag, cmd_slot) ||
+  assign push_stale     = command_word[63:60] != pick4(slot_tag, cmd_slot) || command_word[0] ||
                           push_from_next[15] || (push_from_next == 16'd0 && push_dumped) ||
                           (cmd_queue_count != 6'd0 && (push_from_last[15] || push_from_last == 16'd0));
 

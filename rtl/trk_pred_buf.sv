@@ -11,6 +11,7 @@ module trk_pred_buf (
   output logic [8:0]   rec_newest,
   output logic [9:0]   rec_count,
   output logic         rec_rvalid,
+  output logic         rec_stale,
   output logic [191:0] rec_rdata,
   input  logic         bus_req,
   input  logic         bus_write,
@@ -39,11 +40,22 @@ module trk_pred_buf (
   logic         slot_reused;
   logic [8:0]   write_index;
   logic         read_grant;
+  logic [2:0]   read_pending;
+  logic [2:0]   read_accept;
+  logic [8:0]   read_index;
+  logic         read_torn;
+  logic         read_torn_now;
+  logic         read_last;
+  logic [2:0]   read_done;
+  logic [2:0]   read_stale;
+  logic         reuse_held;
+  logic [8:0]   reuse_index;
   logic [15:0]  framing_errors;
   logic [31:0]  record_total;
 
   logic [2:0]   mem_req;
-  logic [2:0]   mem_write;
+  logic [2:0]   port_req;
+  logic [8:0]   port_addr [3];
   logic [8:0]   mem_addr [3];
   logic [63:0]  mem_wdata [3];
   logic [2:0]   mem_ready;
@@ -128,24 +140,24 @@ module trk_pred_buf (
   end
 
   // memory requests
-  // a read holds all three memories for two cycles. Beats that arrive
-  // meanwhile wait in their memory's request register, which is always free
-  // again before the next beat for that memory, so the stream never stalls.
-  assign rec_ready  = (mem_req == 3'b000) && (beat_write == 3'b000);
+  // a record read goes to each memory in the first cycle that the memory is
+  // free and has no write waiting, so a write waits for a read by one cycle
+  // at most and the stream never stalls. The three reads can fall in
+  // different cycles, and the record comes out when the last one is back.
+  // A slot that is being given up for a new record is not read, since the
+  // projection learns of the loss two cycles later.
+  assign rec_ready  = (read_pending == 3'b000) &&
+                      !(slot_reused && (rec_index == write_index)) &&
+                      !(reuse_held && (rec_index == reuse_index));
   assign read_grant = rec_req && rec_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mem_req   <= 3'b000;
-      mem_write <= 3'b000;
+      mem_req <= 3'b000;
     end else begin
       for (int k = 0; k < 3; k++) begin
         if (beat_write[k]) begin
-          mem_req[k]   <= 1'b1;
-          mem_write[k] <= 1'b1;
-        end else if (read_grant) begin
-          mem_req[k]   <= 1'b1;
-          mem_write[k] <= 1'b0;
+          mem_req[k] <= 1'b1;
         end else if (mem_ready[k]) begin
           mem_req[k] <= 1'b0;
         end
@@ -158,18 +170,56 @@ module trk_pred_buf (
       if (beat_write[k]) begin
         mem_addr[k]  <= write_index;
         mem_wdata[k] <= beat_data;
-      end else if (read_grant) begin
-        mem_addr[k] <= rec_index;
       end
+    end
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_port
+    assign read_accept[k] = read_pending[k] && !mem_req[k] && mem_ready[k];
+    assign port_req[k]    = mem_req[k] || read_pending[k];
+    assign port_addr[k]   = mem_req[k] ? mem_addr[k] : read_index;
+  end
+
+  // a new record that takes the slot before every read has been issued
+  // makes the read stale, and the projection drops it
+  assign read_last     = (read_pending != 3'b000) && ((read_pending & ~read_accept) == 3'b000);
+  assign read_torn_now = (read_pending & ~read_accept) != 3'b000 && slot_reused && (write_index == read_index);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 3'b000;
+      read_torn    <= 1'b0;
+      read_done    <= 3'b000;
+      read_stale   <= 3'b000;
+      reuse_held   <= 1'b0;
+    end else begin
+      read_pending <= (read_pending & ~read_accept) | {3{read_grant}};
+      if (read_grant) begin
+        read_torn <= 1'b0;
+      end else if (read_torn_now) begin
+        read_torn <= 1'b1;
+      end
+      read_done  <= {read_done[1:0], read_last};
+      read_stale <= {read_stale[1:0], read_torn || read_torn_now};
+      reuse_held <= slot_reused;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_grant) begin
+      read_index <= rec_index;
+    end
+    if (slot_reused) begin
+      reuse_index <= write_index;
     end
   end
 
   trk_sram_512x64 u_sram0 (
     .clk    (clk),
     .rst_n  (rst_n),
-    .req    (mem_req[0]),
-    .write  (mem_write[0]),
-    .addr   (mem_addr[0]),
+    .req    (port_req[0]),
+    .write  (mem_req[0]),
+    .addr   (port_addr[0]),
     .wdata  (mem_wdata[0]),
     .wmask  ({64{1'b1}}),
     .ready  (mem_ready[0]),
@@ -180,9 +230,9 @@ module trk_pred_buf (
   trk_sram_512x64 u_sram1 (
     .clk    (clk),
     .rst_n  (rst_n),
-    .req    (mem_req[1]),
-    .write  (mem_write[1]),
-    .addr   (mem_addr[1]),
+    .req    (port_req[1]),
+    .write  (mem_req[1]),
+    .addr   (port_addr[1]),
     .wdata  (mem_wdata[1]),
     .wmask  ({64{1'b1}}),
     .ready  (mem_ready[1]),
@@ -193,9 +243,9 @@ module trk_pred_buf (
   trk_sram_512x64 u_sram2 (
     .clk    (clk),
     .rst_n  (rst_n),
-    .req    (mem_req[2]),
-    .write  (mem_write[2]),
-    .addr   (mem_addr[2]),
+    .req    (port_req[2]),
+    .write  (mem_req[2]),
+    .addr   (port_addr[2]),
     .wdata  (mem_wdata[2]),
     .wmask  ({64{1'b1}}),
     .ready  (mem_ready[2]),
@@ -203,7 +253,10 @@ module trk_pred_buf (
     .rvalid (mem_rvalid[2])
   );
 
-  assign rec_rvalid = mem_rvalid[0];
+  // each memory's output register holds its word until that memory's next
+  // read, which is issued only after this record's last read
+  assign rec_rvalid = read_done[2];
+  assign rec_stale  = read_stale[2];
   assign rec_rdata  = {mem_rdata[2], mem_rdata[1], mem_rdata[0]};
 
   // register bus
@@ -234,9 +287,6 @@ module trk_pred_buf (
 
   write_slot_free : assert property (@(posedge clk) disable iff (!rst_n)
     (beat_write != 3'b000) |-> ((mem_req & ~mem_ready & beat_write) == 3'b000));
-
-  read_all_memories : assert property (@(posedge clk) disable iff (!rst_n)
-    mem_rvalid[0] |-> (mem_rvalid == 3'b111));
 
   count_below_ring : assert property (@(posedge clk) disable iff (!rst_n)
     record_done |-> (rec_count != 10'd512));

@@ -8,9 +8,12 @@ module trk_proj (
   input  logic [9:0]   rec_count,
   input  logic         rec_ready,
   input  logic         rec_rvalid,
+  input  logic         rec_stale,
   input  logic [191:0] rec_rdata,
   output logic         rec_req,
   output logic [8:0]   rec_index,
+  input  logic         config_seen,
+  input  logic [5:0]   config_channel,
   output logic         corr_valid,
   output logic [1:0]   corr_part,
   output logic [71:0]  corr_cmd,
@@ -61,6 +64,7 @@ module trk_proj (
 
   // report queue
   logic [43:0]  queue_entry [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_stale;
   logic [3:0]   queue_head;
   logic [3:0]   queue_tail;
   logic [4:0]   queue_used;
@@ -78,6 +82,8 @@ module trk_proj (
   state_t       state;
   logic [5:0]   job_channel;
   logic [3:0]   job_tag;
+  logic         job_stale;
+  logic         push_stale;
   logic [15:0]  target_epoch;
   logic [31:0]  target_time;
   logic         job_skip;
@@ -160,6 +166,27 @@ module trk_proj (
     end
   end
 
+  // configuration writes seen on the command bus
+  // a report queued or in work when its channel is configured again gives a
+  // correction marked stale, which the partition discards as it arrives. The
+  // 4-bit tag alone would let a correction through once sixteen writes have
+  // stepped it back to its own value.
+  assign push_stale = config_seen && (config_channel == epoch_data[55:50]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_stale <= '0;
+    end else begin
+      for (int e = 0; e < QUEUE_DEPTH; e++) begin
+        if (queue_push && (queue_tail == 4'(e))) begin
+          queue_stale[e] <= push_stale;
+        end else if (config_seen && (config_channel == queue_entry[e][43:38])) begin
+          queue_stale[e] <= 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_head <= 4'd0;
@@ -191,7 +218,7 @@ module trk_proj (
   assign record_age    = target_time - rec_rdata[63:32];
   assign record_later  = record_age[31] && (record_age[30:0] != 31'd0);
   assign record_usable = record_age <= MAX_AGE;
-  assign record_check  = (state == SEARCH) && !search_stop && rec_rvalid;
+  assign record_check  = (state == SEARCH) && !search_stop && rec_rvalid && !rec_stale;
 
   assign search_end = (state == SEARCH) && !search_stop && (search_left == 10'd0) && (reads_out == 3'd0) && !rec_req;
   assign job_skip   = search_end || ((state == SEARCH) && search_stop && !search_found);
@@ -263,6 +290,16 @@ module trk_proj (
           end
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_stale <= 1'b0;
+    end else if (queue_pop) begin
+      job_stale <= queue_stale[queue_head] || (config_seen && (config_channel == head_entry[43:38]));
+    end else if (config_seen && (config_channel == job_channel)) begin
+      job_stale <= 1'b1;
     end
   end
 
@@ -511,7 +548,7 @@ module trk_proj (
 
   // job and result registers hold still until the command is taken
   assign corr_part = job_channel[5:4];
-  assign corr_cmd  = {4'd3, job_channel[3:0], job_tag, target_epoch, aiding_phase, aiding_accel, 4'd0};
+  assign corr_cmd  = {4'd3, job_channel[3:0], job_tag, target_epoch, aiding_phase, aiding_accel, 3'd0, job_stale};
 
   // counters and registers
   always_ff @(posedge clk or negedge rst_n) begin

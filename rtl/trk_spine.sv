@@ -32,6 +32,8 @@ module trk_spine #(
   input  logic [1:0]       corr_part,
   input  logic [71:0]      corr_cmd,
   output logic             corr_ready,
+  output logic             config_seen,
+  output logic [5:0]       config_channel,
 
   output logic             epoch_valid,
   output logic [63:0]      epoch_data,
@@ -203,10 +205,20 @@ module trk_spine #(
     end
   end
 
+  // a correction that will follow a configuration write of its channel
+  // onto the command bus is marked stale, so the partition discards it
+  logic held_configured;
+  logic new_configured;
+
+  assign held_configured = config_seen && (config_channel == {corr_held_part, corr_held_cmd[67:64]});
+  assign new_configured  = config_seen && (config_channel == {corr_part, corr_cmd[67:64]});
+
   always_ff @(posedge clk) begin
     if (corr_valid && !corr_held) begin
       corr_held_part <= corr_part;
-      corr_held_cmd  <= corr_cmd;
+      corr_held_cmd  <= {corr_cmd[71:1], corr_cmd[0] || new_configured};
+    end else if (corr_held && held_configured) begin
+      corr_held_cmd[0] <= 1'b1;
     end
   end
 
@@ -220,6 +232,10 @@ module trk_spine #(
   assign apb_grant  = apb_want && !(conflict && !apb_turn);
 
   assign apb_cmd_accept = apb_grant;
+
+  // configuration writes, in the order the partitions take them
+  assign config_seen    = apb_grant && (apb_cmd_data[71:68] == 4'd1) && (apb_cmd_data[63:56] == 8'h00);
+  assign config_channel = {apb_cmd_part, apb_cmd_data[67:64]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

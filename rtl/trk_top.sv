@@ -58,6 +58,8 @@ module trk_top (
   logic [1:0]       corr_part;
   logic [71:0]      corr_cmd;
   logic             corr_ready;
+  logic             config_seen;
+  logic [5:0]       config_channel;
 
   logic             epoch_valid;
   logic [63:0]      epoch_data;
@@ -73,6 +75,7 @@ module trk_top (
   logic [9:0]       rec_count;
   logic             rec_ready;
   logic             rec_rvalid;
+  logic             rec_stale;
   logic [191:0]     rec_rdata;
   logic             rec_req;
   logic [8:0]       rec_index;
@@ -148,6 +151,8 @@ module trk_top (
     .corr_part      (corr_part),
     .corr_cmd       (corr_cmd),
     .corr_ready     (corr_ready),
+    .config_seen    (config_seen),
+    .config_channel (config_channel),
     .epoch_valid    (epoch_valid),
     .epoch_data     (epoch_data),
     .read_valid     (read_valid),
@@ -210,6 +215,7 @@ module trk_top (
     .rec_count  (rec_count),
     .rec_ready  (rec_ready),
     .rec_rvalid (rec_rvalid),
+    .rec_stale  (rec_stale),
     .rec_rdata  (rec_rdata),
     .rec_req    (rec_req),
     .rec_index  (rec_index),
@@ -232,6 +238,7 @@ module trk_top (
     .rec_count   (rec_count),
     .rec_ready   (rec_ready),
     .rec_rvalid  (rec_rvalid),
+    .rec_stale   (rec_stale),
     .rec_rdata   (rec_rdata),
     .rec_req     (rec_req),
     .rec_index   (rec_index),
@@ -239,6 +246,8 @@ module trk_top (
     .corr_part   (corr_part),
     .corr_cmd    (corr_cmd),
     .corr_ready  (corr_ready),
+    .config_seen (config_seen),
+    .config_channel (config_channel),
     .bus_req     (proj_bus_req),
     .bus_write   (bus_write),
     .bus_addr    (bus_addr),

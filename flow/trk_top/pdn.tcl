@@ -51,14 +51,7 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name partitions -macro -cells trk_part -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
-# upright memories (R0, MX), with Metal4 supply pins north to south under Metal5 straps
-define_pdn_grid -name memories_flat -macro -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} \
-    -orient {R0 MX MY R180} -voltage_domains CORE
-add_pdn_stripe -grid memories_flat -layer Metal5 -width 2.0 -spacing 2.0 -pitch 20.0 -offset 4.0
-add_pdn_connect -grid memories_flat -layers {Metal4 Metal5}
-add_pdn_connect -grid memories_flat -layers {Metal5 TopMetal1}
-
-# turned memories (R90, R270), with pins east to west under the TopMetal1 straps
+# upright memories, all turned, with Metal4 pins east to west under the TopMetal1 straps
 define_pdn_grid -name memories_turned -macro -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} \
     -orient {R90 R270 MXR90 MYR90} -voltage_domains CORE
 add_pdn_connect -grid memories_turned -layers {Metal4 TopMetal1}
