@@ -159,9 +159,11 @@ equiv-top: $(BUILD)/trk_top/place.done
 	$(call prove_level,trk_top,trk_part)
 LAST_STAGE ?= 3_place
 
-# the present RTL against that of release 1.3, with test_mode at 0, through the synthesized netlist.
+# the RTL against that of release 1.3, with test_mode at 0, through the synthesized netlist.
 # The golden is a copy of the release's RTL in which the correction read's retry register is
 # held at 0, as the proof on the release's own RTL shows it to be (Integration chapter).
+# It holds at release 1.4 (30dce8c), where it is run; the present RTL reads the prediction
+# memories and discards corrections differently, so make signoff leaves it out.
 RELEASE ?= 261d6fc
 RELEASE_RTL ?= $(BUILD)/release_rtl/$(RELEASE)
 RELEASE_GOLDEN = $(BUILD)/release_rtl/$(RELEASE)-golden

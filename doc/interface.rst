@@ -230,7 +230,7 @@ Op    Name         Payload
 
 Correction word: [63:60] ``config_tag``, [59:44] target ``epoch``, [43:28]
 ``aiding_phase`` (signed, 2^-16 cycle), [27:4] ``aiding_accel`` (signed,
-2^-56 cycle/sample^2), [3:0] reserved.
+2^-56 cycle/sample^2), [3:1] reserved, [0] ``stale``.
 
 ``cmd_ready`` is 0 while the partition is in reset. A ``CORRECT`` command is
 never refused for lack of room: a correction that finds its slot's queue
@@ -240,7 +240,7 @@ A correction that finds room is written to the queue only if it can still be
 applied. It is discarded as it arrives, and not counted, when any of these
 holds:
 
-* its ``config_tag`` differs from the channel's;
+* its ``config_tag`` differs from the channel's, or its ``stale`` bit is 1;
 * its epoch is before the channel's epoch count (``STATUS``), or equal to it
   once that epoch has been dumped;
 * the queue holds entries and its epoch is not later than the last one's.
@@ -443,10 +443,13 @@ against a projection of that channel    entry one at a time, so it may use old a
                                         Software changes an entry only for a channel it is about to
                                         reconfigure.
 Prediction write against a projection   A projection reads the three beats of a record in one access
-read                                    and delays a pending write by at most one cycle. A record
-                                        whose beat 0 has been overwritten by a new record leaves the
-                                        set that projection may read until the new record completes,
-                                        so a projection never sees a record that is half overwritten.
+read                                    and delays a pending write by at most one cycle. Each memory
+                                        is read in its first cycle with no write waiting, so a read
+                                        is answered while a stream runs. A record whose beat 0 has
+                                        been overwritten by a new record leaves the set that
+                                        projection may read until the new record completes, and a
+                                        read that the new beat 0 overtakes is dropped, so a
+                                        projection never sees a record that is half overwritten.
 Epochs of several channels at once      The loop unit takes them in order of arrival, lower lane
                                         first within one cycle. An epoch that finds none pending
                                         loads within 40 cycles. One that finds ``k`` pending loads
@@ -460,7 +463,15 @@ Correction against its epoch            At a channel's epoch with count ``c``, t
                                         epoch's dump is discarded as it arrives.
 Correction against reconfiguration      The flush and the tag change happen together. A correction
                                         computed for the old configuration carries the old tag and is
-                                        discarded as it arrives.
+                                        discarded as it arrives. As a ``CONFIG`` write passes onto the
+                                        command bus, the top sets ``stale`` in every correction for
+                                        that channel that it still holds, from a report in the
+                                        projection's queue to a command waiting for the partition,
+                                        so the discard holds however many ``CONFIG`` writes come
+                                        while a report waits there. A report still on its way from
+                                        the partition is told by its tag alone, which cannot come
+                                        round in that time (Budgets chapter, section Configuration
+                                        tags).
 CONFIG write against the channel's      The channel's epoch count restarts at 0 from the write; an
 epoch                                   epoch dumped before the write is dropped whole (no measurement,
                                         no epoch report).
