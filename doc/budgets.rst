@@ -989,9 +989,9 @@ end, at 3.3 mV, so the right end of the spine is at 9.6 mV.
 **Upright.** The tap on the left edge feeds a TopMetal1 trunk 30 um wide per
 rail up and down the edge, 2.2 mV for 22.5 mA over about 1,100 um, and
 TopMetal2 straps 20 um wide at a pitch of 100 um per rail carry the current
-across the 900 um width for another 0.7 mV. Metal5 straps over the SRAMs
-reach the macros' Metal4 pins. Their width is set by pin access, since the
-macros draw little current. The far corner of the upright is at 2.9 mV.
+across the 900 um width for another 0.7 mV. The SRAMs' Metal4 supply pins
+join the TopMetal1 straps through via stacks, and no Metal5 strap lies over
+them. The far corner of the upright is at 2.9 mV.
 
 .. list-table::
    :header-rows: 1

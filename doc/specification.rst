@@ -772,11 +772,10 @@ less at both levels.
      - Supply layers
    * - ``trk_part``
      - Metal1 to Metal5
-     - Metal1 followpins, Metal5 over the SRAMs, TopMetal1 straps
+     - Metal1 followpins, TopMetal1 straps
    * - ``trk_top``
      - Metal1 to TopMetal1
-     - Metal1 followpins, Metal5 over the SRAMs, TopMetal1 risers and
-       straps, TopMetal2
+     - Metal1 followpins, TopMetal1 risers and straps, TopMetal2
 
 Metal1, Metal3, Metal5 and TopMetal2 are horizontal, and Metal2, Metal4 and
 TopMetal1 are vertical. In the bottom leg the only vertical supply conductors
@@ -793,7 +792,8 @@ and joins every partition's TopMetal1 straps at their south ends.
 
 In the partition, the Metal1 followpins are joined to wide TopMetal1 straps
 that run the full height of the partition. The partition routes no signals on
-TopMetal1. Metal5 straps over the SRAMs reach the macros' Metal4 supply pins.
+TopMetal1. The SRAMs are turned by R90, and their Metal4 supply pins join the
+TopMetal1 straps through via stacks. No Metal5 strap lies over an SRAM.
 The partition's supply is fed at the south ends of its TopMetal1 straps, both
 in the layout and in its own sign-off, where those ends are its power
 sources. The climb from the bus to the lanes in the north is therefore counted
@@ -802,5 +802,7 @@ once, in the partition's share of the drop.
 The top's grid feeds the spine with TopMetal2 straps along it and TopMetal1
 risers in the channels, which come up from the bottom bus. The upright is fed
 from its tap on the left edge through a TopMetal1 trunk and TopMetal2 straps
-across it. The Budgets chapter gives the widths and pitches, and the hand
+across it. The upright's four SRAMs are placed at R90 or R270, and their
+Metal4 supply pins join the TopMetal1 straps through via stacks, as in the
+partition. The Budgets chapter gives the widths and pitches, and the hand
 model of both levels that sets them.
