@@ -83,14 +83,17 @@ t, t+1, t+4, t+5, t+8    2           A, C, E     B, D, E     B, D, E     B, D, E
 t, t+3, t+4, t+7         2           A, C        A, C        A, C        B, D
 =======================  ==========  ==========  ==========  ==========  ==========
 
-Every sample is given a 32-bit sample time ``T`` at the capture register: the
-first sample taken after ``rst_n`` is released has ``T = 0`` and every later
-sample has the previous sample's time plus one. The sample with ``T[15:0] = 0``
-is marked on its way to the partitions (``smp_mark``), and each partition sets
-its own 16-bit sample time from the mark. All epochs, predictions and
-measurements are stamped in this one time base. A partition's time is valid
-from its first mark on, so within 65536 samples (2.0 ms) of ``rst_n``
-release; epoch reports made before that carry ``time_valid = 0``.
+A sample is taken from the first rising edge of ``clk`` after the domain has
+left reset, the third after ``rst_n`` rises (at the top for ``T``, at each
+partition for its slots). Every sample is given a 32-bit sample time ``T`` at
+the capture register: the first sample taken after ``rst_n`` is released has
+``T = 0`` and every later sample has the previous sample's time plus one. The
+sample with ``T[15:0] = 0`` is marked on its way to the partitions
+(``smp_mark``), and each partition sets its own 16-bit sample time from the
+mark. All epochs, predictions and measurements are stamped in this one time
+base. A partition's time is valid from its first mark on, which comes within
+65536 samples (2.0 ms) of the ``rst_n`` release. An epoch's ``time_valid`` is
+1 when the partition had seen a mark at or before the epoch's last sample.
 
 Timestamps are compared across wrap as signed 32-bit differences: ``a`` is
 later than ``b`` when ``(a - b) mod 2^32`` lies in 1 to 2^31 - 1.
@@ -250,14 +253,17 @@ Epochs compare as 16-bit counts: ``a`` is before ``b`` when ``(a - b) mod
 order, each for an epoch still to come. The check is made as the entry is
 written: a correction accepted at ``cmd_*`` 16 cycles or more before its
 epoch's dump is queued, one accepted after the dump is discarded, and in
-between either can happen.
+between either can happen. A correction for a disabled channel is queued by
+the same rules and flushed by the next ``CONFIG``.
 
 Result bus
 ----------
 
 Records are sent beat by beat with ``res_last`` on the last beat, and a
-record's beats are never interleaved with another record's. ``res_data[63:56]``
-of beat 0 is the record type.
+record's beats are never interleaved with another record's. A beat is
+transferred when ``res_valid`` and ``res_ready`` are both 1, and ``res_valid``,
+``res_data`` and ``res_last`` hold until then. ``res_data[63:56]`` of beat 0
+is the record type.
 
 ====  ===========  =====  ===================================================
 Type  Name         Beats  Beat 0 fields
@@ -266,7 +272,10 @@ Type  Name         Beats  Beat 0 fields
                           [29] time valid, [15:0] sample time ``T[15:0]``
 2     ``MEAS``     6      as the measurement record, with [63:56] the type
                           and beat 1 [63:48] zero, [47:32] ``T[15:0]``
-3     ``READ``     1      [55:48] read tag, [32] error, [31:0] data
+3     ``READ``     1      [55:48] read tag, [32] error, [31:0] data. The error
+                          bit is set, with data 0, for an unmapped register or
+                          a slot that is not built, and a ``WRITE`` to such a
+                          register is ignored.
 ====  ===========  =====  ===================================================
 
 The top replaces the type by the sequence number and extends the sample time
