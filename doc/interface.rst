@@ -310,8 +310,8 @@ Offset   Name                     Access  Reset   Function
 0x0004   ``STATUS``               RO      0x1     [0] ``clk`` domain in reset, *pclk*
 0x0008   ``SCRATCH``              RW      0       free for software, *pclk*
 0x000C   ``HIST_SEL``             RW      0       [6:0] history age for ``HISTORY`` reads, *pclk*
-0x0010   ``PROJ_KV``              RW      0       [15:0] velocity gain of the projection
-0x0014   ``PROJ_KA``              RW      0       [15:0] acceleration gain of the projection
+0x0010   ``PROJ_KV``              RW      0       [15:0] velocity gain of the projection, unsigned
+0x0014   ``PROJ_KA``              RW      0       [15:0] acceleration gain of the projection, unsigned
 0x0018   ``PRED_FRAMING_ERRORS``  RO      0       [15:0] saturating count
 0x001C   ``MEAS_DROPS``           RO      0       [15:0] saturating count
 0x0020   ``PRED_COUNT``           RO      0       [31:0] records accepted
@@ -330,7 +330,9 @@ Line-of-sight table
 ~~~~~~~~~~~~~~~~~~~
 
 Offset ``0x1000 + channel * 16 + word * 4`` for channel 0 to 63. The table is
-``clk`` domain state in the 256x32 memory, and is not reset.
+read and written by APB. It is ``clk`` domain state in the 256x32 memory, and
+is not reset, so an entry never written reads whatever the memory holds,
+reserved bits included.
 
 ====  =========================================================
 Word  Content
@@ -425,7 +427,11 @@ channel loads that rate into the lane at the channel's next pass of the lane
 ring (``CARR_RATE_HI`` loads the 48-bit rate with ``CARR_RATE_LO``, and
 ``CARR_ACCEL`` also sets ``A_int``). If the write meets an epoch of that
 channel that has been dumped and not yet loaded, the write wins: that
-epoch's update of all three rates and of ``A_int`` is dropped.
+epoch's update of all three rates and of ``A_int`` is dropped. A rate write
+accepted at the partition's ``cmd_*`` before the cycle in which the epoch's
+last sample arrives at its ``smp_*`` is loaded ahead of the epoch's update,
+one accepted 7 cycles or more after it and before the epoch's load wins, and
+in between either can happen.
 
 APB transfers
 -------------
@@ -446,7 +452,8 @@ Case                                    Outcome
 ======================================  ===========================================================
 Rate write against the same channel's   The write wins. The epoch's load of all three rates and of
 loop update                             ``A_int`` is dropped, the measurement is still sent, and the
-                                        next epoch runs from the written rates.
+                                        next epoch runs from the written rates. ``load_latency`` and
+                                        ``load_offset`` of that measurement are then free.
 APB write of a line-of-sight word       The order is free. A projection reads the four words of an
 against a projection of that channel    entry one at a time, so it may use old and new words together.
                                         Software changes an entry only for a channel it is about to
