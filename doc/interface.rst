@@ -437,7 +437,10 @@ APB transfers
 -------------
 
 ``apb_pready`` is 1 in the access phase of every transfer to a *pclk*
-register. A transfer to ``clk`` domain state is passed to the ``clk`` domain
+register. A transfer met while the synchronizer still holds the pclk domain in
+reset, up to the second rising edge of ``pclk`` after ``prst_n`` rises, waits
+in its access phase until the domain has left reset.
+A transfer to ``clk`` domain state is passed to the ``clk`` domain
 by a request and acknowledge handshake and ends when the acknowledge
 returns. A write ends once the command has been accepted by the spine; a
 read ends when the data is back. The longest read, to a partition register
@@ -494,7 +497,9 @@ synchronizers. Each partition synchronizes the reset from the spine again.
 When ``rst_n`` of a partition rises between two rising edges of ``clk``, the
 partition leaves reset at the second rising edge that follows and
 ``cmd_ready`` is 1 from the third, so a command held valid across the release
-is transferred at the fourth.
+is transferred at the fourth. With ``test_mode`` 1 the partition leaves reset
+as ``rst_n`` rises, and ``cmd_ready`` is 1 from the next rising edge of
+``clk``.
 
 Under ``rst_n`` alone, all ``clk`` domain state is reset: the partitions,
 projection, prediction buffer, measurement output and spine, and the
@@ -505,7 +510,10 @@ pclk domain has seen the reset (through two pclk flops, for assertion as
 well as release), every transfer to ``clk`` domain state ends with
 ``apb_pslverr`` and read data 0, and a transfer that was waiting on the
 ``clk`` domain ends the same way. *pclk* registers are answered as usual.
-``STATUS[0]`` reads 1 until the pclk domain has seen the release.
+At the rated clocks, a ``STATUS`` read that completes at the fourth rising
+edge of ``pclk`` after ``rst_n`` falls, or later, reads 1, and one that
+completes at the sixth after ``rst_n`` rises, or later, reads 0, one edge
+later when the change falls in a synchronizer's setup window.
 
 Under ``prst_n`` alone, tracking goes on and every ``clk`` domain register
 keeps its value. The *pclk* registers take their reset values, and a
