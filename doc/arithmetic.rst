@@ -65,8 +65,9 @@ E5a-Q      14      1 + x + x^6 + x^8 + x^14                  1 + x^4 + x^5 + x^7
                                                              x^8 + x^12 + x^14
 =========  ======  ========================================  ======================
 
-For L5Q, ``CODE_INIT[12:0]`` is used. The chip at index ``k`` is the output
-after ``k`` shifts from the initial states. A configuration starts the
+For L5Q, ``CODE_INIT[12:0]`` is used. ``CODE_INIT`` bit ``k - 1`` sets cell
+``r[k]`` of register 2. The chip at index ``k`` is the output after ``k``
+shifts from the initial states. A configuration starts the
 channel at chip ``n = CODE_START[13:0]`` (values above 10229 are taken as 0)
 with the registers at the states for that index, and with
 ``phi = {CODE_START[31:16], 16'h0}``.
@@ -106,8 +107,9 @@ incremented after step 9).
 8. Loop filter (at completion only):
    ``dF = (K1 * (e - e_prev) + K2 * e) << 8``, 48-bit signed;
    ``A_int += (K3 * e) << 8``, 24-bit wrapping;
-   ``e_prev = e``. The lock flag is set when ``|e| < 2048`` at this and the
-   previous completion, and cleared otherwise.
+   ``e_prev = e``. ``e - e_prev`` is taken at 17 bits, without wrapping. The
+   lock flag is set when ``|e| < 2048`` at this and the previous completion,
+   and cleared otherwise.
 9. Rate load. At the channel's next pass of the lane ring after the loop
    has finished: ``F += dF``, ``A = A_int + da`` (24-bit wrapping), and, at a
    completion, ``R = R0 + ((F32 * 570) >>> 16) + ((KD * (D >>> 8)) >>> 8)``
