@@ -83,14 +83,17 @@ t, t+1, t+4, t+5, t+8    2           A, C, E     B, D, E     B, D, E     B, D, E
 t, t+3, t+4, t+7         2           A, C        A, C        A, C        B, D
 =======================  ==========  ==========  ==========  ==========  ==========
 
-Every sample is given a 32-bit sample time ``T`` at the capture register: the
-first sample taken after ``rst_n`` is released has ``T = 0`` and every later
-sample has the previous sample's time plus one. The sample with ``T[15:0] = 0``
-is marked on its way to the partitions (``smp_mark``), and each partition sets
-its own 16-bit sample time from the mark. All epochs, predictions and
-measurements are stamped in this one time base. A partition's time is valid
-from its first mark on, so within 65536 samples (2.0 ms) of ``rst_n``
-release; epoch reports made before that carry ``time_valid = 0``.
+A sample is taken from the first rising edge of ``clk`` after the domain has
+left reset, the third after ``rst_n`` rises (at the top for ``T``, at each
+partition for its slots). Every sample is given a 32-bit sample time ``T`` at
+the capture register: the first sample taken after ``rst_n`` is released has
+``T = 0`` and every later sample has the previous sample's time plus one. The
+sample with ``T[15:0] = 0`` is marked on its way to the partitions
+(``smp_mark``), and each partition sets its own 16-bit sample time from the
+mark. All epochs, predictions and measurements are stamped in this one time
+base. A partition's time is valid from its first mark on, which comes within
+65536 samples (2.0 ms) of the ``rst_n`` release. An epoch's ``time_valid`` is
+1 when the partition had seen a mark at or before the epoch's last sample.
 
 Timestamps are compared across wrap as signed 32-bit differences: ``a`` is
 later than ``b`` when ``(a - b) mod 2^32`` lies in 1 to 2^31 - 1.
@@ -250,14 +253,17 @@ Epochs compare as 16-bit counts: ``a`` is before ``b`` when ``(a - b) mod
 order, each for an epoch still to come. The check is made as the entry is
 written: a correction accepted at ``cmd_*`` 16 cycles or more before its
 epoch's dump is queued, one accepted after the dump is discarded, and in
-between either can happen.
+between either can happen. A correction for a disabled channel is queued by
+the same rules and flushed by the next ``CONFIG``.
 
 Result bus
 ----------
 
 Records are sent beat by beat with ``res_last`` on the last beat, and a
-record's beats are never interleaved with another record's. ``res_data[63:56]``
-of beat 0 is the record type.
+record's beats are never interleaved with another record's. A beat is
+transferred when ``res_valid`` and ``res_ready`` are both 1, and ``res_valid``,
+``res_data`` and ``res_last`` hold until then. ``res_data[63:56]`` of beat 0
+is the record type.
 
 ====  ===========  =====  ===================================================
 Type  Name         Beats  Beat 0 fields
@@ -266,7 +272,10 @@ Type  Name         Beats  Beat 0 fields
                           [29] time valid, [15:0] sample time ``T[15:0]``
 2     ``MEAS``     6      as the measurement record, with [63:56] the type
                           and beat 1 [63:48] zero, [47:32] ``T[15:0]``
-3     ``READ``     1      [55:48] read tag, [32] error, [31:0] data
+3     ``READ``     1      [55:48] read tag, [32] error, [31:0] data. The error
+                          bit is set, with data 0, for an unmapped register or
+                          a slot that is not built, and a ``WRITE`` to such a
+                          register is ignored.
 ====  ===========  =====  ===================================================
 
 The top replaces the type by the sequence number and extends the sample time
@@ -301,8 +310,8 @@ Offset   Name                     Access  Reset   Function
 0x0004   ``STATUS``               RO      0x1     [0] ``clk`` domain in reset, *pclk*
 0x0008   ``SCRATCH``              RW      0       free for software, *pclk*
 0x000C   ``HIST_SEL``             RW      0       [6:0] history age for ``HISTORY`` reads, *pclk*
-0x0010   ``PROJ_KV``              RW      0       [15:0] velocity gain of the projection
-0x0014   ``PROJ_KA``              RW      0       [15:0] acceleration gain of the projection
+0x0010   ``PROJ_KV``              RW      0       [15:0] velocity gain of the projection, unsigned
+0x0014   ``PROJ_KA``              RW      0       [15:0] acceleration gain of the projection, unsigned
 0x0018   ``PRED_FRAMING_ERRORS``  RO      0       [15:0] saturating count
 0x001C   ``MEAS_DROPS``           RO      0       [15:0] saturating count
 0x0020   ``PRED_COUNT``           RO      0       [31:0] records accepted
@@ -321,7 +330,9 @@ Line-of-sight table
 ~~~~~~~~~~~~~~~~~~~
 
 Offset ``0x1000 + channel * 16 + word * 4`` for channel 0 to 63. The table is
-``clk`` domain state in the 256x32 memory, and is not reset.
+read and written by APB. It is ``clk`` domain state in the 256x32 memory, and
+is not reset, so an entry never written reads whatever the memory holds,
+reserved bits included.
 
 ====  =========================================================
 Word  Content
@@ -416,13 +427,20 @@ channel loads that rate into the lane at the channel's next pass of the lane
 ring (``CARR_RATE_HI`` loads the 48-bit rate with ``CARR_RATE_LO``, and
 ``CARR_ACCEL`` also sets ``A_int``). If the write meets an epoch of that
 channel that has been dumped and not yet loaded, the write wins: that
-epoch's update of all three rates and of ``A_int`` is dropped.
+epoch's update of all three rates and of ``A_int`` is dropped. A rate write
+accepted at the partition's ``cmd_*`` before the cycle in which the epoch's
+last sample arrives at its ``smp_*`` is loaded ahead of the epoch's update,
+one accepted 7 cycles or more after it and before the epoch's load wins, and
+in between either can happen.
 
 APB transfers
 -------------
 
 ``apb_pready`` is 1 in the access phase of every transfer to a *pclk*
-register. A transfer to ``clk`` domain state is passed to the ``clk`` domain
+register. A transfer met while the synchronizer still holds the pclk domain in
+reset, up to the second rising edge of ``pclk`` after ``prst_n`` rises, waits
+in its access phase until the domain has left reset.
+A transfer to ``clk`` domain state is passed to the ``clk`` domain
 by a request and acknowledge handshake and ends when the acknowledge
 returns. A write ends once the command has been accepted by the spine; a
 read ends when the data is back. The longest read, to a partition register
@@ -437,7 +455,8 @@ Case                                    Outcome
 ======================================  ===========================================================
 Rate write against the same channel's   The write wins. The epoch's load of all three rates and of
 loop update                             ``A_int`` is dropped, the measurement is still sent, and the
-                                        next epoch runs from the written rates.
+                                        next epoch runs from the written rates. ``load_latency`` and
+                                        ``load_offset`` of that measurement are then free.
 APB write of a line-of-sight word       The order is free. A projection reads the four words of an
 against a projection of that channel    entry one at a time, so it may use old and new words together.
                                         Software changes an entry only for a channel it is about to
@@ -489,7 +508,9 @@ synchronizers. Each partition synchronizes the reset from the spine again.
 When ``rst_n`` of a partition rises between two rising edges of ``clk``, the
 partition leaves reset at the second rising edge that follows and
 ``cmd_ready`` is 1 from the third, so a command held valid across the release
-is transferred at the fourth.
+is transferred at the fourth. With ``test_mode`` 1 the partition leaves reset
+as ``rst_n`` rises, and ``cmd_ready`` is 1 from the next rising edge of
+``clk``.
 
 Under ``rst_n`` alone, all ``clk`` domain state is reset: the partitions,
 projection, prediction buffer, measurement output and spine, and the
@@ -500,7 +521,10 @@ pclk domain has seen the reset (through two pclk flops, for assertion as
 well as release), every transfer to ``clk`` domain state ends with
 ``apb_pslverr`` and read data 0, and a transfer that was waiting on the
 ``clk`` domain ends the same way. *pclk* registers are answered as usual.
-``STATUS[0]`` reads 1 until the pclk domain has seen the release.
+At the rated clocks, a ``STATUS`` read that completes at the fourth rising
+edge of ``pclk`` after ``rst_n`` falls, or later, reads 1, and one that
+completes at the sixth after ``rst_n`` rises, or later, reads 0, one edge
+later when the change falls in a synchronizer's setup window.
 
 Under ``prst_n`` alone, tracking goes on and every ``clk`` domain register
 keeps its value. The *pclk* registers take their reset values, and a
