@@ -273,9 +273,11 @@ Type  Name         Beats  Beat 0 fields
 2     ``MEAS``     6      as the measurement record, with [63:56] the type
                           and beat 1 [63:48] zero, [47:32] ``T[15:0]``
 3     ``READ``     1      [55:48] read tag, [32] error, [31:0] data. The error
-                          bit is set, with data 0, for an unmapped register or
-                          a slot that is not built, and a ``WRITE`` to such a
-                          register is ignored.
+                          bit is set for an unmapped register or a slot that
+                          is not built, with data 0, except that
+                          ``CARR_RATE_LO``, ``CARR_RATE_HI``, ``CARR_ACCEL``
+                          and ``CODE_START`` return the partition's staged
+                          value. A ``WRITE`` to such a register is ignored.
 ====  ===========  =====  ===================================================
 
 The top replaces the type by the sequence number and extends the sample time
