@@ -151,3 +151,13 @@ whose ``t0`` is not later than ``g``, and ``dt = g - t0`` (0 to 65472):
    ``aiding_accel = sat_24((a_los * PROJ_KA) >>> 8)``.
 4. The correction carries the report's config tag and epoch ``c + 2``, and
    is sent to the channel's partition as a ``CORRECT`` command.
+
+The projection takes reports one at a time in order of arrival and reads the
+ring from the newest record back, one record every two cycles, so a report
+whose target has ``r`` later records held is answered within ``2 * r + 32``
+cycles of being taken. While a continuous stream is written, each memory
+also takes a write every three cycles and a read then comes at most every
+six cycles, so the bound is ``6 * r + 32``. The stream overwrites the oldest
+record of a full ring every three cycles, so a target more than about 170
+records back can be overwritten before the search reaches it, and the report
+is then skipped as one with no usable prediction.

@@ -658,6 +658,30 @@ top's own cells at synthesis from 808,856 um2 (8,508 flops) to 537,035 um2
 below 7.599 mm2, because the upright is already held at the least height
 that holds its memories (run record of 2026-12-23).
 
+Configuration tags
+------------------
+
+A correction is checked against its channel's configuration twice. The
+top sets its ``stale`` bit when a ``CONFIG`` write of the channel passes onto
+the command bus while the report is in the projection or the correction
+waits in the spine, and the loop unit compares its 4-bit ``config_tag`` with
+the slot's as it arrives. The first holds however long the report waits in
+the projection's queue. The tag alone covers the time before that, between
+the report's service in the loop unit and its arrival at the projection,
+and it would fail only if sixteen ``CONFIG`` writes of the channel fell in
+that time.
+
+A report waits behind at most the beats ahead of it on the result path. In
+the worst burst (section Result queue depths) each partition holds 11 beats
+at most, 44 in all, which the merge takes at one beat per cycle. With the
+five registers of the path, the report reaches the projection within 50
+cycles of its service. A ``CONFIG`` write is one APB write through the
+four-phase handshake, whose request and acknowledge each pass a two-flop
+synchronizer as they rise and as they fall. With the next transfer's setup
+phase, two writes reach the spine at least 5 periods of ``pclk`` and 4 of
+``clk`` apart, 17 cycles. At most three writes fit in 50 cycles, against the
+sixteen that would bring a tag back.
+
 Power and static IR drop
 ------------------------
 
