@@ -29,7 +29,10 @@ endef
 # ECO_HOLD_OPTIONS: its hold repair there mends the ends that miss the margin and pads no
 # end that meets it, since each call otherwise pads the narrowly met ends with up to 0.6%
 # of the cell area (RSZ-9495)
-LAYOUT_TOOL_OPTIONS := OPENROAD_EXE=$(LAYPNR) PNR_TOOL=laypnr ECO_REPAIR_OPTIONS=-few_cells \
+# OR_ARGS: every layout step runs at laypnr's high effort, whose setup repair also writes
+# logic anew. At normal effort the partition's loop unit and the top's projection missed
+# by 0.141 and 0.062 ns after routing, the repair stopping with room left (RSZ-9933).
+LAYOUT_TOOL_OPTIONS := OPENROAD_EXE=$(LAYPNR) PNR_TOOL=laypnr OR_ARGS='-effort high' ECO_REPAIR_OPTIONS=-few_cells \
 	ECO_HOLD_OPTIONS=-hold_missed_only
 define layout_flow
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
