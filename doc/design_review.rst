@@ -12,7 +12,8 @@ of the partition's RTL that its own bench was written against. T1 to T3 come
 from working the latch-array test and the redrawn upright of release 1.3
 through the same cases before their runs. U1 to U4 come from reading the
 closing run of release 1.3 against its own checks, T4 from the top's mutant
-draw of release 1.3 and M1 from the partition's.
+draw of release 1.3 and M1 from the partition's. P1 and P2 were found at the
+ports of release 1.4 with legal input.
 
 A finding is high when it gives a wrong result without any sign, a deadlock,
 or a missed target, medium when it breaks a corner case or a stated bound,
@@ -393,4 +394,32 @@ the four runs at the commit named in the README.
      - ``make mutant-proofs`` on the present RTL and on that of release 1.3;
        ``make own-cases`` with a memory busy for four cycles; ``make
        equiv-rtl`` against release 1.3; the partition and top benches
+     - closed
+   * - P1
+     - A continuous prediction stream writes one of the three prediction
+       memories in every cycle, and the record read waited for all three to
+       be idle at once, so it was never granted. The projection took every
+       overwritten record off those left to search and skipped the report
+       once the stream had replaced them all.
+     - high
+     - Each memory takes the record read in its first cycle without a write
+       waiting, which delays a write by one cycle at most. A read whose slot
+       a new record takes before all three reads are issued comes back stale
+       and is dropped (Interface chapter, section Requests that meet).
+     - ``trk_pred_stream_tb`` (``+test=stream``, ``stream_random`` and
+       ``stream_deep``) in sign-off's coverage and mutants, and ``make
+       corr-bench``
+     - closed
+   * - P2
+     - The correction's 4-bit ``config_tag`` steps at every ``CONFIG`` and
+       wraps after 16, while a report can wait in the projection's queue for
+       any number of them. After sixteen writes a correction for the first
+       configuration was queued for the seventeenth.
+     - high
+     - A ``CONFIG`` write marks stale every correction for its channel that
+       the top holds, and the loop unit discards a stale correction as it
+       discards one with another tag (Budgets chapter, section Configuration
+       tags).
+     - ``trk_config_tag_tb`` (``+test=config_tag``) in sign-off's coverage
+       and mutants, and ``make corr-bench``
      - closed
