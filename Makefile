@@ -24,7 +24,7 @@ TOP_RESULTS = $(call orfs_results,trk_top)
 
 .PHONY: ci gate-part gate-top all synth-part place-part cts-part route-part abstract-part equiv-part early-part \
         finish-part finish-top synth-top place-top cts-top route-top equiv-top early-top check pictures ci-flow \
-        equiv-rtl equiv-rtl-part equiv-rtl-top array-test march-bench \
+        equiv-rtl equiv-rtl-part equiv-rtl-top array-test march-bench corr-bench \
         handoff clean FORCE \
         flat-timing flat-clock flat-cases scan-part scan-top array-test-part array-test-top \
         hold-area utilization ir-sum ir-report reset-x own-cases signoff mutant-proofs
@@ -188,6 +188,11 @@ array-test:
 march-bench:
 	bash scripts/march_bench.sh part
 	bash scripts/march_bench.sh top
+
+# prediction stream against the projection, and corrections against reconfiguration, on the
+# RTL in RTL_DIR (make corr-bench RTL_DIR=../other/rtl)
+corr-bench:
+	bash scripts/corr_bench.sh $(RTL_DIR)
 
 # layout pictures for runs/
 IMAGE_LEFS = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
