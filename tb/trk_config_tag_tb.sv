@@ -395,7 +395,6 @@ module trk_config_tag_tb;
         epoch_records[index][records[n].epoch] = records[n];
       end
     end
-    target = EPOCH_SAMPLES + TARGET_LEAD;
     count = 0;
     for (int i = 0; i < CHANNELS; i++) begin
       channel = channel_of(i);
