@@ -91,6 +91,22 @@ files = ["tb/trk_march_tb.sv"]
 plusargs = ["+test=march"]
 timescale = "1ns/1ps"
 
+# a gapless prediction stream across an epoch report, and one at random 50 to 95% duty: the
+# report must be answered while the stream runs and epoch 2 aided from a record it held
+[[extra_bench]]
+top = "trk_pred_stream_tb"
+files = ["tb/trk_aid_pkg.sv", "tb/trk_pred_stream_tb.sv"]
+plusargs = ["+test=stream", "+test=stream_random"]
+timescale = "1ns/1ps"
+
+# corrections computed for a configuration sixteen CONFIG writes back, whose tag has wrapped
+# to the channel's present one, must not be queued
+[[extra_bench]]
+top = "trk_config_tag_tb"
+files = ["tb/trk_aid_pkg.sv", "tb/trk_config_tag_tb.sv"]
+plusargs = ["+test=config_tag"]
+timescale = "1ns/1ps"
+
 # APB handshake between pclk and clk
 [[crossing]]
 scheme = "synchroniser"
