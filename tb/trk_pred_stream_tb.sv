@@ -99,7 +99,7 @@ module trk_pred_stream_tb;
     end
   endtask
 
-  // sample bus: zero samples every four cycles once started, counted from T = 0
+  // zero samples every four cycles once started, the first at T = 0
   bit     samples_on = 1'b0;
   longint sample_next = 0;
   longint samples_sent = 0;
