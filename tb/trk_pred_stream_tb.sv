@@ -4,6 +4,7 @@ module trk_pred_stream_tb;
   import trk_aid_pkg::*;
 
   localparam int          CHANNEL       = 33;
+  localparam int          DEEP_CHANNEL  = 18;
   localparam int          RECORDS       = 1000;
   localparam int          EPOCH_SAMPLES = 300;
   localparam int          LEAD_CYCLES   = 300;
@@ -115,6 +116,8 @@ module trk_pred_stream_tb;
 
   // measurement records, taken at the falling edge before each transfer
   record_t     records [$];
+  longint      record_starts [$];
+  longint      start_cycle;
   logic [63:0] beats [6];
   int          beat_index = 0;
 
@@ -123,10 +126,12 @@ module trk_pred_stream_tb;
       beat_index = 0;
     end else if (meas_valid) begin
       beats[beat_index] = meas_data;
+      if (beat_index == 0) start_cycle = cycle + 1;
       if (meas_last !== (beat_index == 5)) fail($sformatf("meas_last is %b on beat %0d", meas_last, beat_index));
       if (meas_last) begin
         records.push_back('{int'(beats[0][55:50]), int'(beats[0][49:46]), int'(beats[0][45:30]), beats[0][29], beats[0][28],
                             longint'(beats[1][63:32]), int'(beats[2][15:0]), cycle + 1});
+        record_starts.push_back(start_cycle);
       end
       beat_index = meas_last ? 0 : beat_index + 1;
     end
@@ -140,6 +145,8 @@ module trk_pred_stream_tb;
   end
 
   // APB master
+  longint apb_started;
+
   task automatic apb_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata);
     int waits;
@@ -150,6 +157,7 @@ module trk_pred_stream_tb;
     apb_pwrite  = write;
     apb_paddr   = addr;
     apb_pwdata  = wdata;
+    apb_started = cycle;
     @(posedge pclk);
     #1.0;
     apb_penable = 1'b1;
@@ -176,9 +184,11 @@ module trk_pred_stream_tb;
   endtask
 
   // prediction records and the cycle at which each was accepted whole
-  prediction_t predictions [RECORDS];
-  longint      accepted [RECORDS];
+  prediction_t predictions [2 * RECORDS];
+  longint      accepted [2 * RECORDS];
   int          accepted_count = 0;
+  int          stream_first = 0;
+  int          stream_length = RECORDS;
   bit          stream_done = 1'b0;
 
   task automatic send_stream(input longint first_cycle, input bit random_valid);
@@ -187,11 +197,12 @@ module trk_pred_stream_tb;
     int  duty;
     bit  transfer;
 
-    index = 0;
+    index = stream_first;
     beat  = 0;
     duty  = 100;
+    stream_done = 1'b0;
     while (cycle + 1 < first_cycle) @(negedge clk);
-    while (index < RECORDS) begin
+    while (index < stream_first + stream_length) begin
       if (random_valid && cycle % 64 == 0) duty = $urandom_range(95, 50);
       pred_valid = random_valid ? $urandom_range(99, 0) < duty : 1'b1;
       pred_data  = pred_beat(predictions[index], beat);
@@ -359,6 +370,205 @@ module trk_pred_stream_tb;
     end
   endtask
 
+  // deep searches while a gapless stream runs
+  localparam int DEEP_SAMPLES    = 2100;
+  localparam int COUNT_ALLOWANCE = 8;
+
+  typedef struct {
+    int     channel;
+    int     first;
+    int     length;
+    int     held_at_dump;
+    int     later_held;
+    int     later_min;
+    int     later_max;
+    bit     full;
+    int     target_index;
+    longint target;
+    longint last_sample;
+  } deep_case_t;
+
+  longint sent_reads_started [$];
+  longint sent_reads_ended [$];
+  int     sent_reads_value [$];
+
+  // CORR_SENT until it reaches a count and the channel's epoch 0 measurement has left
+  task automatic poll_sent(input int channel, input int count);
+    logic [31:0] sent;
+    bit          measured;
+    int          reads;
+    sent_reads_started.delete();
+    sent_reads_ended.delete();
+    sent_reads_value.delete();
+    measured = 1'b0;
+    reads    = 0;
+    do begin
+      read_register(REG_CORR_SENT, sent);
+      sent_reads_started.push_back(apb_started);
+      sent_reads_ended.push_back(cycle);
+      sent_reads_value.push_back(int'(sent));
+      foreach (records[n]) measured = measured || (records[n].channel == channel && records[n].epoch == 0);
+      reads++;
+    end while (!(measured && sent >= count) && reads < 2000);
+  endtask
+
+  task automatic deep_case(input deep_case_t deep, input int count);
+    logic [31:0] data;
+    longint      left;
+    longint      deadline;
+    longint      old_start;
+    longint      new_start;
+    longint      new_end;
+    int          newest;
+    int          later;
+    int          sent;
+    int          held;
+
+    stream_first  = deep.first;
+    stream_length = deep.length;
+    fork
+      send_stream(deep.last_sample - 3 * deep.held_at_dump, 1'b0);
+      poll_sent(deep.channel, count);
+    join
+
+    // the epoch 0 measurement and the records held as it left
+    left = -1;
+    foreach (records[n]) begin
+      if (records[n].channel == deep.channel && records[n].epoch == 0) left = record_starts[n];
+    end
+    if (left < 0) begin
+      fail($sformatf("no epoch 0 measurement of channel %0d", deep.channel));
+      return;
+    end
+    newest = newest_at(left);
+    later  = newest - deep.target_index;
+    sent   = newest - deep.first + 1;
+    held   = newest + 1 < 512 ? newest + 1 : 512;
+    if (later < deep.later_min || later > deep.later_max) begin
+      fail($sformatf("%0d records later than the target held as the measurement left, expected %0d to %0d",
+                     later, deep.later_min, deep.later_max));
+    end
+    if (deep.full ? sent <= 512 : newest + 1 >= 512) begin
+      fail($sformatf("%0d records sent by the stream and %0d in all as the measurement left, the ring should be %s",
+                     sent, newest + 1, deep.full ? "full" : "partly filled"));
+    end
+    // the report leaves its partition ahead of the measurement, so the bound runs from the
+    // measurement's first beat with only the correction's handoff and the count allowed for
+    deadline = left + 6 * later + 32 + COUNT_ALLOWANCE;
+
+    // a read samples the count only after it begins, so one begun after the bound must see it
+    old_start = -1;
+    new_start = -1;
+    new_end   = -1;
+    foreach (sent_reads_value[n]) begin
+      if (sent_reads_value[n] < count) begin
+        old_start = sent_reads_started[n];
+      end else if (new_start < 0) begin
+        new_start = sent_reads_started[n];
+        new_end   = sent_reads_ended[n];
+      end
+    end
+    if (new_start < 0) begin
+      fail($sformatf("CORR_SENT never read %0d for channel %0d", count, deep.channel));
+    end else if (old_start >= deadline) begin
+      fail($sformatf("CORR_SENT read %0d in a read begun at cycle %0d, %0d cycles past the bound at cycle %0d",
+                     count - 1, old_start, old_start - deadline, deadline));
+    end
+    if (new_end > accepted[deep.first + deep.length - 1]) begin
+      fail($sformatf("channel %0d answered after the stream ended", deep.channel));
+    end
+    $display("[%s] channel %0d: measurement left at cycle %0d with %0d records sent by the stream, %0d held, r = %0d later than target record %0d, bound at cycle %0d",
+             test_name, deep.channel, left, sent, held, later, deep.target_index, deadline);
+    $display("[%s] channel %0d: CORR_SENT %0d in the read of cycles %0d to %0d, %0d in the read begun at cycle %0d",
+             test_name, deep.channel, count, new_start, new_end, count - 1, old_start);
+
+    read_register(REG_CORR_SENT, data);
+    if (data != count) fail($sformatf("CORR_SENT reads %0d, expected %0d", data, count));
+    read_register(REG_CORR_SKIPPED, data);
+    if (data != 0) fail($sformatf("CORR_SKIPPED reads %0d, expected 0", data));
+  endtask
+
+  task automatic test_stream_deep();
+    sight_t      sight;
+    deep_case_t  deep [2];
+    longint      first_sample;
+    int          channel;
+    int          phase;
+    int          matched;
+    bit          found;
+    record_t     epoch_record;
+
+    // both channels see the same line of sight
+    sight.u[0] = 20000;
+    sight.u[1] = -9000;
+    sight.u[2] = 11000;
+    sight.range_rate = -150000;
+    write_register(REG_PROJ_KV, PROJ_KV);
+
+    // the ring partly filled, then full and overwritten
+    deep[0] = '{CHANNEL, 0, 500, 300, 20, 20, 60, 1'b0, 0, 0, 0};
+    deep[1] = '{DEEP_CHANNEL, 500, 1000, 700, 55, 50, 100, 1'b1, 0, 0, 0};
+    for (int c = 0; c < 2; c++) begin
+      channel = deep[c].channel;
+      for (int word = 0; word < 3; word++) write_register(sight_reg(channel, word), 32'(sight.u[word]));
+      write_register(sight_reg(channel, 3), 32'(sight.range_rate));
+      write_register(channel_reg(channel, CH_CODE_RATE), 32'hFFFF_FFFF);
+      write_register(channel_reg(channel, CH_CODE_START),
+                     32'(CODE_LENGTH - (c == 0 ? EPOCH_SAMPLES : DEEP_SAMPLES) + 1));
+      write_register(channel_reg(channel, CH_CONFIG), CONFIG_ENABLE);
+    end
+    repeat (200) @(posedge clk);
+
+    @(negedge clk);
+    sample_next  = cycle + 1;
+    first_sample = sample_next;
+    samples_on   = 1'b1;
+
+    // velocities step with the record, and one record of each stream lies exactly on the target
+    for (int c = 0; c < 2; c++) begin
+      deep[c].last_sample  = first_sample + 4 * ((c == 0 ? EPOCH_SAMPLES : DEEP_SAMPLES) - 1);
+      deep[c].target       = (c == 0 ? EPOCH_SAMPLES : DEEP_SAMPLES) + TARGET_LEAD;
+      deep[c].target_index = deep[c].first + deep[c].held_at_dump - deep[c].later_held;
+      for (int k = deep[c].first; k < deep[c].first + deep[c].length; k++) begin
+        predictions[k].t    = deep[c].target - deep[c].target_index + k;
+        predictions[k].v[0] = 30000 + 400 * k;
+        predictions[k].v[1] = -20000 + 25 * k;
+        predictions[k].v[2] = 5000 - 10 * k;
+        for (int axis = 0; axis < 3; axis++) predictions[k].a[axis] = 0;
+      end
+    end
+
+    deep_case(deep[0], 1);
+    deep_case(deep[1], 2);
+
+    // epoch 2 of each channel
+    while (cycle < deep[1].last_sample + 4 * 2 * CODE_LENGTH + 4000) @(posedge clk);
+    for (int c = 0; c < 2; c++) begin
+      found = 1'b0;
+      foreach (records[n]) begin
+        if (records[n].channel == deep[c].channel && records[n].epoch == 2) begin
+          found        = 1'b1;
+          epoch_record = records[n];
+        end
+      end
+      phase = aiding_phase(predictions[deep[c].target_index], sight, deep[c].target, PROJ_KV);
+      if (!found) begin
+        fail($sformatf("no measurement record of epoch 2 of channel %0d", deep[c].channel));
+      end else if (!epoch_record.aided || epoch_record.aiding_phase != phase) begin
+        matched = -1;
+        for (int k = deep[c].first; k < deep[c].first + deep[c].length; k++) begin
+          if (aiding_phase(predictions[k], sight, deep[c].target, PROJ_KV) == epoch_record.aiding_phase) matched = k;
+        end
+        fail($sformatf("channel %0d epoch 2 aided %0b with phase 0x%04h (record %0d), expected 0x%04h of record %0d",
+                       deep[c].channel, epoch_record.aided, epoch_record.aiding_phase, matched, phase,
+                       deep[c].target_index));
+      end else begin
+        $display("[%s] channel %0d epoch 2 aided with phase 0x%04h of record %0d",
+                 test_name, deep[c].channel, epoch_record.aiding_phase, deep[c].target_index);
+      end
+    end
+  endtask
+
   initial begin
     logic [31:0] data;
     int          polls;
@@ -379,6 +589,7 @@ module trk_pred_stream_tb;
     case (test_name)
       "stream":        test_stream(1'b0);
       "stream_random": test_stream(1'b1);
+      "stream_deep":   test_stream_deep();
       default:         fail($sformatf("no test %s", test_name));
     endcase
 
