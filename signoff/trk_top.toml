@@ -92,11 +92,13 @@ plusargs = ["+test=march"]
 timescale = "1ns/1ps"
 
 # a gapless prediction stream across an epoch report, and one at random 50 to 95% duty: the
-# report must be answered while the stream runs and epoch 2 aided from a record it held
+# report must be answered while the stream runs and epoch 2 aided from a record it held.
+# In stream_deep the targets lie tens of records back, in a partly filled and in a full ring,
+# and each answer must come within 6 * r + 32 cycles while the stream runs
 [[extra_bench]]
 top = "trk_pred_stream_tb"
 files = ["tb/trk_aid_pkg.sv", "tb/trk_pred_stream_tb.sv"]
-plusargs = ["+test=stream", "+test=stream_random"]
+plusargs = ["+test=stream", "+test=stream_random", "+test=stream_deep"]
 timescale = "1ns/1ps"
 
 # corrections computed for a configuration sixteen CONFIG writes back, whose tag has wrapped
