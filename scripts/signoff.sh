@@ -63,6 +63,7 @@ step utilization make THREADS=4 utilization
 step ir_sum make ir-sum
 step ir_report make ir-report
 step reset_x make reset-x
+step corr_bench make corr-bench
 step array_test_rtl make array-test
 step array_test_part make THREADS=4 array-test-part
 step array_test_top make THREADS=4 array-test-top
