@@ -64,3 +64,7 @@ p27,trk_part,flow's gate FAIL shift hold -0.008 ns (hold repair without padding 
 t31,trk_top,flow's gate FAIL shift setup -0.101 ns at u_part0/rst_n (flow's reset bound equal to shift's; commit 7b3b237),-0.101,-0.101,0.108,,0,
 p28,trk_part,sign-off PASS and release PASS (closing run; commit 30dce8c),0.000,0.000,0.148,,0,1.238
 t32,trk_top,sign-off PASS and release PASS (closing run; commit 30dce8c; flat clock check FAIL),0.000,0.000,0.141,,0,6.624
+p29,trk_part,route and flow's gate FAIL setup -0.141 ns in the loop unit's CORDIC (release 1.5 RTL at normal effort; commit ae5fdd9; sign-off timing -0.033 ns),-0.141,-1.308,0.150,,0,
+t33,trk_top,route and flow's gate FAIL setup -0.062 ns at the projection's target time (on p29; commit ae5fdd9),-0.062,-0.063,0.151,,0,
+p30,trk_part,route and flow's gate (layout steps at high effort; sign-off timing passes),0.000,0.000,0.150,,0,
+t34,trk_top,route and flow's gate (on p30 at high effort; sign-off timing passes),0.000,0.000,0.151,,0,
