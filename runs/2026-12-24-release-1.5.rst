@@ -129,6 +129,9 @@ RELEASE_CORES=4``:
    ir-sum: PASS worst rail VDD: partition 0.357% + top 0.462% = 0.819% at 1.25 x the virus current
    utilization trk_top: PASS outline 6.624 mm2 as laid out (under 7.0)
    corr_bench stream: PASS, stream_random: PASS, stream_deep: PASS, config_tag: PASS
+   === release_trk_part      passed in 1089 s
+   === release_trk_top       passed in 2404 s
+   signoff: 20 passed, 1 failed (flat_clock); 115 minutes in all
 
 .. list-table::
    :header-rows: 1
