@@ -569,6 +569,158 @@ module trk_pred_stream_tb;
     end
   endtask
 
+  // a report whose target record is the oldest of a full, overwritten ring
+  localparam int RING_RECORDS = 662;
+  localparam int RING_LATER   = 511;
+  localparam int RING_STEP    = 4;
+  localparam int RING_AGE     = 40000;
+
+  task automatic test_ring_deep();
+    sight_t      sight;
+    logic [31:0] data;
+    longint      last_sample;
+    longint      target;
+    longint      left;
+    longint      deadline;
+    longint      old_start;
+    longint      new_start;
+    longint      new_end;
+    int          target_index;
+    int          newest;
+    int          phase;
+    int          matched;
+    bit          found;
+    record_t     epoch_zero;
+    record_t     epoch_two;
+
+    sight.u[0] = 20000;
+    sight.u[1] = -9000;
+    sight.u[2] = 11000;
+    sight.range_rate = -150000;
+    for (int word = 0; word < 3; word++) write_register(sight_reg(CHANNEL, word), 32'(sight.u[word]));
+    write_register(sight_reg(CHANNEL, 3), 32'(sight.range_rate));
+    write_register(REG_PROJ_KV, PROJ_KV);
+    write_register(channel_reg(CHANNEL, CH_CODE_RATE), 32'hFFFF_FFFF);
+    write_register(channel_reg(CHANNEL, CH_CODE_START), 32'(CODE_LENGTH - EPOCH_SAMPLES + 1));
+    write_register(channel_reg(CHANNEL, CH_CONFIG), CONFIG_ENABLE);
+
+    // the target record is RING_AGE ticks before the target and the next one a tick after
+    // it, so only a search of all 512 slots finds it
+    target       = EPOCH_SAMPLES + TARGET_LEAD;
+    target_index = RING_RECORDS - 1 - RING_LATER;
+    for (int k = 0; k < RING_RECORDS; k++) begin
+      if (k <= target_index) predictions[k].t = target - RING_AGE - RING_STEP * (target_index - k);
+      else                   predictions[k].t = target + 1 + RING_STEP * (k - target_index - 1);
+      predictions[k].v[0] = 30000 + 400 * k;
+      predictions[k].v[1] = -20000 + 25 * k;
+      predictions[k].v[2] = 5000 - 10 * k;
+      predictions[k].a[0] = 20000;
+      predictions[k].a[1] = -15000;
+      predictions[k].a[2] = 9000 - 20 * k;
+    end
+
+    // the whole ring is written and overwritten before the first sample, so the search
+    // runs with no write beside it
+    stream_first  = 0;
+    stream_length = RING_RECORDS;
+    send_stream(cycle + 1, 1'b0);
+    repeat (20) @(posedge clk);
+    read_register(REG_PRED_COUNT, data);
+    if (data != RING_RECORDS) fail($sformatf("PRED_COUNT reads %0d, expected %0d", data, RING_RECORDS));
+
+    @(negedge clk);
+    sample_next = cycle + 1;
+    last_sample = sample_next + 4 * (EPOCH_SAMPLES - 1);
+    samples_on  = 1'b1;
+
+    // CORR_SENT for half an epoch at most, so the report of epoch 1 cannot be counted
+    sent_reads_started.delete();
+    sent_reads_ended.delete();
+    sent_reads_value.delete();
+    do begin
+      read_register(REG_CORR_SENT, data);
+      sent_reads_started.push_back(apb_started);
+      sent_reads_ended.push_back(cycle);
+      sent_reads_value.push_back(int'(data));
+    end while (data == 0 && cycle < last_sample + 2 * CODE_LENGTH);
+
+    // epoch 0 measurement and the bound from its first beat
+    left = -1;
+    foreach (records[n]) begin
+      if (records[n].channel == CHANNEL && records[n].epoch == 0) begin
+        left = record_starts[n];
+        epoch_zero = records[n];
+      end
+    end
+    if (left < 0) begin
+      fail("no epoch 0 measurement");
+      return;
+    end
+    if (epoch_zero.sample_time != EPOCH_SAMPLES || !epoch_zero.time_valid) begin
+      fail($sformatf("epoch 0 has time %0d and time_valid %0b, expected %0d and 1",
+                     epoch_zero.sample_time, epoch_zero.time_valid, EPOCH_SAMPLES));
+    end
+    newest = newest_at(left);
+    if (newest != RING_RECORDS - 1) begin
+      fail($sformatf("record %0d the newest as the measurement left, expected %0d", newest, RING_RECORDS - 1));
+    end
+    deadline = left + 2 * RING_LATER + 32 + COUNT_ALLOWANCE;
+
+    old_start = -1;
+    new_start = -1;
+    new_end   = -1;
+    foreach (sent_reads_value[n]) begin
+      if (sent_reads_value[n] < 1) begin
+        old_start = sent_reads_started[n];
+      end else if (new_start < 0) begin
+        new_start = sent_reads_started[n];
+        new_end   = sent_reads_ended[n];
+      end
+    end
+    if (new_start < 0) begin
+      fail("CORR_SENT never read 1");
+    end else if (old_start >= deadline) begin
+      fail($sformatf("CORR_SENT read 0 in a read begun at cycle %0d, %0d cycles past the bound at cycle %0d",
+                     old_start, old_start - deadline, deadline));
+    end
+    $display("[%s] %0d records, the last accepted at cycle %0d, measurement left at cycle %0d, r = %0d later than target record %0d, bound at cycle %0d",
+             test_name, RING_RECORDS, accepted[RING_RECORDS - 1], left, RING_LATER, target_index, deadline);
+    if (new_start >= 0) begin
+      $display("[%s] CORR_SENT 1 in the read of cycles %0d to %0d, 0 in the read begun at cycle %0d",
+               test_name, new_start, new_end, old_start);
+    end
+
+    read_register(REG_CORR_SENT, data);
+    if (data != 1) fail($sformatf("CORR_SENT reads %0d, expected 1", data));
+    read_register(REG_CORR_SKIPPED, data);
+    if (data != 0) fail($sformatf("CORR_SKIPPED reads %0d, expected 0", data));
+
+    // epoch 2, aided from the target record
+    found = 1'b0;
+    while (!found && cycle < last_sample + 4 * 2 * CODE_LENGTH + 4000) begin
+      @(posedge clk);
+      foreach (records[n]) begin
+        if (records[n].channel == CHANNEL && records[n].epoch == 2) begin
+          found = 1'b1;
+          epoch_two = records[n];
+        end
+      end
+    end
+    phase = aiding_phase(predictions[target_index], sight, target, PROJ_KV);
+    if (!found) begin
+      fail("no measurement record of epoch 2");
+    end else if (!epoch_two.aided || epoch_two.aiding_phase != phase) begin
+      matched = -1;
+      for (int k = 0; k < RING_RECORDS; k++) begin
+        if (aiding_phase(predictions[k], sight, target, PROJ_KV) == epoch_two.aiding_phase) matched = k;
+      end
+      fail($sformatf("epoch 2 aided %0b with phase 0x%04h (record %0d), expected 0x%04h of record %0d",
+                     epoch_two.aided, epoch_two.aiding_phase, matched, phase, target_index));
+    end else begin
+      $display("[%s] epoch 2 aided with phase 0x%04h of record %0d", test_name, phase, target_index);
+    end
+  endtask
+
   initial begin
     logic [31:0] data;
     int          polls;
@@ -590,6 +742,7 @@ module trk_pred_stream_tb;
       "stream":        test_stream(1'b0);
       "stream_random": test_stream(1'b1);
       "stream_deep":   test_stream_deep();
+      "ring_deep":     test_ring_deep();
       default:         fail($sformatf("no test %s", test_name));
     endcase
 
