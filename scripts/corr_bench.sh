@@ -27,7 +27,7 @@ files="$work/files.f"
 echo "corr_bench: RTL in $rtl"
 failed=0
 for run in "trk_pred_stream_tb stream" "trk_pred_stream_tb stream_random" "trk_pred_stream_tb stream_deep" \
-           "trk_config_tag_tb config_tag"; do
+           "trk_pred_stream_tb ring_deep" "trk_config_tag_tb config_tag"; do
   read -r top test <<< "$run"
   log="$work/$test.log"
   start=$SECONDS

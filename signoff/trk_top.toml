@@ -94,11 +94,13 @@ timescale = "1ns/1ps"
 # a gapless prediction stream across an epoch report, and one at random 50 to 95% duty: the
 # report must be answered while the stream runs and epoch 2 aided from a record it held.
 # In stream_deep the targets lie tens of records back, in a partly filled and in a full ring,
-# and each answer must come within 6 * r + 32 cycles while the stream runs
+# and each answer must come within 6 * r + 32 cycles while the stream runs. In ring_deep 662
+# records fill and overwrite the ring before the report, whose target record is the oldest
+# held, so the search must read all 512 slots and answer within 2 * r + 32 cycles
 [[extra_bench]]
 top = "trk_pred_stream_tb"
 files = ["tb/trk_aid_pkg.sv", "tb/trk_pred_stream_tb.sv"]
-plusargs = ["+test=stream", "+test=stream_random", "+test=stream_deep"]
+plusargs = ["+test=stream", "+test=stream_random", "+test=stream_deep", "+test=ring_deep"]
 timescale = "1ns/1ps"
 
 # corrections computed for a configuration sixteen CONFIG writes back, whose tag has wrapped
