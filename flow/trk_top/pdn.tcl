@@ -39,8 +39,9 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -spacing 4.0 -pitch $pair_
 # then wide straps on a 40 um pitch over the whole core. These meet every partition strap, so
 # the partitions' 96 TopMetal1 straps a rail and the channel risers feed the spine from the
 # bus along its whole length, not along 4 mm of spine from the upright's tap. TopMetal2
-# carries no signals.
-add_pdn_stripe -grid core -layer TopMetal2 -width 20.0 -spacing 4.0 -pitch [expr {2 * $core_h}] -offset 10.5 -number_of_straps 2
+# carries no signals. The two buses run side by side over the whole row, so they keep the
+# 5 um that the kit recommends beside TopMetal2 wider than 5 um over more than 50 um (TM2.bR).
+add_pdn_stripe -grid core -layer TopMetal2 -width 20.0 -spacing 5.0 -pitch [expr {2 * $core_h}] -offset 10.5 -number_of_straps 2
 set above 60.0
 add_pdn_stripe -grid core -layer TopMetal2 -width 14.0 -spacing 6.0 -pitch 40.0 -offset $above \
     -number_of_straps [expr {2 * int(($core_h - $above) / 40.0)}]
