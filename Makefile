@@ -339,6 +339,7 @@ own-cases: flat-cases $(BUILD)/trk_part/route.done $(BUILD)/trk_top/route.done
 	python3 tests/cases/march_bench_bad.py $(BUILD)/march_bench_bad
 	bash tests/cases/corr_bench_bad.sh
 	bash tests/cases/pred_count_bad.sh
+	bash tests/cases/recommended_drc_bad.sh
 	LAYOUT_SCRIPT='$(layout_script)' BUILD=$(BUILD) bash tests/cases/floorplan_facing.sh $(CHECKS_DIR)/cases/floorplan
 	LAYOUT_SCRIPT='$(layout_script)' KIT_DIR=$(KIT_DIR) SRAM_DIR=$(SRAM_DIR) \
 		bash tests/cases/handoff_bad.sh $(HANDOFF) $(CHECKS_DIR)/cases/handoff

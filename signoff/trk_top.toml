@@ -13,6 +13,10 @@ gds = "build/trk_top/results/6_final.gds"
 [sim]
 models = ["tb/sg13g2_dlhrq_1.sv"]
 
+# the kit's recommended TopMetal2 spacing (TM2.bR), which its own deck runs and cannot report
+[decks]
+own = ["signoff/decks/recommended.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/trk_top_func.sdc"]
