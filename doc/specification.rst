@@ -788,7 +788,9 @@ Power grid
 Supply enters at five taps per rail from the chip's core ring. Four are on the
 bottom edge, one under the middle of each partition, and one is on the left
 edge of the upright. A TopMetal2 bus for each rail runs along the bottom edge
-and joins every partition's TopMetal1 straps at their south ends.
+and joins every partition's TopMetal1 straps at their south ends. The two
+buses are 20 um wide and 5 um apart, the space that the kit recommends beside
+TopMetal2 wider than 5 um over a parallel run of more than 50 um (TM2.bR).
 
 In the partition, the Metal1 followpins are joined to wide TopMetal1 straps
 that run the full height of the partition. The partition routes no signals on
