@@ -70,3 +70,6 @@ p30,trk_part,route and flow's gate (layout steps at high effort; sign-off timing
 t34,trk_top,route and flow's gate (on p30 at high effort; sign-off timing passes),0.000,0.000,0.151,,0,
 p31,trk_part,sign-off PASS and release PASS (closing run; commit f8365fa; layout identical to p30),0.000,0.000,0.148,,0,1.238
 t35,trk_top,sign-off PASS and release PASS (closing run; commit f8365fa; layout identical to t34; flat clock check FAIL on the shift tree gap 0.610 ns),0.000,0.000,0.147,,0,6.624
+t36,trk_top,route (trial of the bus spacing 5 um on p31; no recommended-rule marker),0.000,0.000,0.151,,0,
+p32,trk_part,sign-off PASS (closing run; commit 2deff25; DEF identical to a rebuild of release 1.5 and figures as p31),0.000,0.000,0.148,,0,1.238
+t37,trk_top,sign-off PASS (closing run; commit 2deff25; layout identical to t36; own deck TM2.bR clean; flat clock check FAIL on the shift tree gap 0.829 ns),0.000,0.000,0.148,,0,6.624
