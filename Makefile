@@ -15,7 +15,8 @@ include tools/tools.mk
 
 RTL_FILES = $(filter %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 FLOW_COMMON = flow/common.mk flow/tracks.tcl flow/tapcell.tcl flow/fastroute.tcl flow/extract_wires.tcl \
-              flow/scan_swap.tcl flow/scan_stitch.tcl flow/post_cts.tcl flow/report_stage.tcl flow/eco_setup.tcl flow/keep_flags.tcl
+              flow/scan_swap.tcl flow/scan_stitch.tcl flow/post_cts.tcl flow/report_stage.tcl flow/eco_setup.tcl flow/keep_flags.tcl \
+              flow/clock_latency.tcl
 
 orfs_results = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 orfs_reports = $(BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(1)/base
@@ -92,10 +93,11 @@ cts-top: $(BUILD)/trk_top/cts.done
 # partition views for the top, one Liberty per corner in a session of its own
 # the views are written after the partition's clock tree so that its clock pin carries the
 # tree's root and its arcs the tree's latency. They also wait for its routing because the
-# LEF's antenna values are read from the routed partition.
+# LEF's antenna values are read from the routed partition. The clk insertion from the routed
+# partition lets the top match its shift trees to the partition's registers.
 PART_VIEWS = $(BUILD)/trk_part/views
 $(BUILD)/trk_part/views.done: $(BUILD)/trk_part/cts.done $(BUILD)/trk_part/route.done \
-                              flow/write_views.tcl flow/pin_antennas.tcl
+                              flow/write_views.tcl flow/pin_antennas.tcl flow/clock_view.tcl flow/clock_latency.tcl
 	rm -rf $(PART_VIEWS) && mkdir -p $(PART_VIEWS)
 	for corner in slow fast typ; do \
 		$(call layout_flow,trk_part) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl VIEW_STAGE=4_cts \
@@ -106,10 +108,14 @@ $(BUILD)/trk_part/views.done: $(BUILD)/trk_part/cts.done $(BUILD)/trk_part/route
 	$(call layout_flow,trk_part) run RUN_SCRIPT=$(CURDIR)/flow/pin_antennas.tcl VIEW_STAGE=5_route \
 		VIEW_DIR=$(abspath $(PART_VIEWS)) > $(PART_VIEWS)/antennas.log 2>&1 \
 		|| { tail -20 $(PART_VIEWS)/antennas.log; exit 1; }
+	$(call layout_flow,trk_part) run RUN_SCRIPT=$(CURDIR)/flow/clock_view.tcl VIEW_STAGE=5_route \
+		VIEW_DIR=$(abspath $(PART_VIEWS)) > $(PART_VIEWS)/clock.log 2>&1 \
+		|| { tail -20 $(PART_VIEWS)/clock.log; exit 1; }
+	test -s $(PART_VIEWS)/trk_part_clock.tcl
 	touch $@
 abstract-part: $(BUILD)/trk_part/views.done
 
-$(eval $(call input_stamp,place-top,$$(BUILD)/trk_top/synth/trk_top.v $$(PART_VIEWS)/trk_part.lef $$(PART_VIEWS)/trk_part_slow.lib $$(PART_VIEWS)/trk_part_fast.lib constraints/trk_top.sdc $$(FLOW_COMMON) $$(wildcard flow/trk_top/*),$$(BUILD)/trk_top/synth.done $$(BUILD)/trk_part/views.done,$$(LAYOUT_TOOL_OPTIONS)))
+$(eval $(call input_stamp,place-top,$$(BUILD)/trk_top/synth/trk_top.v $$(PART_VIEWS)/trk_part.lef $$(PART_VIEWS)/trk_part_slow.lib $$(PART_VIEWS)/trk_part_fast.lib $$(PART_VIEWS)/trk_part_clock.tcl constraints/trk_top.sdc $$(FLOW_COMMON) $$(wildcard flow/trk_top/*),$$(BUILD)/trk_top/synth.done $$(BUILD)/trk_part/views.done,$$(LAYOUT_TOOL_OPTIONS)))
 $(BUILD)/trk_top/place.done: $(BUILD)/stamps/place-top.sha
 	$(call place_level,trk_top)
 	touch $@

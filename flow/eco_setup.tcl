@@ -85,6 +85,12 @@ foreach net [$block getNets] {
 utl::info FLW 953 "eco: [dict size $long_nets] nets longer than $::env(ECO_MAX_WIRE_LENGTH) um unrouted for repair,\
     [dict size $clock_nets] clock nets kept"
 
+# the repairs below leave clock nets to the clock tree's own repair. Kept routed, scan_clk's
+# wire to the clk mux was still cut by length with single-drive data buffers, which put 0.3 ns
+# on the clk tree and took 0.3 ns off the pclk tree in shift after the two were matched.
+set clock_net_objects [lmap net [sta::find_all_clk_nets] { set net }]
+set_dont_touch $clock_net_objects
+
 # the layout tool's own options for a repair on a routed database, from tools/tools.mk
 set repair_options {}
 if {[info exists ::env(ECO_REPAIR_OPTIONS)]} {
@@ -137,5 +143,6 @@ while {[sta::worst_slack_cmd max] < 0 && $setup_passes < 2} {
     route_changed $placed {}
 }
 
+unset_dont_touch $clock_net_objects
 utl::info FLW 952 "eco: worst setup slack [sta::format_time [sta::worst_slack_cmd max] 4] ns,\
     hold [sta::format_time [sta::worst_slack_cmd min] 4] ns on extracted wires"

@@ -46,8 +46,13 @@ export SETUP_SLACK_MARGIN = 0.15
 # 800 um, then setup and hold. Slew and capacitance are repaired again on the new routes,
 # since the first pass sizes its buffers on estimated wires. The wires are extracted as at
 # sign-off (flow/extract_wires.tcl), and the setup margin covers the rest of the difference
-# between the two extraction engines, about 3% of wire capacitance.
-export POST_DETAIL_ROUTE_TCL = $(TRK_ROOT)/flow/eco_setup.tcl
+# between the two extraction engines, about 3% of wire capacitance. Then the pclk tree is
+# matched to the clk tree once more (flow/trk_top/post_route.tcl). The flow
+# stops at a shift gap over 0.5 ns, which leaves 0.1 ns of the budget's 0.6 ns for sign-off's
+# own extraction and the partition's insertion taken on its own.
+export POST_DETAIL_ROUTE_TCL = $(TRK_ROOT)/flow/trk_top/post_route.tcl
+export PART_CLOCK_VIEW = $(PART_VIEWS)/trk_part_clock.tcl
+export SHIFT_GAP_LIMIT = 0.5
 export ECO_SETUP_MARGIN = 0.1
 export ECO_MAX_WIRE_LENGTH = 800
 # the hold repair mends only the ends under this margin and pads no other, so the margin
