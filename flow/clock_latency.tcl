@@ -20,7 +20,7 @@ proc active_transition {pin} {
             }
         }
         if {![info exists active_transitions($name)]} {
-            utl::error FLW 960 "no clock-to-output arc found for $name"
+            utl::error FLW 970 "no clock-to-output arc found for $name"
         }
     }
     return $active_transitions($name)
@@ -45,7 +45,7 @@ proc late_latency {pin clock transition scene} {
         lappend late [expr {$value - ($edge eq "^" ? 0.0 : $period / 2.0)}]
     }
     if {![llength $late]} {
-        utl::error FLW 961 "no arrival of $clock at [get_full_name $pin]"
+        utl::error FLW 971 "no arrival of $clock at [get_full_name $pin]"
     }
     tcl::mathfunc::max {*}$late
 }
@@ -64,7 +64,7 @@ proc register_clock_pins {clock} {
         lappend pins [list $pin [active_transition $pin]]
     }
     if {![llength $pins]} {
-        utl::error FLW 962 "no register of $clock found"
+        utl::error FLW 972 "no register of $clock found"
     }
     return $pins
 }

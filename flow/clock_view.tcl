@@ -18,6 +18,6 @@ foreach scene $::env(CORNERS) {
     set late [lmap item $pins { expr {[late_latency [lindex $item 0] clk [lindex $item 1] $scene] - $at_first_cell} }]
     set span [list [format %.4f [tcl::mathfunc::min {*}$late]] [format %.4f [tcl::mathfunc::max {*}$late]]]
     puts $view "set part_insertion($scene) {$span}"
-    utl::info FLW 963 "clk insertion at $scene over [llength $late] registers: [join $span { to }] ns"
+    utl::info FLW 973 "clk insertion at $scene over [llength $late] registers: [join $span { to }] ns"
 }
 close $view
