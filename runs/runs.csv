@@ -73,3 +73,6 @@ t35,trk_top,sign-off PASS and release PASS (closing run; commit f8365fa; layout 
 t36,trk_top,route (trial of the bus spacing 5 um on p31; no recommended-rule marker),0.000,0.000,0.151,,0,
 p32,trk_part,sign-off PASS (closing run; commit 2deff25; DEF identical to a rebuild of release 1.5 and figures as p31),0.000,0.000,0.148,,0,1.238
 t37,trk_top,sign-off PASS (closing run; commit 2deff25; layout identical to t36; own deck TM2.bR clean; flat clock check FAIL on the shift tree gap 0.829 ns),0.000,0.000,0.148,,0,6.624
+t38,trk_top,route (trial of the shift tree match on release 1.6's inputs; flow's gap 0.595 ns after routing and 0.228 ns after the match; flat clock check on the flow's extraction 0.262 ns),0.000,0.000,0.138,,0,
+p33,trk_part,sign-off PASS and release PASS (closing run; commit 8ebecd7; DEF identical to p32),0.000,0.000,0.148,,0,1.238
+t39,trk_top,sign-off PASS and release PASS (closing run; commit 8ebecd7; layout identical to t38; flat clock check PASS with the shift tree gap 0.238 ns),0.000,0.000,0.150,,0,6.624

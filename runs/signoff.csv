@@ -19,17 +19,17 @@ trk_part,wire_length_um,2.1354e+06
 trk_top,bench_nco_load_cycles,28
 trk_top,bench_sample_rate_msps,32.7362
 trk_top,bench_virus_start_ns,50134
-trk_top,cell_area_um2,624732
+trk_top,cell_area_um2,623600
 trk_top,core_area_um2,3.66122e+06
 trk_top,die_area_um2,8.81865e+06
 trk_top,excepted_endpoints,580
 trk_top,exceptions,14
-trk_top,hold_slack_ns,0.147717
+trk_top,hold_slack_ns,0.150247
 trk_top,max_delays_ns,27.6368
 trk_top,multicycles,3
 trk_top,period_ns,7.6368
-trk_top,power_mw,158.963
+trk_top,power_mw,158.958
 trk_top,setup_slack_ns,0
 trk_top,synth_cells,27445
 trk_top,timed_endpoints,33681
-trk_top,wire_length_um,3.07106e+06
+trk_top,wire_length_um,3.0689e+06
