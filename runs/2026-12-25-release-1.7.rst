@@ -199,8 +199,10 @@ the shorter sg13g2_dlygate4sd1_1.
 
 The partition's draw gives 29 of 30 and 20 of 20, with survivor 34
 (``svc_epoch`` bit 10 held at 0 in the epoch compare, which needs 1,024
-epochs of one channel to show). Mutant 21 of p32's draw was not drawn as a
-survivor and still has no test. The top's draw is as in release 1.6 (28 of
+epochs of one channel to show). It draws the same mutants as p32, and the
+equivalence proofs of mutants 5 and 21, which gave no answer in p32, now
+conclude that neither changes an output (``mutants/proofs/proof21.log``:
+"Networks are equivalent"), so spares 33 (caught) and 34 were drawn. The top's draw is as in release 1.6 (28 of
 30 and 19 of 20, survivors 14, 31 and 98). Coverage by the design's own
 benches is 97.4% and 94.7% at the partition and 97.0% and 94.6% at the top.
 
